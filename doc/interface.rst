@@ -1,0 +1,248 @@
+=====================================
+Trochus-FEC slice: interface
+=====================================
+
+What is seen at the ports and registers of ``tfec_slice``, fully enough to verify from.
+Cycle counts are ``core_clk`` cycles unless a ``ring_clk`` cycle is named.
+
+.. contents::
+   :local:
+
+Ports
+=====
+
+=========  ====================  =====  ==================================================  ===========================
+edge       port                  dir    meaning                                             timed against
+=========  ====================  =====  ==================================================  ===========================
+north      ``core_clk``          in     core clock, 930 ps (1.0755 GHz)                     -
+north      ``rst_n``             in     reset, active low, asynchronous at the pin          -
+west       ``line_data[39:0]``   in     line beat; bit 39 is first on the line              core_clk, input 420 ps
+west       ``line_valid``        in     the beat on ``line_data`` is valid                  core_clk, input 420 ps
+west       ``line_sob``          in     the valid beat is a block's first beat              core_clk, input 420 ps
+east       ``client_data[39:0]`` out    four payload symbols; bits 39:30 first              core_clk, output 465 ps
+east       ``client_valid``      out    the beat on ``client_data`` is valid                core_clk, output 465 ps
+east       ``client_sob``        out    the beat is a delivered block's first beat          core_clk, output 465 ps
+east       ``client_uncorr``     out    the beat holds a symbol of an uncorrectable         core_clk, output 465 ps
+                                        outer codeword
+north      ``ring_clk``          in     ring clock, 6.4 ns (156.25 MHz), asynchronous       -
+north      ``ring_in_data[7:0]`` in     ring byte from the previous node                    ring_clk, input 2.6 ns
+north      ``ring_in_frame``     in     the byte is a packet's first byte                   ring_clk, input 2.6 ns
+north      ``ring_out_data[7:0]`` out   ring byte to the next node                          ring_clk, output 2.6 ns
+north      ``ring_out_frame``    out    frame bit to the next node                          ring_clk, output 2.6 ns
+north      ``alarm_lol``         out    loss of lock: port enabled and not LOCKED           core_clk, output 510 ps
+north      ``alarm_uncorr``      out    the last delivered block held an uncorrectable      core_clk, output 510 ps
+                                        outer codeword
+north      ``scan_en``           in     scan shift enable                                   shift: 10 ns
+north      ``scan_mode``         in     scan mode: bypasses reset synchronisers, holds      shift: 10 ns
+                                        SRAM chip enables low
+north      ``scan_in[15:0]``     in     scan chain inputs, stitched in the layout           shift: 10 ns
+north      ``scan_out[15:0]``    out    scan chain outputs; tied low in the RTL             shift: 10 ns
+=========  ====================  =====  ==================================================  ===========================
+
+Every output comes from a flip-flop. ``client_valid``, ``client_sob`` and ``client_uncorr``
+are low in every cycle without a beat; ``client_data`` is then undefined.
+
+Reset
+=====
+
+- ``rst_n`` low for at least 4 cycles of each clock resets the slice. Each clock domain
+  synchronises it with two flip-flops; the reset then acts synchronously.
+- After reset: the port is disabled, the lock state is HUNT, the counters are zero,
+  all outputs are low, and ``client_valid`` stays low until the first complete block is delivered.
+- In scan mode (``scan_mode`` = 1) the reset pin drives the internal resets directly.
+
+Line format
+===========
+
+Inner word
+----------
+
+- 2048 bits on the line: 1959 information bits, 88 parity bits, 1 fill bit (zero, last).
+- The first bit on the line is the coefficient of x^2046 of the BCH(2047,1959) codeword.
+- BCH(2047,1959): GF(2^11) with x^11 + x^2 + 1, primitive element α a root of it,
+  eight-error-correcting, generator g(x) = lcm of the minimal polynomials of α^1, α^3, ..., α^15
+  (degree 88). Systematic: codeword c(x) = i(x) x^88 + (i(x) x^88 mod g(x)).
+
+Block
+-----
+
+- A block is 84 inner words (172,032 bits) followed by 8 fill bits: 172,040 bits = 4301 valid beats.
+- Beat b carries block bits 40b to 40b+39, with block bit 40b on ``line_data[39]``.
+- Inner word w occupies block bits 2048w to 2048w+2047. Words therefore start at bit offsets
+  0, 8, 16, 24 and 32 of a beat.
+- ``line_sob`` marks the block's first valid beat. ``line_sob`` without ``line_valid`` is ignored.
+- ``line_valid`` low is a gap: the beat is not part of any block. Block counts are in valid beats.
+
+Outer mapping
+-------------
+
+- The block's information bits, 84 x 1959 = 164,556, are taken in line order as one stream.
+  Stream symbol s (0 to 16,367) is information bits 10s to 10s+9; information bit 10s is the
+  symbol's bit 9 (most significant). The last 876 information bits are fill (zero).
+- Stream symbol s belongs to outer codeword c = s mod 16, at position j = s div 16.
+  Position j = 0 is sent first and is the coefficient of x^1022. Positions 0 to 1006 are
+  information; 1007 to 1022 are parity.
+- RS(1023,1007): GF(2^10) with x^10 + x^3 + 1, primitive element β a root of it;
+  generator G(x) = (x - β^0)(x - β^1)...(x - β^15); systematic, parity = remainder of
+  information(x) x^16 mod G(x).
+- A symbol's bit k is the coefficient of β^k.
+- Payload order: outer codeword 0's 1007 information symbols, then codeword 1's, ..., codeword 15's
+  (16,112 symbols).
+
+Decoding
+========
+
+Inner decoder
+-------------
+
+- Syndromes S1, S3, ..., S15 of the 2047 code bits (the fill bit is not part of the codeword).
+- All syndromes zero: the word is passed unchanged, with 0 corrected bits and flag 0.
+- Otherwise the error locator Λ(x) is found by the Berlekamp-Massey algorithm for binary BCH codes.
+  The word is flagged uncorrectable when deg Λ > 8, or when the number of distinct roots of Λ among
+  the 2047 code positions differs from deg Λ. A flagged word passes unchanged.
+- Otherwise the bits at the roots' positions are inverted: a root β^-i (α^-i) locates the
+  coefficient of x^i, which is line bit 2046 - i of the word.
+- Parity and fill bits are removed; the 1959 information bits go on to the deinterleaver.
+- Flagged words become erasures for the outer decoder.
+
+Erasures
+--------
+
+- A stream symbol is erased when any of its 10 bits lies in a flagged inner word of the same block.
+- One flagged word erases 6 to 13 positions of each outer codeword.
+
+Outer decoder
+-------------
+
+Per codeword, with e erasures (e as counted above):
+
+- e > 16: the erasures are ignored and the codeword is decoded for errors alone (e = 0).
+- All 16 syndromes zero: the codeword is passed unchanged, flag 0, no corrected symbols.
+- Otherwise the errata locator Ψ(x) = Γ(x) Λ(x) (Γ the erasure locator) and the errata evaluator
+  Ω(x) are found with the erasures known. With ν = deg Ψ - e:
+  the codeword is flagged uncorrectable when e + 2ν > 16, or when the number of distinct roots of Ψ
+  among the 1023 positions differs from deg Ψ. Otherwise each root position gets its errata value
+  by Forney's formula (generator roots β^0 to β^15), and the values are added.
+- A flagged codeword goes out uncorrected (its symbols as received after the inner decoder),
+  with ``client_uncorr`` high on each beat that holds one of its information symbols.
+- Corrected symbols counted: errata values that are not zero, in codewords not flagged.
+
+Block lock
+==========
+
+The front end keeps a lock state: HUNT, PRE1, PRE2, LOCKED. A "start" is a beat with
+``line_sob`` and ``line_valid`` high. Position counts are in valid beats.
+
+- The lock state runs whether the port is enabled or not. After reset it is HUNT.
+- HUNT: a start goes to PRE1 and starts the beat count.
+- PRE1: a start exactly 4301 valid beats after the previous start goes to PRE2; a start elsewhere
+  restarts PRE1 at the new start.
+- PRE2: a start exactly 4301 valid beats after the previous one goes to LOCKED. A start elsewhere,
+  or no start at the expected beat, goes back to PRE1 (from a start) or HUNT.
+- LOCKED: the slice counts blocks itself. At each expected block start a missing ``line_sob``
+  (or a start at another beat) is a miss; 3 consecutive misses go to HUNT (a lock loss). A start at
+  the expected beat clears the miss count. Starts at other beats are ignored.
+- LOCKED: more than 64 consecutive cycles with ``line_valid`` low is a lock loss (to HUNT).
+- ``alarm_lol`` = port enabled and state not LOCKED (registered).
+
+Intake and drain
+================
+
+- The intake (front end, inner syndromes, inner buffer writes, deinterleaver staging and writes)
+  opens only at a block start that the lock state predicts: in PRE2 at the beat 4301 valid beats
+  after the previous start (the third start), or in LOCKED at each expected block start, while
+  the port is enabled. The block's beat and word counts start at that beat.
+- A block accepted in PRE2 is dropped if the third start fails (no start at the expected beat).
+- The intake closes on leaving LOCKED, or when the port is disabled. The block whose last beat has
+  not been received is then dropped; blocks already received are decoded and delivered (the drain).
+- A port enabled in the middle of a block waits for the next predicted block start.
+- Delivery of a block starts with ``client_sob``. Only complete blocks are delivered; a dropped
+  block produces no client beat.
+
+Output
+======
+
+- Each delivered block is 4028 beats (16,112 information symbols, four a beat) in payload order.
+  Beat k carries payload symbols 4k to 4k+3 in bits 39:30, 29:20, 19:10, 9:0.
+- Beats may have gaps (``client_valid`` low) within and between blocks.
+- ``client_sob`` is high on the block's first beat only.
+- ``client_uncorr`` is high on a beat when any of its four symbols belongs to a flagged codeword.
+- ``alarm_uncorr`` is updated when a block's last beat is sent: high if the block held a flagged
+  codeword, low otherwise. It is low after reset and while the port is disabled.
+- Latency: a block's first beat leaves about 1.2 block periods after the block's first beat arrives.
+- Throughput: 4028 beats per 4301 cycles; 40.28 Gb/s of information at 930 ps.
+
+Ring node
+=========
+
+Physical
+--------
+
+- 8-bit data with a frame bit, on ``ring_clk``. Every byte passes the node with a fixed delay of
+  one ``ring_clk`` cycle: ``ring_out`` in cycle t+1 is ``ring_in`` of cycle t, changed only where
+  stated below.
+- ``ring_out_frame`` is always ``ring_in_frame`` delayed by one cycle.
+
+Packet
+------
+
+Six bytes. Byte 0 has the frame bit high; bytes 1 to 5 follow in the next five cycles with the
+frame bit low. A frame bit inside a packet starts a new packet (the old one is abandoned).
+
+=====  ============================================================================
+byte   content
+=====  ============================================================================
+0      bit 7: done; bit 6: write (1) or read (0); bits 5:0: hop count
+1      register address
+2      data bits 31:24
+3      data bits 23:16
+4      data bits 15:8
+5      data bits 7:0
+=====  ============================================================================
+
+- Hop-count addressing: a node that receives a packet with done = 0 and hop count 0 serves it:
+  it sets done = 1 in byte 0 and, for a read, replaces bytes 2 to 5 with the register's value
+  (for a write, the data bytes pass unchanged). A node that receives done = 0 and hop count
+  greater than 0 forwards it with the hop count less one. A packet with done = 1 passes unchanged.
+- A write takes effect after byte 5 has been received. A read returns the value at byte 1's
+  arrival (bytes 2 to 5 are taken from one copy).
+- An address not in the map reads 0; a write to it, or to a read-only register, does nothing.
+
+Registers
+---------
+
+All registers are 32 bits, in the ring clock domain.
+
+=======  ===========  =====  =========================================================
+addr     name         type   content
+=======  ===========  =====  =========================================================
+0x00     ID           RO     0x54464543 ("TFEC")
+0x01     CTRL         RW     bit 0: port enable (reset 0)
+0x02     SNAP         WO/RO  write 1 to bit 0: request a snapshot. Read: bit 0 busy
+                             (requested, not yet done), bit 1 done count parity
+0x03     STATUS       RO     bit 0: LOCKED; bit 1: ``alarm_lol``; bit 2: ``alarm_uncorr``;
+                             bit 3: intake open (each synchronised from the core, 2 flops)
+0x10     IN_CORR      RO     snapshot: inner corrected bits
+0x11     IN_UNCORR    RO     snapshot: inner uncorrectable words
+0x12     OUT_CORR     RO     snapshot: outer corrected symbols
+0x13     OUT_UNCORR   RO     snapshot: outer uncorrectable codewords
+0x14     BLOCKS       RO     snapshot: blocks delivered
+0x15     LOCK_LOSS    RO     snapshot: lock losses
+=======  ===========  =====  =========================================================
+
+- Counters count in the core domain, saturate at 2^32 - 1, and clear at reset.
+- Snapshot-and-clear: a snapshot request copies every counter into its shadow and clears the
+  counter in the same core cycle (an event in that cycle counts after the clear). Busy falls when
+  the core's done toggle has been synchronised back; the shadows are then stable until the next request.
+- A request while busy is ignored.
+- Counted events: inner words read back with their correction (corrected bits add the record's
+  count; a flagged word adds 1 to IN_UNCORR); outer codewords delivered (OUT_CORR adds the corrected
+  symbols; a flagged codeword adds 1 to OUT_UNCORR); blocks whose last beat is sent (BLOCKS);
+  lock losses (LOCK_LOSS: leaving LOCKED for HUNT, by misses or by a gap, not by port disable).
+
+Requests that meet
+------------------
+
+- Two packets to this node cannot overlap: bytes arrive one a cycle.
+- A snapshot request and a counted event in the same core cycle: the event counts after the clear.
+- Port disable and an expected block start in the same core cycle: the intake stays closed.

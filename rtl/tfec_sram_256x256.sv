@@ -1,0 +1,24 @@
+// tfec_sram_256x256: wrapper of the kit macro fakeram7_256x256 (256 words of 256 bits,
+// single port). ce high starts an access: a write when we is high, else a read whose
+// data is on rd in the next cycle and held until the next access.
+// scan_mode holds the chip enable low, so scan shift never writes the array.
+module tfec_sram_256x256 (
+  input  logic         clk,
+  input  logic         scan_mode,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [255:0] wd,
+  output logic [255:0] rd
+);
+
+  fakeram7_256x256 u_mem (
+    .clk     (clk),
+    .ce_in   (ce & ~scan_mode),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wd),
+    .rd_out  (rd)
+  );
+
+endmodule
