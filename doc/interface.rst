@@ -235,6 +235,8 @@ addr     name         type   content
   counter in the same core cycle (an event in that cycle counts after the clear). Busy falls when
   the core's done toggle has been synchronised back; the shadows are then stable until the next request.
 - A request while busy is ignored.
+- A counter snapshot (0x10 to 0x15) read while a snapshot is busy returns 0, because the core may
+  be writing the shadows.
 - Counted events: inner words read back with their correction (corrected bits add the record's
   count; a flagged word adds 1 to IN_UNCORR); outer codewords delivered (OUT_CORR adds the corrected
   symbols; a flagged codeword adds 1 to OUT_UNCORR); blocks whose last beat is sent (BLOCKS);

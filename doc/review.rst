@@ -1,0 +1,64 @@
+===================================
+Trochus-FEC slice: review table
+===================================
+
+One row per finding of the plan's design review (DR-1 to DR-11) and of the project's own reviews
+(PR-n). Each names the test or run that shows it and its state. States: **shown** (the named
+test or run passes and shows the fix), **open** (not shown yet), **miss** (the test runs and fails).
+
+Design review
+=============
+
+=====  ===========================================  ==============================================  ==========
+id     finding                                      test or run                                     state
+=====  ===========================================  ==============================================  ==========
+DR-1   inner error record overwritten during        bench ``limits`` (back-to-back erroneous words, open
+       read-back                                    alternating clean and erroneous words) and
+                                                    ``workload``: every word's correction and flag
+                                                    checked through the client stream and counters
+DR-2   outer decision known only after the          bench ``limits`` (9 outer errors): every beat   open
+       codeword left                                of the flagged codeword flagged and carrying
+                                                    the received symbols
+DR-3   root clock gates stop the drain              bench ``ring`` and ``lock`` (port disable and    open
+                                                    lock loss mid-block: received blocks delivered,
+                                                    partial block absent, outputs low after)
+DR-4   synchronous reset does not reach gated       bench ``reset`` (client_valid low from reset     open
+       flops                                        release to the first block); gate-level runs
+                                                    from all-ones and random starts (sign-off
+                                                    gatesim)
+DR-5   intake opens at the wrong beat               bench ``lock`` (first block after lock decoded  open
+                                                    with no inner flag) and ``ring`` (re-enable
+                                                    mid-block waits for the next start)
+DR-6   2t + e = 17 miscorrected without a flag      bench ``limits`` (15 + 1 and 13 + 2 flagged,    open
+                                                    14 + 1 corrected); model test
+                                                    ``test_outer_limits``; unit bench of u_okes
+DR-7   ``line_valid`` held low: no lock loss        bench ``gaps`` (short gaps decoded; a gap over  open
+                                                    64 beats drops the partial block, sets
+                                                    ``alarm_lol``, held blocks delivered)
+DR-8   planned units exceed 50,000 cells            run: cell count per unit at the first           open
+                                                    synthesis against the budget (README)
+DR-9   inner Chien root recorder does not fit one   bench ``limits`` (8 errors in one 48-position   open
+       cycle                                        group); unit bench of u_ichien; placed timing
+                                                    with no recorder path over the period
+DR-10  hold on 2,400 SRAM inputs                    run: hold-buffer count after the clock tree     open
+                                                    and its repair (first routed layout)
+DR-11  north-east macro stack does not fit          run: first floorplan picture and global-route   open
+                                                    congestion map
+=====  ===========================================  ==============================================  ==========
+
+Project reviews
+===============
+
+=====  ===========================================  ==============================================  ==========
+id     finding                                      test or run                                     state
+=====  ===========================================  ==============================================  ==========
+PR-1   a zero-syndrome word two words after an      design: the inner buffer copies each record at  open
+       erroneous one would overwrite its record     the start of the word's read-back; bench
+       while it is read back (zero records are      ``limits`` alternating words
+       written 1 cycle after the last beat)
+PR-2   a dropped block's parity must not take the   design: block parity counts completed blocks;   open
+       deinterleaver group still being read         bench ``lock`` and ``ring`` (drop then next
+                                                    block decoded)
+PR-3   an outer errata set could be rewritten       design: the output copies each list at the      open
+       while the output still reads it              codeword's start; bench ``workload``
+=====  ===========================================  ==============================================  ==========

@@ -1,0 +1,216 @@
+==========================================
+Trochus-FEC slice: specification and plan
+==========================================
+
+One RS-BCH super-FEC decoder slice, ``tfec_slice``, for one OTU3 line port of an OTN framer,
+hardened flat in ASAP7 at 930 ps. The framer has eight line ports and one slice each, so the
+slice's area counts eight times.
+
+Companion documents: "Trochus-FEC slice: interface" (ports, line format, decoding rules, lock,
+output, ring protocol, registers) and "Trochus-FEC slice: unit interfaces" (the contract between
+the units). The review table is "Trochus-FEC slice: review table".
+
+.. contents::
+   :local:
+
+Function
+========
+
+- In: 40-bit line stream with valid and block start from the line aligner, no back-pressure.
+  An inner word arrives every 51.2 cycles and an outer codeword about every 267.
+- Inner decoder: BCH(2047,1959), t = 8, GF(2^11) with x^11 + x^2 + 1. Syndromes take 40 bits a
+  cycle; the Chien search covers ``CHIEN_P`` positions a cycle. Words in flight sit in one
+  64x256 SRAM. Every uncorrectable word is flagged.
+- Deinterleaver: two blocks of 16 outer codewords in six 256x256 SRAMs, symbols dealt round-robin.
+  One block is read by codeword while the next is written. 168 inner-word flags (84 a block, in
+  flops) become erasure positions.
+- Outer decoder: RS(1023,1007), GF(2^10) with x^10 + x^3 + 1, generator roots β^0 to β^15.
+  Errors and erasures while 2ν + e ≤ 16, four symbols a cycle. Codewords in flight sit in two
+  64x256 SRAMs.
+- Out: 40-bit corrected payload with valid, block start and an uncorrectable flag.
+- Ring node on the framer's register ring: port enable, correction counters, snapshot.
+  Lock-loss and uncorrectable alarms on pins.
+
+Sizing parameter
+================
+
+- ``CHIEN_P``: inner Chien positions a cycle. Planned 48, accepted 42 to 64. The line rate holds
+  while ceil(2047 / ``CHIEN_P``) ≤ 51 cycles; the top asserts the range at elaboration.
+- It is the parameter that moves the cell count (about 330 cells a position).
+
+Pipeline and rates
+==================
+
+=============  ==========================================  =====================================
+unit           does                                        rate and budget
+=============  ==========================================  =====================================
+``u_front``    input flops, lock, counters, word framing   40 bits a cycle
+``u_isyn``     S1, S3, ..., S15, two banks                 word done 2 cycles after its last beat
+``u_ikes``     inversionless BM, two cycles an iteration   at most 20 cycles a word
+``u_ichien``   ``CHIEN_P`` positions a cycle, 3-stage      ceil(2047/``CHIEN_P``) + 8 cycles
+               root recorder, two record sets
+``u_ibuf``     row assembly, read-back, correction         one write and one read per 6.4 cycles
+``u_dintl``    staging, row writes, read by codeword       4 symbols a cycle out
+``u_osyn``     S0 to S15, 4 symbols a cycle                256 cycles a codeword
+``u_oera``     erasure locator Γ, 2 multipliers            within the codeword's read
+``u_okes``     erasure-aware RiBM, one iteration a cycle   at most 40 cycles
+``u_ochien``   4 positions a cycle, Forney, two sets       at most 266 cycles a codeword
+``u_obuf``     128 rows x 25 symbols, two macros           one write and one read per 6.25 cycles
+``u_out``      errata, packing, client pins                4028 beats per 4301 cycles
+``u_regs``     counters, snapshot, alarms                  -
+``u_ring``     ring node (``ring_clk``)                    156.25 MHz
+=============  ==========================================  =====================================
+
+- Block period: 4301 cycles. The deinterleaver reads 16 codewords in at most 16 x 266 = 4256
+  cycles, a margin of 1%; at 256 cycles a codeword plus the switching it is 4.8%.
+- A word or codeword with all-zero syndromes skips the key equation and Chien stages, which stay
+  clock-gated. Its outcome (no correction, flag 0) comes from the syndrome unit.
+- Latency from a block's first beat in to its first beat out: about 1.2 block periods.
+
+Clocks and modes
+================
+
+==========  ===========  =========  ===========================  ================================
+clock       port         period     uncertainty (hold, setup)    notes
+==========  ===========  =========  ===========================  ================================
+core_clk    core_clk     0.930 ns   8 ps, 28 ps                  OTU3 line rate over 40 bits
+ring_clk    ring_clk     6.4 ns     8 ps, 190 ps                 asynchronous to core_clk
+==========  ===========  =========  ===========================  ================================
+
+- Modes: ``func`` (scan_en = 0, scan_mode = 0) and ``shift`` (scan_en = 1, scan_mode = 1; both
+  clock ports carry 10 ns clocks of the same names).
+- Corners: setup at SS (0.63 V, 100 C) with 5% on-chip variation; hold at SS and FF.
+- The SRAM views are typical only: 10% derate at every corner.
+
+Resets
+======
+
+- ``rst_n``: active low, asynchronous at the pin. One two-flop synchroniser per domain
+  (``u_rst_core``, ``u_rst_ring``); the resets then act synchronously, active high.
+- Only control and state flops take the reset (about 1,000): state machines, counters, pointers,
+  valid bits, record and decision flags, registers. Data flops have none and are qualified by
+  valid bits.
+- Each domain's synchronised reset is ORed into every clock-gate enable, so reset reaches gated
+  flops (design review DR-4).
+
+Crossings
+=========
+
+===================  ===========  ============================================================
+signal               direction    scheme
+===================  ===========  ============================================================
+port enable          ring to core level, ``tfec_sync2``
+snapshot request     ring to core toggle, ``tfec_sync2``, edge detected in the core
+snapshot done        core to ring toggle, ``tfec_sync2``, edge detected in the ring node
+status (4 bits)      core to ring levels, ``tfec_sync2`` each
+counter shadows      core to ring held stable between snapshots; read only while no snapshot is
+                                  busy (qualified by the synchronised done toggle)
+``rst_n``            pin          ``tfec_rstsync`` per domain
+===================  ===========  ============================================================
+
+- Each crossing is bounded in the constraints by ``set_max_delay -ignore_clock_latency`` with
+  ``set_false_path -hold``.
+
+Scan
+====
+
+- Full scan: every flop a scan flop (ASAP7 SDFH, QN only: chains invert).
+- 16 chains by clock domain, stitched by location after global placement; none ends on a
+  synchroniser's first stage. ``scan_en`` is buffered as a tree.
+- ``scan_mode`` bypasses the reset synchronisers and holds the SRAM chip enables low.
+- The scan ports stand in the RTL with the outputs tied low; the layout stitches them.
+- Clock gates: ``ICGx*_ASAP7_75t_R`` behind ``tfec_cg``, test enable on ``scan_en``.
+
+Memories
+========
+
+Nine kit macros, single port, none shrunk or replaced. Pins all on the left edge on M4.
+
+=========================  ====================  ===============  ============================
+instance                   macro                 size (um)        holds
+=========================  ====================  ===============  ============================
+``u_ibuf/u_ibuf_ram``      fakeram7_64x256       33.25 x 46.8     inner words in flight
+``u_dintl/u_dram0..5``     fakeram7_256x256      33.25 x 84.0     two deinterleaver blocks
+``u_obuf/u_obuf_ram0..1``  fakeram7_64x256       33.25 x 46.8     outer codewords in flight
+=========================  ====================  ===============  ============================
+
+- The project writes the models of both macros from the Liberty's pins (the kit ships no usable
+  model for fakeram7_64x256): an access is a rising edge with ``ce_in`` high; a read's data is on
+  ``rd_out`` after the edge and held until the next access.
+- Read clock-to-output: 218 ps typical, plus the 10% derate. Input setup and hold: 50 ps, plus
+  10% (55 ps hold at every corner).
+
+Power
+=====
+
+- Workloads from the bench: idle (port enabled, random line data, no block start: no lock),
+  clean (pre-FEC BER 1e-6), full (random errors at BER 1.5e-3).
+- Standard-cell power = total minus macro power, on the routed netlist with extracted parasitics,
+  at sign-off's power corner, over each run's steady-state window.
+- Targets: idle at most 15% and clean at most 45% of full. At least 90% of flops behind a clock gate.
+- Means: the intake opens only for accepted blocks; every unit gates its register groups on its
+  own work (input valid, busy, reset); zero-syndrome words and codewords leave the key-equation and
+  Chien stages gated; the line bus into the front end is isolated while the intake is closed.
+- IR: 2.0 mW for each 256x256 macro and 1.2 mW for each 64x256; at most 2% static drop per rail.
+
+Floorplan
+=========
+
+- Rectangle, width = 1.6 x height, fixed at RTL freeze. Utilisation = (synthesised standard-cell
+  area with scan flops + macro area) / core area = 56% at the start.
+- Macro area: 6 x 33.25 x 84.0 + 3 x 33.25 x 46.8 = 21,426 um2.
+- Data flow west to east. Line pins mid-west, client pins east between the south macro row and the
+  north-east macro pair, ring, alarm, clock, reset and scan pins at the north centre. No south pins.
+- The six 256x256 macros in one row along the south edge, as three facing pairs (MY pins east,
+  channel, R0 pins west). Each channel holds the pair's write-data branch and first read-mux level.
+- The three 64x256 macros along the north edge: ``u_ibuf_ram`` north-west (pins east, onto the
+  inner logic), ``u_obuf_ram0`` (MY) and ``u_obuf_ram1`` (R0) as a facing pair at the north-east.
+- Logic in data-flow order above the macro row: front end and inner syndromes (west), inner Chien
+  and key equation, deinterleaver staging and read select (centre), outer units and output (east).
+  ``u_okes`` placed as one compact cluster.
+- Signals route on M1 to M7; the grid uses M8 and M9.
+
+Timing plan
+===========
+
+- Budget a cycle at SS: 930 ps less 28 ps uncertainty and 5% derate leaves about 840 ps for
+  clock-to-output, logic, wire and setup.
+- Critical: the outer key equation's discrepancy broadcast (register, fan-out, GF(2^10) multiplier,
+  adder, select, register): discrepancy from a register, duplicated per processing-element group,
+  compact cluster, LVT or SLVT cells, no isolation gate on it.
+- Next: the inner Chien evaluation (Λ registers duplicated per position group), the root recorder
+  (three stages), the SRAM read through both mux levels, the GF(2^10) inverse (pipelined).
+- Port budgets: line input 420 ps, client output 465 ps, alarm output 510 ps, ring in and out
+  2.6 ns against ``ring_clk``.
+- SLVT cells: at most 28% of cells.
+
+Cell budget
+===========
+
+Synthesised cells at ``CHIEN_P`` = 48, per unit; measured figures are in the README.
+
+================  ======  ================  ======
+unit              cells   unit              cells
+================  ======  ================  ======
+``u_front``       600     ``u_osyn``        1,800
+``u_isyn``        3,500   ``u_oera``        800
+``u_ikes``        2,500   ``u_okes``        11,000
+``u_ichien``      15,000  ``u_ochien``      5,500
+``u_ibuf``        1,800   ``u_obuf``        1,500
+``u_dintl``       4,000   ``u_out``         800
+``u_regs``,       2,000   clock gates,      3,000
+``u_ring``                scan, repair
+================  ======  ================  ======
+
+Total about 54,000. A unit more than 20% over its line is redesigned, or its line corrected with
+the reason, before RTL freeze.
+
+Verification
+============
+
+- A bit-accurate Python model (``model``) with encoder, channel and decoder; pytest tests.
+- The slice bench (``tb/tfec_tb.sv``) encodes, adds errors and checks every client beat by rule.
+  Runs: workload, clean, idle, lock, limits, erasures, ring, gaps, reset (plan of runs in the
+  bench's header). Throughput figure ``client_gbps``: at least 40.0 (40.28 in theory).
+- Unit benches under ``tests/unit`` check each unit against vectors from its own reference script.
+- Coverage: 90% of lines and branches over the bench's runs. Mutants: as the sign-off bars.
