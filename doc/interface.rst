@@ -100,7 +100,7 @@ Inner decoder
 - Otherwise the error locator Λ(x) is found by the Berlekamp-Massey algorithm for binary BCH codes.
   The word is flagged uncorrectable when deg Λ > 8, or when the number of distinct roots of Λ among
   the 2047 code positions differs from deg Λ. A flagged word passes unchanged.
-- Otherwise the bits at the roots' positions are inverted: a root β^-i (α^-i) locates the
+- Otherwise the bits at the roots' positions are inverted: a root α^-i locates the
   coefficient of x^i, which is line bit 2046 - i of the word.
 - Parity and fill bits are removed; the 1959 information bits go on to the deinterleaver.
 - Flagged words become erasures for the outer decoder.

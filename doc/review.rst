@@ -29,9 +29,12 @@ DR-4   synchronous reset does not reach gated       bench ``reset`` (client_vali
 DR-5   intake opens at the wrong beat               bench ``lock`` (first block after lock decoded  open
                                                     with no inner flag) and ``ring`` (re-enable
                                                     mid-block waits for the next start)
-DR-6   2t + e = 17 miscorrected without a flag      bench ``limits`` (15 + 1 and 13 + 2 flagged,    open
-                                                    14 + 1 corrected); model test
-                                                    ``test_outer_limits``; unit bench of u_okes
+DR-6   2t + e = 17 miscorrected without a flag      bench ``limits`` (13 + 2 flagged, 12 + 2        open
+                                                    corrected); 15 + 1, 14 + 1 and 16 + 0 in the
+                                                    u_okes unit bench and the model tests (from the
+                                                    line a flagged word erases 6, 7, 12 or 13
+                                                    positions of a codeword, so e is 0, 6, 7, 12,
+                                                    13 or over 16)
 DR-7   ``line_valid`` held low: no lock loss        bench ``gaps`` (short gaps decoded; a gap over  open
                                                     64 beats drops the partial block, sets
                                                     ``alarm_lol``, held blocks delivered)

@@ -1,0 +1,1 @@
+"""Bit-accurate reference model of the Trochus-FEC decoder slice."""
