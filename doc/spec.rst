@@ -45,24 +45,26 @@ Pipeline and rates
 unit           does                                        rate and budget
 =============  ==========================================  =====================================
 ``u_front``    input flops, lock, counters, word framing   40 bits a cycle
-``u_isyn``     S1, S3, ..., S15, two banks                 word done 2 cycles after its last beat
-``u_ikes``     inversionless BM, two cycles an iteration   at most 20 cycles a word
-``u_ichien``   ``CHIEN_P`` positions a cycle, 3-stage      ceil(2047/``CHIEN_P``) + 8 cycles
+``u_isyn``     S1, S3, ..., S15, word realigned to bit 0   word done 2 cycles after its last beat
+``u_ikes``     inversionless BM, two cycles an iteration   17 cycles a word
+``u_ichien``   ``CHIEN_P`` positions a cycle, 4-stage      ceil(2047/``CHIEN_P``) + 4 cycles
                root recorder, two record sets
 ``u_ibuf``     row assembly, read-back, correction         one write and one read per 6.4 cycles
 ``u_dintl``    staging, row writes, read by codeword       4 symbols a cycle out
 ``u_osyn``     S0 to S15, 4 symbols a cycle                256 cycles a codeword
 ``u_oera``     erasure locator Γ, 2 multipliers            within the codeword's read
 ``u_okes``     erasure-aware RiBM, one iteration a cycle   at most 40 cycles
-``u_ochien``   4 positions a cycle, Forney, two sets       at most 266 cycles a codeword
-``u_obuf``     128 rows x 25 symbols, two macros           one write and one read per 6.25 cycles
+``u_ochien``   4 positions a cycle, Forney, two sets       at most 276 cycles a codeword
+``u_obuf``     128 rows x 24 symbols, two macros           one write and one read per 6 cycles
 ``u_out``      errata, packing, client pins                4028 beats per 4301 cycles
 ``u_regs``     counters, snapshot, alarms                  -
 ``u_ring``     ring node (``ring_clk``)                    156.25 MHz
 =============  ==========================================  =====================================
 
-- Block period: 4301 cycles. The deinterleaver reads 16 codewords in at most 16 x 266 = 4256
-  cycles, a margin of 1%; at 256 cycles a codeword plus the switching it is 4.8%.
+- Block period: 4301 cycles. The deinterleaver reads 16 codewords in 16 x 256 = 4096 cycles with
+  no gap, a margin of 4.8%. Each outer stage takes at most 276 cycles a codeword and keeps the
+  256-cycle cadence; the output copies each errata list at the codeword's start, so a stage that
+  runs long adds latency, not loss.
 - A word or codeword with all-zero syndromes skips the key equation and Chien stages, which stay
   clock-gated. Its outcome (no correction, flag 0) comes from the syndrome unit.
 - Latency from a block's first beat in to its first beat out: about 1.2 block periods.

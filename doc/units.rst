@@ -73,7 +73,8 @@ signal             bits  meaning
 Inner syndromes (``u_isyn``)
 ============================
 
-Inputs: the ``fe_*`` beat stream. Two banks, because a beat can end one word and start the next.
+Inputs: the ``fe_*`` beat stream. One accumulator: each word is first realigned to start at bit 0,
+so no beat feeds two words; the word's last 7 code bits are added one cycle after its last beat.
 
 =================  ====  ======================================================================
 ``is_valid``       1     a word's syndromes, at most 2 cycles after the beat that ended it
@@ -94,7 +95,7 @@ Takes ``is_valid & ~is_zero``. Inversionless Berlekamp-Massey for binary BCH, t 
 iteration, eight iterations.
 
 =================  ====  ======================================================================
-``ik_valid``       1     the locator, at most 20 cycles after ``is_valid``
+``ik_valid``       1     the locator, 17 cycles after ``is_valid`` (fixed)
 ``ik_lambda``      99    Λ0 at [10:0] to Λ8 at [98:88]; any nonzero scale
 ``ik_deg``         4     deg Λ (meaningful when not ``ik_fail``)
 ``ik_fail``        1     the locator's length exceeds 8: the word is uncorrectable
@@ -107,7 +108,8 @@ Inner Chien (``u_ichien``)
 ==========================
 
 Takes ``ik_valid``. Searches the 2047 code positions, ``CHIEN_P`` a cycle, in
-ceil(2047/``CHIEN_P``) cycles, then ranks and records the roots in three pipeline stages.
+ceil(2047/``CHIEN_P``) cycles, then ranks and records the roots in four pipeline stages (group
+counts; group offsets with the running count; in-group ranks with slot select; position write).
 Writes the error record into set r = ``ik_slot[0]``.
 
 =================  ====  ======================================================================
@@ -128,10 +130,13 @@ Writes the error record into set r = ``ik_slot[0]``.
 Inner buffer (``u_ibuf``)
 =========================
 
-One ``tfec_sram_64x256`` (instance ``u_ibuf_ram``): 8 word slots of 8 rows; address = slot x 8 + row;
-row r holds word bits 256r to 256r+255. Writes have priority over reads.
+One ``tfec_sram_64x256`` (instance ``u_ibuf_ram``) holds only the information part of each word,
+as word-aligned 40-bit windows (word bits 40i to 40i+39, i = 0 to 48; for word 83 of a block,
+i = 0 to 27), six windows a row, in a circular buffer of 64 rows; each block starts on a row
+boundary. Writes have priority over reads. Word-aligned rows of 256 bits would need a row
+assembler at a varying bit position (about 1,000 multiplexers) and an extra read a word.
 
-- Write side: assembles ``fe_*`` beats into rows of the word's slot.
+- Write side: realigns ``fe_*`` beats to the word and assembles windows into rows.
 - Slot status: on ``is_valid & is_zero`` the slot's outcome is known (no correction, flag 0,
   count 0). Otherwise the outcome is the record in set ``slot[0]`` with ``rec_slot == slot``;
   at the start of the word's read-back the record is copied into the buffer's own registers and
@@ -174,7 +179,12 @@ group B (3 to 5) parity 1.
 - Flags: 84 a block, two sets by parity, in flops. ``ib_abort`` clears the staging, the write
   pointer and the flags of the block being written.
 - Read side: a block is read once all its 4092 chunks are written; codewords 0 to 15 in order,
-  four symbols a cycle.
+  four symbols a cycle, 256 cycles a codeword with no gap (4096 cycles a block).
+- Pairs: ``u_dram0`` and ``u_dram3``, ``u_dram1`` and ``u_dram4``, ``u_dram2`` and ``u_dram5`` face each
+  other and share one write-data branch, since only one group is written at a time.
+- Flag timing: a block's flags are held until its read ends, about 4099 cycles after its last chunk;
+  the next block of the same parity gives its word-0 flag at least 182 cycles later at the line's
+  block period (measured in the unit bench). An assertion checks it.
 
 =================  ====  ======================================================================
 ``dr_valid``       1     a beat of a codeword
@@ -231,7 +241,8 @@ from a register.
 ``ok_omega``       160   errata evaluator Ω_i at [10i +: 10], i = 0 to 15: Ω(x) = S(x)Ψ(x) mod x^16,
                          S(x) = sum of S_i x^i; Ψ and Ω may share one nonzero scale factor
 ``ok_deg``         5     deg Ψ
-``ok_fail``        1     e + 2(deg Ψ - e) > 16: uncorrectable
+``ok_fail``        1     e + 2(deg Ψ - e) > 16, or deg Ψ differs from the algorithm's register
+                         length: uncorrectable
 ``ok_cw``, ``ok_blk``    the codeword's index and block parity
 =================  ====  ======================================================================
 
@@ -254,14 +265,18 @@ into set r = ``ok_cw[0]``.
 ``el_free``        2     input, pulse: ``u_out`` has taken set r
 =================  ====  ======================================================================
 
-- Complete at most 266 cycles after ``ok_valid``.
+- Complete at most 276 cycles after ``ok_valid`` (16 roots in the last four groups share one
+  pipelined inverter, one root a cycle). ``ok_valid`` comes at least 256 cycles apart (asserted).
 
 Outer buffer (``u_obuf``)
 =========================
 
-Two ``tfec_sram_64x256`` (``u_obuf_ram0``, ``u_obuf_ram1``): a circular buffer of 128 rows of 25
-symbols (250 bits), rows alternating between the two macros, each row freed once read. Stores every
-``dr`` beat of every codeword and gives them back in order.
+Two ``tfec_sram_64x256`` (``u_obuf_ram0``, ``u_obuf_ram1``): a circular buffer of 128 rows, rows
+alternating between the two macros (row r in macro r[0] at address r[6:1]), each row freed once
+read. A row holds six beats of one codeword (24 symbols) and a header (codeword, block parity,
+first and last flags); a codeword takes 43 rows. Rows of 25 symbols would let a beat straddle two
+rows and need a symbol rotator on each side (about 750 cells). Stores every ``dr`` beat of every
+codeword and gives them back in order.
 
 =================  ====  ======================================================================
 ``ob_valid``       1     a beat is offered (same format as ``dr_sym``)
@@ -270,7 +285,7 @@ symbols (250 bits), rows alternating between the two macros, each row freed once
 ``ob_first``, ``ob_last``, ``ob_cw``, ``ob_blk``   as for ``dr_*``
 =================  ====  ======================================================================
 
-- Never full in operation (peak about 93 rows); an assertion checks it.
+- Never full in operation (peak 98 rows in the unit bench); an assertion checks it.
 
 Output (``u_out``)
 ==================
