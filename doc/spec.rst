@@ -36,7 +36,11 @@ Sizing parameter
 
 - ``CHIEN_P``: inner Chien positions a cycle. Planned 48, accepted 42 to 64. The line rate holds
   while ceil(2047 / ``CHIEN_P``) ≤ 51 cycles; the top asserts the range at elaboration.
-- It is the parameter that moves the cell count (about 330 cells a position).
+- It is the parameter that moves the cell count (about 200 cells a position as built: the Chien
+  unit has 9,678 cells at 42, 10,892 at 48 and 14,026 at 64, synthesised alone).
+- Set to 42, the value within 42 to 64 that comes nearest 50,000 placed cells: at 48 the first
+  placement held 56,120 cells; 42 removes about 1,200. The search then takes 49 cycles a word,
+  within the 51 that the line rate allows.
 
 Pipeline and rates
 ==================

@@ -3,7 +3,7 @@
 // with erasures, ring node and registers. Core clock 930 ps, ring clock 6.4 ns.
 // Unit interfaces are specified in the specification, section "Unit interfaces".
 module tfec_slice #(
-  parameter int CHIEN_P = 48
+  parameter int CHIEN_P = 42
 ) (
   // Clocks and reset
   input  logic        core_clk,
