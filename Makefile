@@ -37,7 +37,29 @@ DENSITY := 0.60
 # scan
 SCAN_CHAINS := 16
 
+# clock tree: skew and slew bounds at the slow corner, and how far the SRAM clock pins lead the
+# registers' mean arrival (ps)
+CTS_MAX_SKEW := 20
+CTS_MAX_SLEW := 55
+SRAM_CLOCK_OFFSET := 50
+
+# repair margins after the tree (ps); a hold margin just under zero stops the repair from padding
+# paths that meet hold, which the extracted repair of the final stage then judges
+SETUP_MARGIN := 10
+HOLD_MARGIN := -1
+ECO_HOLD_MARGIN := 2
+
+# limits of the clock report (ps): register skew at every corner, mean insertion, and the SRAM clock
+# pins' lead on the registers' mean at the slow corner
+CLOCK_MAX_SKEW := 40
+CLOCK_MAX_INSERTION := 400
+SRAM_LEAD := 30 70
+
+# threshold voltages: SLVT share of the cells (%)
+SLVT_MAX := 28
+
 .PHONY: all synth floorplan pins scan grid gpl stitch place picture reports early design clean FORCE
+.PHONY: cts clocks route final gds views layout
 all: place picture reports
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan/floorplan.def
@@ -49,6 +71,14 @@ stitch: $(BUILD)/stitch/stitch.odb
 place: $(BUILD)/place/place.def
 picture: $(BUILD)/picture/place.png
 reports: $(BUILD)/reports/summary.rpt
+cts: $(BUILD)/cts/cts.odb
+route: $(BUILD)/route/route.odb
+final: $(BUILD)/final/$(TOP).odb
+gds: $(BUILD)/final/$(TOP).gds
+clocks: $(BUILD)/clocks/SS.rpt $(BUILD)/clocks/TT.rpt $(BUILD)/clocks/FF.rpt
+views: $(BUILD)/views/$(TOP)_SS.lib $(BUILD)/views/$(TOP)_FF.lib $(BUILD)/views/$(TOP).v $(BUILD)/views/$(TOP).spef \
+  $(BUILD)/views/$(TOP).gds
+layout: $(BUILD)/layout/layout.rpt $(BUILD)/layout/layout.png
 
 design:
 	python3 scripts/flow_design_json.py
@@ -127,6 +157,89 @@ $(BUILD)/place/place.def: $(BUILD)/place/inputs.sha256
 	FLOW_IN=$(BUILD)/stitch/stitch.odb FLOW_OUT=$(@D)/place FLOW_SDC=$(FUNC_SDC) FLOW_DONT_USE="$(DONT_USE)" \
 	  $(LAYOUT) flow/place.tcl > $(@D)/place.log 2>&1 || { tail -20 $(@D)/place.log; exit 1; }
 
+# clock trees, SRAM clocks and repair at the slow and fast corners
+$(BUILD)/cts/inputs.sha256: $(BUILD)/place/place.def FORCE
+	@$(HASH) $@ flow/common.tcl flow/corners.tcl flow/cts.tcl $(FUNC_SDC) $< -- "$(DONT_USE)" \
+	  $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(SRAM_CLOCK_OFFSET) $(SETUP_MARGIN) $(HOLD_MARGIN)
+
+$(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha256
+	FLOW_IN=$(BUILD)/place/place.odb FLOW_OUT=$(@D)/cts FLOW_SDC=$(FUNC_SDC) FLOW_DONT_USE="$(DONT_USE)" \
+	  FLOW_CTS_MAX_SKEW=$(CTS_MAX_SKEW) FLOW_CTS_MAX_SLEW=$(CTS_MAX_SLEW) \
+	  FLOW_SRAM_CLOCK_OFFSET=$(SRAM_CLOCK_OFFSET) \
+	  FLOW_SETUP_MARGIN=$(SETUP_MARGIN) FLOW_HOLD_MARGIN=$(HOLD_MARGIN) \
+	  $(LAYOUT) flow/cts.tcl > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; exit 1; }
+	@grep "^cts:" $(@D)/cts.log
+
+# global and detailed route
+$(BUILD)/route/inputs.sha256: $(BUILD)/cts/cts.odb FORCE
+	@$(HASH) $@ flow/common.tcl flow/corners.tcl flow/route.tcl $(FUNC_SDC) $(BUILD)/cts/cts.def -- "$(DONT_USE)" \
+	  $(SETUP_MARGIN) $(HOLD_MARGIN)
+
+$(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha256
+	FLOW_IN=$(BUILD)/cts/cts.odb FLOW_OUT=$(@D)/route FLOW_SDC=$(FUNC_SDC) FLOW_DONT_USE="$(DONT_USE)" \
+	  FLOW_SETUP_MARGIN=$(SETUP_MARGIN) FLOW_HOLD_MARGIN=$(HOLD_MARGIN) \
+	  $(LAYOUT) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
+	@grep -E "GRT-9038|worst slack|DRT-.*violations" $(@D)/route.log | tail -8
+
+# ECO on the routed layout, fill and the hand-off database, netlist and parasitics
+$(BUILD)/final/inputs.sha256: $(BUILD)/route/route.odb FORCE
+	@$(HASH) $@ flow/common.tcl flow/corners.tcl flow/final.tcl $(FUNC_SDC) $(BUILD)/route/route.def -- "$(DONT_USE)" \
+	  $(SETUP_MARGIN) $(ECO_HOLD_MARGIN)
+
+$(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.sha256
+	FLOW_IN=$(BUILD)/route/route.odb FLOW_OUT=$(@D)/$(TOP) FLOW_SDC=$(FUNC_SDC) FLOW_DONT_USE="$(DONT_USE)" \
+	  FLOW_SETUP_MARGIN=$(SETUP_MARGIN) FLOW_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  $(LAYOUT) flow/final.tcl > $(@D)/final.log 2>&1 || { tail -20 $(@D)/final.log; exit 1; }
+	@grep -E "worst slack|DRT-0199" $(@D)/final.log | tail -4
+
+# GDS: the final DEF streamed with the platform's layer map, standard cells as instances of the kit's
+# layouts; the kit has no layout of the SRAM macros, which stay black boxes
+$(BUILD)/final/gds.sha256: $(BUILD)/final/$(TOP).odb FORCE
+	@$(HASH) $@ flow/gds.py $(BUILD)/final/$(TOP).def
+
+$(BUILD)/final/$(TOP).gds: $(BUILD)/final/gds.sha256
+	klayout -zz -r flow/gds.py -rd in_def=$(BUILD)/final/$(TOP).def -rd out_gds=$@ \
+	  -rd platform=$(FLOW_HOME)/platforms/asap7 -rd top=$(TOP) > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	@grep "^gds:" $(@D)/gds.log
+
+# clock figures of the routed slice, one corner a session, on the extracted wires
+$(BUILD)/clocks/%.rpt: $(BUILD)/final/$(TOP).odb flow/clock_report.tcl
+	@mkdir -p $(@D)
+	FLOW_IN=$< FLOW_SPEF=$(BUILD)/final/$(TOP).spef FLOW_CORNER=$* FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$@.new \
+	  FLOW_MAX_SKEW=$(CLOCK_MAX_SKEW) FLOW_MAX_INSERTION=$(CLOCK_MAX_INSERTION) \
+	  FLOW_SRAM_LEAD="$(if $(filter SS,$*),$(SRAM_LEAD))" \
+	  $(LAYOUT) flow/clock_report.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+# hand-off views: Liberty at SS and FF (one corner a session, from the SDC without its driving cells),
+# LEF abstract and SDC with the slow one, and the final netlist, parasitics and GDS
+$(BUILD)/views/$(TOP).nodrive.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	grep -v "^set_driving_cell" $< > $@
+
+$(BUILD)/views/$(TOP)_%.lib: $(BUILD)/final/$(TOP).odb $(BUILD)/views/$(TOP).nodrive.sdc flow/views.tcl
+	FLOW_IN=$< FLOW_SPEF=$(BUILD)/final/$(TOP).spef FLOW_CORNER=$* FLOW_SDC=$(BUILD)/views/$(TOP).nodrive.sdc \
+	  FLOW_OUT=$(@D) $(LAYOUT) flow/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -20 $(@D)/views_$*.log; exit 1; }
+
+$(BUILD)/views/$(TOP).v $(BUILD)/views/$(TOP).spef $(BUILD)/views/$(TOP).gds: $(BUILD)/views/$(TOP).%: $(BUILD)/final/$(TOP).%
+	cp $< $@
+
+# layout figures and picture of the routed slice
+$(BUILD)/layout/layout.rpt: $(BUILD)/final/$(TOP).odb scripts/flow_layout_report.py scripts/flow_vt_share.py
+	@mkdir -p $(@D)
+	python3 scripts/flow_layout_report.py $(BUILD)/final/$(TOP).def --floorplan-log $(BUILD)/floorplan/floorplan.log \
+	  --route-log $(BUILD)/route/route.log --lef $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
+	  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef fakeram7_256x256.lef) > $@.new
+	python3 scripts/flow_vt_share.py $(BUILD)/final/$(TOP).def --max $(SLVT_MAX)
+	@mv $@.new $@
+	@cat $@
+
+$(BUILD)/layout/layout.png: $(BUILD)/final/$(TOP).odb flow/layout_picture.tcl
+	@mkdir -p $(@D)
+	FLOW_IN=$(BUILD)/final/$(TOP).def FLOW_OUT=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -threads 8 -no_splash -exit flow/layout_picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
+
 # pictures of the placed layout
 $(BUILD)/picture/inputs.sha256: $(BUILD)/place/place.def FORCE
 	@$(HASH) $@ flow/common.tcl flow/picture.tcl $<
@@ -155,3 +268,9 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# scan chains traced and flushed in shift mode on a netlist: the placed one, or SCAN_NETLIST=PATH
+SCAN_NETLIST ?= $(BUILD)/place/place.v
+.PHONY: scan-flush
+scan-flush:
+	python3 scripts/scan_flush.py $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --out build/scan

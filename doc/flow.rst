@@ -7,7 +7,9 @@ Each stage is one script, reads the database of the stage before it and writes i
 ``build/flow/STAGE/``. A stage runs again only when the content of one of its inputs or settings
 changes: ``scripts/flow_hash.py`` keeps a SHA-256 stamp of them, and make compares the stamp with
 the stage's outputs. ``make place`` builds the placed layout, ``make all`` adds the pictures and
-reports, and ``make early`` runs the sign-off command's early checks on the placed DEF.
+reports, and ``make early`` runs the sign-off command's early checks on the placed DEF. ``make final``
+builds the routed layout, ``make gds`` streams it, ``make views`` writes the hand-off views, and
+``make clocks`` and ``make layout`` report on it.
 
 Stages
 ======
@@ -26,6 +28,19 @@ place      repair and legalisation      ``flow/place.tcl``                      
 picture    layout and congestion        ``flow/picture.tcl``                        ``place.png``
 reports    timing, congestion, units    ``flow/reports.tcl``,                       ``summary.rpt``
                                         ``scripts/flow_unit_cells.py``
+cts        clock trees, SRAM clocks,    ``flow/cts.tcl``                            ``cts.odb``, ``.def``
+           repair at SS and FF
+route      global and detailed route    ``flow/route.tcl``                          ``route.odb``, ``.def``
+final      ECO on extracted wires,      ``flow/final.tcl``                          ``tfec_slice.odb``,
+           fill, netlist, SPEF                                                      ``.def``, ``.v``, ``.spef``
+gds        stream to GDS                ``flow/gds.py``                             ``tfec_slice.gds``
+clocks     skew, insertion, SRAM lead   ``flow/clock_report.tcl``                   ``SS.rpt``, ``TT.rpt``,
+                                                                                    ``FF.rpt``
+views      LEF, Liberty, netlist,       ``flow/views.tcl``                          ``build/flow/views/``
+           SPEF, SDC, GDS
+layout     figures and picture          ``scripts/flow_layout_report.py``,          ``layout.rpt``,
+                                        ``scripts/flow_vt_share.py``,               ``layout.png``
+                                        ``flow/layout_picture.tcl``
 =========  ===========================  ==========================================  ======================
 
 The Python stages run in OpenROAD's Python and hand over DEF. The layout stages pass their own
@@ -55,7 +70,8 @@ Floorplan
 - The six 256x256 macros stand in one row along the south edge as three facing pairs, macro i
   mirrored (pins east) and macro i + 3 unmirrored (pins west), with a channel between them. The
   pairs stand back to back, flush with the west and east edges, when the space between pairs would
-  be under 14 um of rows.
+  be under 14 um of rows. Back to back they keep four sites (0.216 um) apart, because their
+  obstructions fill M1 to M4 and need those layers' spacing.
 - The 64x256 macros stand along the north edge: the inner buffer at the north-west with its pins
   east, and the outer buffer pair at the north-east, facing, with a channel as wide as those of the
   south row.
@@ -66,16 +82,16 @@ Floorplan
 Pins
 ====
 
-=====  =====================================================  =====  ==========================
-edge   ports                                                  layer  place
-=====  =====================================================  =====  ==========================
-west   ``line_*``                                             M4     centred between the macros
-east   ``client_*``                                           M4     centred between the macros
-north  ``scan_in``, ``scan_en``, ``scan_mode``, ``ring_in_*``,  M5     centred on the die,
-       ``ring_clk``, ``rst_n``, ``core_clk``, ``alarm_*``,           between the macros
+=====  ========================================================  =====  ==========================
+edge   ports                                                     layer  place
+=====  ========================================================  =====  ==========================
+west   ``line_*``                                                M4     centred between the macros
+east   ``client_*``                                              M4     centred between the macros
+north  ``scan_in``, ``scan_en``, ``scan_mode``, ``ring_in_*``,   M5     centred on the die,
+       ``ring_clk``, ``rst_n``, ``core_clk``, ``alarm_*``,              between the macros
        ``ring_out_*``, ``scan_out``
-south  none                                                   -      -
-=====  =====================================================  =====  ==========================
+south  none                                                      -      -
+=====  ========================================================  =====  ==========================
 
 Pins are 0.48 um apart. Bus bits run from the highest bit down.
 
@@ -109,7 +125,8 @@ M9      vertical    1.6       32.4      mesh and block supply pins
 ======  ==========  ========  ========  =============================
 
 Vias between M6 and M7 are cut at a 0.078 um pitch and between M8 and M9 at 0.114 um, since the
-default arrays break the cut spacing rules. Taps stand every 25 um along each row, with a tap at
+default arrays break the cut spacing rules. Straps of M8 and M9 stand 1.0 um apart, the spacing
+that the technology LEF asks between wires over 1 um wide. Taps stand every 25 um along each row, with a tap at
 each row end.
 
 Placement
@@ -158,5 +175,103 @@ Reports
 - ``unit_cells.rpt``: cells and flops per unit in the synthesised netlist against the cell budget
   in the specification and plan, section "Cell budget".
 
-Timing at placement uses ideal clocks and placement wire estimates. Nothing after placement
-(clock tree, hold repair, routing, extraction, the FF corner) is in this flow yet.
+Timing at placement uses ideal clocks and placement wire estimates.
+
+Clock tree
+==========
+
+- ``core_clk`` and ``ring_clk`` get trees of LVT buffers (``BUFx4`` to ``BUFx12f``, ``BUFx16f`` at
+  the root). Clock wires are estimated on M5 and routed on M4 to M7. The tree builder is bounded to
+  20 ps of skew and 55 ps of slew at the register pins, at the slow corner.
+- The SRAM clock pins are taken off the clock net before the tree is built, since the tree builder
+  would put the macros on a tree of their own. Afterwards each macro gets its own ``BUFx6f`` beside
+  its clock pin, fed from the net of the ungated ``core_clk`` tree that puts the pin about 50 ps
+  ahead of the registers' mean arrival (``SRAM_CLOCK_OFFSET``). The early clock covers the macros'
+  55 ps input hold (typical view plus 10%) at every corner without strings of hold buffers, and
+  gives the read paths time. The write paths into the macros lose those 50 ps and have the slack.
+  The choice is made twice, because each buffer loads the tree and moves the mean.
+- ``set ::clock_tree_built 1`` and the functional SDC is read again, so that the port budgets count
+  from the built tree. Setup and then hold are repaired at SS and FF together, with the SRAM views
+  in both corners, and the cells are legalised.
+- Hold repair runs with a margin just under zero (``HOLD_MARGIN``), so that it mends only the ends
+  that miss and does not pad those that meet. The margin against the extracted wires is kept in the
+  final stage.
+
+Routing
+=======
+
+- Global route on M2 to M7 (clocks on M4 to M7) stops on any overflow. Setup and hold are repaired
+  at both corners on its wires, and the routes of the changed nets follow incrementally.
+- The kit's technology LEF has no antenna rules, so the antenna check counts nothing. Repair runs
+  only if it ever does.
+- Detailed route on M2 to M7, with M1 for pin access. M8 and M9 hold only the grid.
+
+ECO, fill and hand-off files
+============================
+
+- The final stage extracts the routed wires and repairs the last setup and hold misses at SS and FF
+  in rounds that route the changed nets again and keep only a round that gains. Setup aims at
+  10 ps (``SETUP_MARGIN``) and hold at 2 ps (``ECO_HOLD_MARGIN``). Only ends that miss the hold
+  margin get buffers.
+- Every row is filled with ``FILLER`` and ``FILLERxp5`` cells of the three threshold voltages. Taps
+  stay. Decaps are left out, since after routing they can break spacing to the wires.
+- ``global_connect`` joins the new cells to the supplies. The database and DEF are written before
+  the final extraction, which drops the router's patches, then the netlist and SPEF.
+- The GDS is streamed by KLayout with the platform's layer map from the technology file. The LEF
+  files are named in full, since the technology file's paths count from the DEF's folder and vias
+  would be lost. Standard cells stay instances of the kit's layouts. The kit has no layout of the
+  fakeram macros, so they stay empty cells, which the sign-off command treats as black boxes.
+
+Views
+=====
+
+``make views`` writes under ``build/flow/views/``: Liberty timing models at SS and FF, the LEF
+abstract, the SDC, and copies of the final netlist, SPEF and GDS. Each Liberty model is written in
+a session of its own with one corner loaded, since with several the fast model takes the slow
+clock-to-output. The SDC for the models is the functional one without ``set_driving_cell``, whose
+driver would otherwise count into every arc.
+
+Reports of the routed layout
+============================
+
+- ``clocks/SS.rpt``, ``TT.rpt``, ``FF.rpt``: at each corner, one a session, on the extracted wires
+  and without derates, the ``core_clk`` register skew (latest less earliest arrival at a register
+  clock pin), the mean insertion delay, each SRAM clock pin's lead on the registers' mean, and the
+  count of hold buffers. The report fails when the skew exceeds 40 ps at any corner
+  (``CLOCK_MAX_SKEW``), the mean insertion exceeds 400 ps (``CLOCK_MAX_INSERTION``) or an SRAM lead
+  lies outside 30 to 70 ps at SS (``SRAM_LEAD``).
+- ``layout/layout.rpt``: die and core, utilisation by the plan's definition and as routed, placed
+  cells, macros, signal wire length and vias by layer, the global route's overflow and the SLVT
+  share. ``layout/layout.png`` is a picture of the routed layout.
+- ``scripts/flow_vt_share.py`` counts the SLVT cells of a DEF or netlist among the standard cells
+  (taps, fill and decaps aside) and fails over 28% (``SLVT_MAX``).
+
+Scan flush
+==========
+
+The sign-off command does not trace scan chains. ``make scan-flush`` runs ``scripts/scan_flush.py``
+on the placed netlist, or on the netlist that ``SCAN_NETLIST`` names; that netlist must exist.
+
+- Trace: each chain is followed from ``scan_out[i]`` back through buffers and inverters to a scan
+  flop's QN, then from that flop's SI to the flop before it, until ``scan_in[i]``. Any other driver,
+  an open pin, a loop or another chain's port fails the chain.
+- Each chain's report: length, clock port of its flops (through buffers, inverters and clock gates)
+  and polarity. A chain fails on more than one clock, on a falling edge, or when it ends on a
+  synchroniser's first stage (``meta`` in a ``tfec_sync2`` or ``u_sync*`` instance). The netlist
+  fails if a sequential cell has no scan twin or a scan flop is on no chain.
+- Flush: Icarus Verilog runs ``tests/scan/scan_flush_tb.sv`` in shift mode: ``scan_en`` = 1,
+  ``scan_mode`` = 1, both clocks at 10 ns in phase, ``rst_n`` = 1, so no flop is reset. Each chain
+  takes a walking 1 and then a random pattern 64 bits longer than the longest chain. ``scan_out``
+  is checked on every cycle from the chain's length on, inverted once for each flop and inverter.
+- Models: the kit's cell models and the SRAM models in ``sim/``. The kit's models name only RVT
+  cells, so run-time copies for each threshold voltage go to ``build/scan/cells``. The copies give
+  each flop 50 ps from clock to output, so that a flop behind more zero-delay clock buffers than its
+  predecessor cannot take the predecessor's new value.
+- Result: one line per chain with PASS or FAIL; exit status 1 on any failure, 2 when the check
+  cannot run. ``build/scan/chains.txt`` lists each chain's flops from the ``scan_in`` end.
+- ``--break cut``, ``swap`` or ``se`` checks a copy with one SI pin open, two chains' SI nets
+  exchanged, or one SE pin tied low; each fails. ``tests/scan/test_scan_flush.py`` checks a
+  two-chain netlist and seven faults in it (pytest, about 6 s).
+- Run time: about 4.5 minutes on one thread for 7,502 flops and 1,079 shift cycles.
+- Not covered: timing (zero-delay simulation), capture, the clocks' relative phase, ``rst_n`` low
+  during shift, and lockup latches (a chain through one cannot be traced).

@@ -117,8 +117,10 @@ free = width - 6 * sram_w
 channel = max(least, free / 5)
 gap = (free - 3 * channel) / 2
 if gap < least:
-    gap = 0.0
-    channel = free / 3
+    # back to back, the macros' obstructions on M1 to M4 still need the layers' spacing (0.072 um at most);
+    # four sites leave it after the snap to the site grid
+    gap = 4 * site_width
+    channel = (free - 2 * gap) / 3
 if channel < least:
     sys.exit(f"floorplan: core too narrow for the south row ({channel:.1f} um channels)")
 x = core[0]
