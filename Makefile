@@ -274,3 +274,20 @@ SCAN_NETLIST ?= $(BUILD)/place/place.v
 .PHONY: scan-flush
 scan-flush:
 	python3 scripts/scan_flush.py $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --out build/scan
+
+# the test command (continuous integration): model tests and the scan-flush test, unit benches,
+# the sign-off function checks on the RTL and its bench, then placement and the early sign-off checks
+.PHONY: ci ci-tests ci-units ci-function ci-early
+ci: ci-tests ci-units ci-function ci-early
+
+ci-tests:
+	python3 -m pytest -q tests/test_model.py tests/scan
+
+ci-units:
+	for bench in tests/unit/run_*.sh; do echo "== $$bench"; bash $$bench > build/unit_$$(basename $$bench .sh).log 2>&1 || { tail -30 build/unit_$$(basename $$bench .sh).log; exit 1; }; tail -1 build/unit_$$(basename $$bench .sh).log; done
+
+ci-function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/ci/function
+
+ci-early: $(BUILD)/place/place.def
+	signoff run signoff/$(TOP).toml --early $< --out build/ci/early
