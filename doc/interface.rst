@@ -47,6 +47,10 @@ Reset
 
 - ``rst_n`` low for at least 4 cycles of each clock resets the slice. Each clock domain
   synchronises it with two flip-flops; the reset then acts synchronously.
+- Reset latency: a domain's outputs are low from the third edge of its clock after ``rst_n``
+  falls. After ``rst_n`` rises, the domain stays in reset for two more edges of its clock: the
+  ring node's outputs stay low through the second ``ring_clk`` edge, and the ring byte sampled at
+  the third edge is the first to pass.
 - After reset: the port is disabled, the lock state is HUNT, the counters are zero,
   all outputs are low, and ``client_valid`` stays low until the first complete block is delivered.
 - In scan mode (``scan_mode`` = 1) the reset pin drives the internal resets directly.
@@ -170,6 +174,11 @@ Output
 - ``alarm_uncorr`` is updated when a block's last beat is sent: high if the block held a flagged
   codeword, low otherwise. It is low after reset and while the port is disabled.
 - Latency: a block's first beat leaves about 1.2 block periods after the block's first beat arrives.
+- Latency bound: for a block without inner bit errors, the first beat leaves at most 620 cycles
+  after the block's last beat arrives. Worst case measured in the slice bench: 602 cycles, with 8
+  outer errors at the end of codeword 0 (the longest decode of codeword 0); the margin is 3%.
+  An inner word with errors adds about 70 cycles of key equation and Chien search, so the bound
+  excludes such blocks.
 - Throughput: 4028 beats per 4301 cycles; 40.28 Gb/s of information at 930 ps.
 
 Ring node

@@ -216,7 +216,6 @@ Verification
 
 - A bit-accurate Python model (``model``) with encoder, channel and decoder; pytest tests.
 - The slice bench (``tb/tfec_tb.sv``) encodes, adds errors and checks every client beat by rule.
-  Runs: workload, clean, idle, lock, limits, erasures, ring, gaps, reset (plan of runs in the
-  bench's header). Throughput figure ``client_gbps``: at least 40.0 (40.28 in theory).
+  Runs: workload, clean, idle, lock, limits, erasures, ring, gaps, reset. Throughput figure ``client_gbps``: at least 40.0 (40.28 in theory).
 - Unit benches under ``tests/unit`` check each unit against vectors from its own reference script.
 - Coverage: 90% of lines and branches over the bench's runs. Mutants: as the sign-off bars.

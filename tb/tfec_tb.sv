@@ -11,6 +11,10 @@ module tfec_tb;
   localparam bit [7:0] A_COUNT = 8'h10;
   localparam bit [31:0] ID_VALUE = 32'h5446_4543;
 
+  // interface, Output: latency bound for a block without inner bit errors, in core_clk cycles
+  // from its last line beat to its first client beat
+  localparam int LATENCY_MAX = 620;
+
   // counters in register order
   localparam int C_IN_CORR = 0;
   localparam int C_IN_UNCORR = 1;
@@ -92,6 +96,8 @@ module tfec_tb;
   longint exp_min [6];
   longint exp_max [6];
   longint snap_sum [6];
+  int lat_max;
+  int lat_blocks;
 
   function automatic void fail(string text);
     errors++;
@@ -222,6 +228,7 @@ module tfec_tb;
           line_pos++;
           if (line_pos >= BEATS) begin
             last_block_beat_ns = $realtime;
+            line_cur.blk.last_beat_cycle = cycle;
             line_cur = null;
           end
         end
@@ -244,6 +251,20 @@ module tfec_tb;
     while (!line_idle()) @(posedge core_clk);
   endtask
 
+  // latency bound (interface, Output), in cycles from the edge that samples the block's last
+  // line beat (one after the edge that drives it) to the edge that samples client_sob
+  function automatic void check_latency(tfec_block blk);
+    longint latency;
+    if (blk.last_beat_cycle < 0) return;
+    latency = cycle - blk.last_beat_cycle - 1;
+    if (!blk.inner_clean()) return;
+    lat_blocks++;
+    if (latency > lat_max) lat_max = int'(latency);
+    if (latency > LATENCY_MAX)
+      fail($sformatf("block %0d without inner bit errors: first client beat %0d cycles after its last line beat, bound %0d",
+                     blk.id, latency, LATENCY_MAX));
+  endfunction
+
   // scoreboard: every client beat of every delivered block
 
   always @(posedge core_clk) begin
@@ -264,6 +285,7 @@ module tfec_tb;
           end else begin
             sb_cur = sb_q.pop_front();
             sb_beat = 0;
+            check_latency(sb_cur);
             if (sb_sobs == 0) sob_first_ns = $realtime;
             sob_last_ns = $realtime;
             sb_sobs++;
@@ -367,10 +389,31 @@ module tfec_tb;
   always @(posedge ring_clk) begin
     if (!rst_n) ring_tx_q.delete();
     if (!rst_n || ring_released < 1 || ring_tx_q.size() == 0) begin
+      // bytes sampled in reset are never zero, so a node that passes them shows it
       ring_in_frame <= (!rst_n) ? (noise.below(4) == 0) : 1'b0;
-      ring_in_data <= 8'(noise.next());
+      ring_in_data <= 8'(noise.next()) | {7'd0, !rst_n || ring_released < 1};
     end else begin
       {ring_in_frame, ring_in_data} <= ring_tx_q.pop_front();
+    end
+  end
+
+  // ring node in reset (interface, Reset): outputs low from the third ring_clk edge after
+  // rst_n falls, and through the second edge after it rises (two synchroniser flops).
+  // ring_released counts the edges since the rise; at an edge the port shows the value of
+  // the edge before.
+  int ring_low_edges;
+
+  always @(posedge ring_clk) begin
+    if (!rst_n) begin
+      if (ring_low_edges >= 3 && (ring_out_data !== 8'd0 || ring_out_frame !== 1'b0))
+        fail($sformatf("ring_out %0b %h in reset, expected low", ring_out_frame, ring_out_data));
+      if (ring_low_edges < 1000) ring_low_edges <= ring_low_edges + 1;
+    end else if (ring_released < 3) begin
+      if (ring_low_edges >= 4 && (ring_out_data !== 8'd0 || ring_out_frame !== 1'b0))
+        fail($sformatf("ring_out %0b %h after ring_clk edge %0d since rst_n rose, expected low until edge 3",
+                       ring_out_frame, ring_out_data, ring_released));
+    end else begin
+      ring_low_edges <= 0;
     end
   end
 
@@ -838,6 +881,14 @@ module tfec_tb;
     blk.make_line();
     blk.word_errors(rng, 40, 20);
     void'(send(blk));
+
+    // no inner error; 8 outer errors at the end of every codeword: the longest decode of
+    // codeword 0, so the latency bound's worst case
+    blk = new_block();
+    for (int c = 0; c < CWS; c++)
+      for (int k = 0; k < 8; k++) blk.symbol_error(c, CW_LEN - 8 + k, 10'(rng.below(1023) + 1));
+    blk.make_line();
+    void'(send(blk));
     end_run(1'b1);
   endtask
 
@@ -1068,6 +1119,8 @@ module tfec_tb;
     end
     $display("FIGURE cycles %0d", cycle);
     $display("run %s: %0d blocks delivered, %0d mismatched beats, %0d errors", test, sb_blocks, sb_mismatch, errors);
+    if (lat_blocks > 0)
+      $display("latency of %0d blocks without inner bit errors: at most %0d cycles, bound %0d", lat_blocks, lat_max, LATENCY_MAX);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
     $finish;
@@ -1098,6 +1151,9 @@ module tfec_tb;
     rule_beats = 0;
     core_released = 0;
     ring_released = 0;
+    ring_low_edges = 0;
+    lat_max = 0;
+    lat_blocks = 0;
     ring_live = 1'b0;
     ring_tickets = 0;
     ring_answers = 0;

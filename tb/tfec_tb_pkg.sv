@@ -124,6 +124,9 @@ package tfec_tb_pkg;
     int mismatches;
     int undetermined;
 
+    // timing: cycle in which the block's last beat is driven
+    longint last_beat_cycle;
+
     function new(int id_value);
       id = id_value;
       sob_at = 0;
@@ -138,6 +141,7 @@ package tfec_tb_pkg;
       mismatches = 0;
       undetermined = 0;
       wflag = '0;
+      last_beat_cycle = -1;
     endfunction
 
     // payload and outer encoding
@@ -318,6 +322,12 @@ package tfec_tb_pkg;
           if (cw_flag[c]) exp_unc[p / 4] = 1'b1;
         end
       end
+    endfunction
+
+    // no bit error in any inner word's code bits
+    function bit inner_clean();
+      for (int w = 0; w < WORDS; w++) if (wbits[w] != 0) return 1'b0;
+      return 1'b1;
     endfunction
 
     function string summary();
