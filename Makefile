@@ -291,3 +291,17 @@ ci-function:
 
 ci-early: $(BUILD)/place/place.def
 	signoff run signoff/$(TOP).toml --early $< --out build/ci/early
+
+# power of the bench's idle, clean and full-load runs on a layout, at the typical corner; parasitics
+# from POWER_SPEF when given, else estimated from the placement
+POWER_DEF ?= $(BUILD)/place/place.def
+POWER_SPEF ?=
+.PHONY: power
+power: $(POWER_DEF)
+	POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_LAYOUT_TOOL="$(LAYOUT)" scripts/power_runs.sh
+
+# flip-flops behind a clock gate, on the placed netlist or GATED_NETLIST=PATH
+GATED_NETLIST ?= $(BUILD)/place/place.v
+.PHONY: gated
+gated: $(GATED_NETLIST)
+	python3 scripts/gated_flops.py $(GATED_NETLIST)

@@ -275,3 +275,52 @@ on the placed netlist, or on the netlist that ``SCAN_NETLIST`` names; that netli
 - Run time: about 4.5 minutes on one thread for 7,502 flops and 1,079 shift cycles.
 - Not covered: timing (zero-delay simulation), capture, the clocks' relative phase, ``rst_n`` low
   during shift, and lockup latches (a chain through one cannot be traced).
+
+Power
+=====
+
+``make power`` gives the standard-cell power of the bench's three power runs on one layout, at
+the typical corner (TT, 0.7 V, 25 C) that the sign-off power check uses:
+
+=====  ====================  ========================================  ================
+run    bench plusargs        activity                                  limit
+=====  ====================  ========================================  ================
+idle   ``+test=idle``        port enabled, random line data, no lock   15% of full load
+clean  ``+test=clean``       pre-FEC BER 1e-6                          45% of full load
+full   ``+test=workload``    random errors at BER 1.5e-3               -
+=====  ====================  ========================================  ================
+
+- Layout: ``POWER_DEF`` (default ``build/flow/place/place.def``) with ``POWER_SPEF`` when given.
+  Without a SPEF the wires are estimated from the placement with the kit's layer values.
+  ``scripts/power_runs.sh`` copies both first, so a stage that is rebuilt meanwhile cannot mix
+  two layouts. Results go to ``build/power/STAGE/``.
+- Netlist: ``scripts/power_netlist.tcl`` writes it from the copied layout, without taps, fill and
+  decaps. Simulation and power therefore read one database.
+- Cell models: the kit's Verilog models use UDPs, which Verilator does not run.
+  ``scripts/power_cell_models.py`` writes a functional model of every cell that the netlist uses
+  from the Liberty ``function`` and ``ff`` attributes. The clock gate's model is written by hand in
+  the generator: its latch is open while CLK is low and GCLK is CLK and the latched ENA or SE. A
+  cell that it cannot model stops the run. The SRAMs use the project's models in ``sim/``.
+- Simulation: ``tests/power/tfec_power_tb.sv`` instantiates the bench unchanged and dumps every
+  signal as VCD from time zero. The bench runs at ``+period_ns=0.93`` and must end with
+  BENCH PASS on the netlist. Verilator's data-flow optimisation is turned off (``-fno-dfg``),
+  because it removes the ports of about 5,000 cells from the dump.
+- Window: each run prints ``FIGURE power_from_ns`` and ``FIGURE power_to_ns``. ``flow/power.tcl``
+  reads only that part of the dump, as toggle counts and time high for every cell pin.
+- Standard-cell power is the total of ``report_power`` less its macro group. The SRAM power comes
+  from the kit's fakeram Liberty, which is typical only, so the macro figure is an estimate.
+- ``scripts/power_report.py`` prints the three figures, idle / full and clean / full, and the share
+  of pins whose activity comes from the dump. It fails on a ratio over its limit or on fewer
+  than 95% of pins annotated, and stops with an error on a missing report, window or group line.
+  It also lists each unit's standard-cell power, by the first part of the instance names, and
+  stops when the units do not add up to the group figures within 1%.
+
+The simulation has no delays, so glitches are not counted. On the routed layout the gate-level
+bench takes about 7 minutes to build, which is repeated only when the netlist or the bench
+changes, and the three runs with their power about 5 minutes more. ``POWER_KEEP_VCD=1`` keeps the
+dumps (1.3 GB on the routed layout).
+
+``make gated`` runs ``scripts/gated_flops.py`` on ``GATED_NETLIST`` (default the placed netlist).
+It follows each flip-flop's clock pin back through buffers and inverters only, by their Liberty
+functions. A flip-flop counts as gated when that path ends on a clock gate's GCLK. The script
+lists the ungated flip-flops by clock source and unit, and fails under 90%.
