@@ -102,6 +102,34 @@ proc output_net {inst} {
   return $net
 }
 
+# Removes a net that nothing reads any more, with the cells that drove only it: the RTL's constant
+# scan outputs reach the ports through a tie cell and port buffers, which the chains replace.
+proc remove_dead_net {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    lappend drivers [$iterm getInst]
+  }
+  foreach inst $drivers {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      remove_dead_net $input
+    }
+  }
+  odb::dbNet_destroy $net
+}
+
 for {set chain 0} {$chain < $chains} {incr chain} {
   set flops {}
   foreach inst [lindex $order $chain] {
@@ -128,11 +156,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set old [$out_port getNet]
   if {$old ne "NULL"} {
     $out_port disconnect
-    set drivers [lmap iterm [$old getITerms] { $iterm getInst }]
-    if {[llength $drivers] == 1 && [string match TIE* [[[lindex $drivers 0] getMaster] getName]]} {
-      odb::dbInst_destroy [lindex $drivers 0]
-      odb::dbNet_destroy $old
-    }
+    remove_dead_net $old
   }
   $out_port connect $net
   set last [lindex $flops end]
