@@ -42,6 +42,9 @@ SCAN_CHAINS := 16
 CTS_MAX_SKEW := 20
 CTS_MAX_SLEW := 55
 SRAM_CLOCK_OFFSET := 50
+# after the tree, each branch of registers is moved until they arrive within this much of the
+# registers' mean at the slow corner (ps): half the report's limit of 40 ps, less 5 ps for routing
+CTS_BRANCH_WINDOW := 15
 
 # repair margins after the tree (ps); a hold margin just under zero stops the repair from padding
 # paths that meet hold, which the extracted repair of the final stage then judges
@@ -160,11 +163,11 @@ $(BUILD)/place/place.def: $(BUILD)/place/inputs.sha256
 # clock trees, SRAM clocks and repair at the slow and fast corners
 $(BUILD)/cts/inputs.sha256: $(BUILD)/place/place.def FORCE
 	@$(HASH) $@ flow/common.tcl flow/corners.tcl flow/cts.tcl $(FUNC_SDC) $< -- "$(DONT_USE)" \
-	  $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(SRAM_CLOCK_OFFSET) $(SETUP_MARGIN) $(HOLD_MARGIN)
+	  $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(CTS_BRANCH_WINDOW) $(SRAM_CLOCK_OFFSET) $(SETUP_MARGIN) $(HOLD_MARGIN)
 
 $(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha256
 	FLOW_IN=$(BUILD)/place/place.odb FLOW_OUT=$(@D)/cts FLOW_SDC=$(FUNC_SDC) FLOW_DONT_USE="$(DONT_USE)" \
-	  FLOW_CTS_MAX_SKEW=$(CTS_MAX_SKEW) FLOW_CTS_MAX_SLEW=$(CTS_MAX_SLEW) \
+	  FLOW_CTS_MAX_SKEW=$(CTS_MAX_SKEW) FLOW_CTS_MAX_SLEW=$(CTS_MAX_SLEW) FLOW_CTS_BRANCH_WINDOW=$(CTS_BRANCH_WINDOW) \
 	  FLOW_SRAM_CLOCK_OFFSET=$(SRAM_CLOCK_OFFSET) \
 	  FLOW_SETUP_MARGIN=$(SETUP_MARGIN) FLOW_HOLD_MARGIN=$(HOLD_MARGIN) \
 	  $(LAYOUT) flow/cts.tcl > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; exit 1; }
@@ -305,3 +308,10 @@ GATED_NETLIST ?= $(BUILD)/place/place.v
 .PHONY: gated
 gated: $(GATED_NETLIST)
 	python3 scripts/gated_flops.py $(GATED_NETLIST)
+
+# equivalence of the synthesised and routed netlists with the RTL, scan held off, by eqcheck; a third
+# job checks a routed copy with one output buffer made an inverter and must find it not equivalent
+.PHONY: eqcheck
+eqcheck: $(BUILD)/synth/$(TOP).v $(BUILD)/final/$(TOP).odb
+	python3 scripts/eqcheck.py --synth $(BUILD)/synth/$(TOP).v --stages $(BUILD)/synth/stages \
+	  --routed $(BUILD)/final/$(TOP).v --out build/eq --threads 8

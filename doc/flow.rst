@@ -181,15 +181,29 @@ Clock tree
 ==========
 
 - ``core_clk`` and ``ring_clk`` get trees of LVT buffers (``BUFx4`` to ``BUFx12f``, ``BUFx16f`` at
-  the root). Clock wires are estimated on M5 and routed on M4 to M7. The tree builder is bounded to
-  20 ps of skew and 55 ps of slew at the register pins, at the slow corner.
+  the root). Clock wires are routed on M4 to M7. The tree builder is bounded to 20 ps of skew and
+  55 ps of slew at the register pins, at the slow corner.
+- The stage reads the kit's extraction rules, so that its estimates foretell the extracted wires:
+  register arrivals at SS within 3.3 ps of the extracted ones, where ``set_wire_rc`` alone was 18 ps
+  late on average and up to 36 ps late behind long leaf wires, which the router takes to M7.
 - The SRAM clock pins are taken off the clock net before the tree is built, since the tree builder
-  would put the macros on a tree of their own. Afterwards each macro gets its own ``BUFx6f`` beside
-  its clock pin, fed from the net of the ungated ``core_clk`` tree that puts the pin about 50 ps
-  ahead of the registers' mean arrival (``SRAM_CLOCK_OFFSET``). The early clock covers the macros'
-  55 ps input hold (typical view plus 10%) at every corner without strings of hold buffers, and
-  gives the read paths time. The write paths into the macros lose those 50 ps and have the slack.
-  The choice is made twice, because each buffer loads the tree and moves the mean.
+  would put the macros on a tree of their own. Afterwards each macro gets its own ``BUFx6f``, fed from
+  the net of the ungated ``core_clk`` tree that puts the pin about 50 ps ahead of the registers' mean
+  arrival (``SRAM_CLOCK_OFFSET``). The buffer stands beside that net's nearest pin, so that the wire
+  to the macro loads the buffer and not the tree; on the tree it slowed a clock gate's input edge,
+  and its 65 registers, by about 24 ps. The early clock covers the macros' 55 ps input hold
+  (typical view plus 10%) at every corner without strings of hold buffers, and gives the read paths
+  time. The write paths into the macros lose those 50 ps and have the slack. The choice is made
+  twice, because each buffer loads the tree and moves the mean.
+- Branches are then balanced, since the tree builder balances gated against free branches coarsely.
+  A clock gate with few registers and no buffer below it hangs on a leaf like a register, so its
+  registers come a gate delay late (20 ps). Leaves of registers in a placement region stand at its
+  edge, since the legaliser keeps other cells out, and drive up to 84 um of wire. Each cell that
+  drives register clock pins (a leaf buffer or a clock gate) whose registers reach more than 15 ps
+  (``CTS_BRANCH_WINDOW``) from the registers' mean at SS is moved as a whole: its clock input goes to
+  another tree net with the same clock gates above it, or behind a ``BUFx2`` to ``BUFx6f``, whichever
+  brings its registers furthest inside, the nearest net among equals. 15 ps is half the report's
+  40 ps limit less 5 ps for routing. The rule reads the clock network, not instance names.
 - ``set ::clock_tree_built 1`` and the functional SDC is read again, so that the port budgets count
   from the built tree. Setup and then hold are repaired at SS and FF together, with the SRAM views
   in both corners, and the cells are legalised.
@@ -324,3 +338,35 @@ dumps (1.3 GB on the routed layout).
 It follows each flip-flop's clock pin back through buffers and inverters only, by their Liberty
 functions. A flip-flop counts as gated when that path ends on a clock gate's GCLK. The script
 lists the ungated flip-flops by clock source and unit, and fails under 90%.
+
+Equivalence
+===========
+
+``make eqcheck`` runs ``scripts/eqcheck.py``, which proves with eqcheck that the synthesised and the
+routed netlists compute what the RTL computes, with scan held off.
+
+- Reference: ``gatesyn ref`` on the RTL with the libraries of synthesis. The SRAM macros are Liberty
+  cells without a function, so eqcheck keeps all nine as black boxes and compares their 2,397 input
+  pins. The routed job's reference has no ``scan_out``, since the layout rewires those outputs to the
+  chains.
+- Netlists: the synthesised netlist as written, and a copy of the routed netlist without the
+  ``scan_out`` port and without the fill and tap cells, which have no pins and no Liberty model.
+- Job: ``core_clk`` and ``ring_clk`` as clocks with ``control_rule: off``, which eqcheck requires
+  with two clocks; ``scan_en`` and ``scan_mode`` held at 0; registers free under ``mode: replace``;
+  ``golden_x: dont_care``, because the RTL gives x where ``tfec_obuf`` reads ``row_q`` past entry
+  249. Synthesis writes its inner stages to ``build/flow/synth/stages`` (``synthesize -stages``),
+  and each job takes them as hints, of which eqcheck believes nothing.
+- Fault: a third job turns the output buffer of ``ring_out_data[0]`` into an inverter in a copy of
+  the routed netlist and must end not equivalent. That port's register loads from ``ring_in_data``
+  every ``ring_clk`` cycle, so the difference shows in the second frame.
+- Result: 3,052 points for the synthesised netlist (70 outputs) and 3,036 for the routed one
+  (54 outputs), about 25 s each; the fault job ends not equivalent in 80 to 130 s, on 8 threads.
+- Files: ``build/eq/JOB/`` holds each job's inputs, ``job.yaml``, ``report.json`` and
+  ``eqcheck.log``; ``build/eq/summary.txt`` holds one line a job. ``--rtl-root`` takes the RTL from
+  another folder, for a layout older than the RTL.
+- Exit status: 0 only when both netlists are equivalent and the fault is found; 1 on a difference or
+  an unseen fault; 2 when a job cannot run, ends undecided or exceeds its budget of 1,800 s.
+- Not covered: glitches and clock-domain crossings (``control_rule: off``), scan shift and capture
+  (``make scan-flush`` covers the chains), the macros' contents, values where the RTL gives x, the
+  RTL's power-up state (any state that serves), and timing. A fault that shows only after a decoded
+  codeword, such as an inverted ``client_data[0]``, ended undecided after 16 minutes (exit 2).

@@ -37,7 +37,8 @@ read_rtl -top tfec_slice $sources
 set unit_separator /
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -effort medium
+# the inner stages guide the equivalence check (make eqcheck); they do not change the netlist
+synthesize -effort medium -stages $out_dir/stages
 write_netlist -flat -paths $out_dir/tfec_slice.v
 report_results
 report_checks -path_count 10 > $out_dir/checks.rpt
