@@ -1,0 +1,92 @@
+==========================================
+Trochus-FEC slice: integration notes
+==========================================
+
+What chip integration needs to place eight slices in the framer. Port behaviour is in
+"Trochus-FEC slice: interface"; figures in the README name the run they come from.
+
+.. contents::
+   :local:
+
+Hand-off views
+==============
+
+``make views`` writes them under ``build/flow/views/`` from the routed slice.
+
+==========================  ================================================================
+view                        content
+==========================  ================================================================
+``tfec_slice.gds``          layout; the SRAM macros are black boxes (the kit has no layout of them)
+``tfec_slice.lef``          abstract: outline, pins, obstructions
+``tfec_slice_SS.lib``       timing model at SS (0.63 V, 100 C), written alone in its session
+``tfec_slice_FF.lib``       timing model at FF, written alone in its session
+``tfec_slice.v``            final netlist, scan chains stitched
+``tfec_slice.spef``         parasitics of the routed slice
+``tfec_slice.sdc``          the functional constraints as the block used them
+==========================  ================================================================
+
+- The timing models come from an SDC without ``set_driving_cell``, so the clock port's driver is not
+  counted twice.
+- Path exceptions that use ``-through`` or ``-to`` (the ring/core crossings) are not in the models;
+  they lie wholly inside the slice.
+
+Outline and pins
+================
+
+- Rectangle, core 1.6:1; die and core sizes are in the README. The outline is fixed at RTL freeze.
+- West edge, M4: ``line_*``, centred between the macros, facing the line aligner.
+- East edge, M4: ``client_*``, between the south macro row and the north-east macro pair.
+- North edge, M5, centred: ``core_clk``, ``rst_n``, ``ring_*``, ``alarm_*``, ``scan_*``.
+- South edge: no pins. The slice can abut another block or the die edge there.
+- Pins are 0.48 um apart; bus bits run from the highest bit down.
+
+Power
+=====
+
+- Supplies ``VDD`` and ``VSS``; block pins on M9. The grid uses M1 and M2 rails, M5 to M7 straps
+  and an M8/M9 mesh; signals route on M1 to M7 only.
+- The top's grid joins the M9 pins. Static IR drop inside the slice is within 2% per rail at the
+  workload's power with the macros at 2.0 mW (256x256) and 1.2 mW (64x256).
+- The nine SRAMs are single-port fakeram macros with typical views only; their power and timing are
+  estimates, derated 10% at every corner.
+
+Clocks and timing
+=================
+
+- ``core_clk``: 930 ps. Port budgets count from the mean clock arrival at the slice's registers:
+  line inputs 420 ps, client outputs 465 ps, alarm outputs 510 ps.
+- ``ring_clk``: 6.4 ns, asynchronous to ``core_clk``; ring inputs and outputs 2.6 ns.
+- The clock trees are inside the slice; the insertion delay at SS is in the README. The SRAM clock
+  pins lead the register tree by about 50 ps to meet the macros' input hold.
+- Every output comes from a flip-flop; the line inputs go straight into flip-flops.
+
+Reset
+=====
+
+- ``rst_n``: active low, asynchronous at the pin, at least 4 cycles of each clock. Each domain
+  synchronises it with two flip-flops; the slice leaves reset two edges after ``rst_n`` rises.
+- In scan mode the pin drives the internal resets directly.
+
+Scan
+====
+
+- 16 chains: ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold the ``core_clk`` flops (about
+  500 each), chain 15 the ``ring_clk`` flops (70). The flops have only an inverted output, so
+  each chain inverts at every flop: the tester's patterns count the inversions.
+- Shift mode: ``scan_en`` = 1, ``scan_mode`` = 1, both clocks at 10 ns. ``scan_mode`` holds the SRAM
+  chip enables low, so shift never writes the arrays.
+- Clock gates open on ``scan_en``, so every flop shifts.
+
+Ring
+====
+
+- The slice is one node of the framer's daisy-chained register ring. The framer addresses a slice
+  by hop count: the first slice after the framer is hop 0.
+- Each node adds one ``ring_clk`` cycle of delay.
+
+Power modes
+===========
+
+- Port disabled (CTRL bit 0 = 0): once the blocks in flight are delivered, every unit but the
+  registers, the ring node and the lock state machine is clock-gated.
+- Port enabled and no lock: the intake stays closed.
