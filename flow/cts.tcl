@@ -6,6 +6,11 @@ read_corner_views {SS FF}
 read_db $::env(FLOW_IN)
 read_sdc $::env(FLOW_SDC)
 set_wire_values
+# the extraction rules make the estimates foretell the extracted wires (register arrivals within 3.3 ps
+# at SS): with set_wire_rc alone a register's clock is about 18 ps late, and up to 36 ps behind a long
+# leaf wire, which the router takes to M7, so the tree builder balanced branches that the extracted
+# wires leave up to 15 ps early
+set_extraction_rules_file $platform/rcx_patterns.rules
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use $::env(FLOW_DONT_USE)
 set block [ord::get_db_block]
@@ -69,8 +74,10 @@ dict for {name old_net} $srams {
 }
 
 # every net of the ungated core_clk tree that arrives ahead of the target by about a buffer and a wire
-# is tried; the error counts with a small weight on the distance, so that a nearer net wins among those
-# close enough. Each choice loads the tree and moves the registers' mean, so a second pass corrects it.
+# is tried, with the SRAM's buffer beside the net's nearest pin, so that the wire to the macro hangs on
+# that buffer and not on the tree: on the tree it slowed a clock gate's input edge and its 65
+# registers by about 24 ps. The error counts with a small weight on the distance, so that a nearer net
+# wins among those close enough. Each choice loads the tree and moves the registers' mean, so a second pass corrects it.
 proc hang_srams {block buffers offset} {
   set dbu [$block getDbUnitsPerMicron]
   dict for {name buffer} $buffers {
@@ -100,29 +107,269 @@ proc hang_srams {block buffers offset} {
       set distance 1e12
       foreach load [$net getITerms] {
         lassign [$load getAvgXY] ok x y
-        set distance [expr {min($distance, abs($x - $pin_x) + abs($y - $pin_y))}]
+        if {abs($x - $pin_x) + abs($y - $pin_y) < $distance} {
+          set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+          set spot [list $x $y]
+        }
       }
       set distance [expr {$distance / double($dbu)}]
+      $buffer setLocation {*}$spot
       $input connect $net
       estimate_parasitics -placement
       set error [expr {[late_arrival "$name/clk"] - $target}]
       set cost [expr {abs($error) + 0.05 * $distance}]
       if {$best eq {} || $cost < [lindex $best 3]} {
-        set best [list $net $error $distance $cost]
+        set best [list $net $error $distance $cost $spot]
       }
       $input disconnect
     }
     if {$best eq {}} {
       error "cts: no tree net near $name arrives ahead of the SRAM clock target"
     }
-    lassign $best net error distance cost
+    lassign $best net error distance cost spot
+    $buffer setLocation {*}$spot
     $input connect $net
   }
   estimate_parasitics -placement
 }
 
+# Clock network by odb: each clock net with the clock gates between it and its port (its gating), and
+# each cell of the tree with the register clock pins below it. Buffers pass the clock; a clock gate
+# (a cell with a GCLK pin) passes it under its own gating; registers and macros end it.
+proc clock_network {block clock} {
+  global net_gating below parent
+  set net_gating {}
+  set below {}
+  set parent {}
+  set drivers {}
+  foreach source [get_property [get_clocks $clock] sources] {
+    set port [$block findBTerm [get_full_name $source]]
+    lappend drivers [list [$port getNet] [list [$port getName]] {}]
+  }
+  while {[llength $drivers]} {
+    set drivers [lassign $drivers entry]
+    lassign $entry net gating path
+    if {[dict exists $net_gating [$net getName]]} {
+      continue
+    }
+    dict set net_gating [$net getName] $gating
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set inst [$load getInst]
+      set master [$inst getMaster]
+      set pin [[$load getMTerm] getName]
+      set gclk [$inst findITerm GCLK]
+      if {$gclk ne "NULL" && $pin eq "CLK"} {
+        set next [$gclk getNet]
+        set next_gating [concat $gating [list [$inst getName]]]
+      } elseif {[string match BUF* [$master getName]] && $pin eq "A"} {
+        set next [[$inst findITerm Y] getNet]
+        set next_gating $gating
+      } else {
+        set sta_pin [get_pins -quiet "[$inst getName]/$pin"]
+        if {$sta_pin ne "" && [get_property $sta_pin is_register_clock] && ![$master isBlock]} {
+          foreach cell $path {
+            dict lappend below $cell [$inst getName]/$pin
+          }
+        }
+        continue
+      }
+      if {[llength $path]} {
+        dict set parent [$inst getName] [lindex $path end]
+      }
+      if {$next ne "NULL"} {
+        lappend drivers [list $next $next_gating [concat $path [list [$inst getName]]]]
+      }
+    }
+  }
+}
+
+proc pin_arrivals {pins} {
+  set arrivals {}
+  foreach pin $pins {
+    lappend arrivals [get_property [get_pins $pin] arrival_max_rise]
+  }
+  return $arrivals
+}
+
+# how far a set of arrivals reaches outside the window around the mean
+proc excess {arrivals low high} {
+  set early [expr {$low - [tcl::mathfunc::min {*}$arrivals]}]
+  set late [expr {[tcl::mathfunc::max {*}$arrivals] - $high}]
+  return [expr {max(0.0, $early) + max(0.0, $late)}]
+}
+
+# Gated branches: the tree builder balances gated against free branches coarsely, a clock gate with few
+# registers and no buffer below it hangs on a leaf like a register and adds its own delay, and leaves
+# of registers in a placement region stand at its edge, since the legaliser keeps other cells out. So
+# every cell that drives register clock pins (a leaf buffer or a clock gate) whose registers reach
+# outside the window of the registers' mean arrival is moved as a whole: its clock input goes to
+# another net of the same gating, or behind a buffer, whichever brings its registers furthest in, the
+# nearest among equals. Nets below the cell itself are not candidates.
+proc balance_branches {block clock window} {
+  global net_gating below parent
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer_cells {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+  clock_network $block $clock
+  estimate_parasitics -placement
+  set mean [register_mean $clock]
+  set low [expr {$mean - $window}]
+  set high [expr {$mean + $window}]
+  # cells that drive register clock pins, by how far their registers reach out
+  set units {}
+  dict for {cell pins} $below {
+    set inst [$block findInst $cell]
+    set output [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "Y"}]
+    set direct 0
+    foreach load [[[$inst findITerm $output] getNet] getITerms] {
+      if {[lsearch -exact $pins "[[$load getInst] getName]/[[$load getMTerm] getName]"] >= 0} {
+        set direct 1
+        break
+      }
+    }
+    if {!$direct} {
+      continue
+    }
+    set out [excess [pin_arrivals $pins] $low $high]
+    if {$out > 0} {
+      lappend units [list $cell $out]
+    }
+  }
+  set moved 0
+  foreach unit [lsort -real -decreasing -index 1 $units] {
+    set cell [lindex $unit 0]
+    set inst [$block findInst $cell]
+    set pins [dict get $below $cell]
+    set input [$inst findITerm [expr {[$inst findITerm GCLK] ne "NULL" ? "CLK" : "A"}]]
+    set home [$input getNet]
+    set gating [dict get $net_gating [$home getName]]
+    lassign [$inst getLocation] x y
+    set arrivals [pin_arrivals $pins]
+    set now [excess $arrivals $low $high]
+    set shift [expr {$mean - [tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+    set home_arrival [get_property [get_pins "[$inst getName]/[[$input getMTerm] getName]"] arrival_max_rise]
+    # candidate nets: same gating, not below the cell, arriving about as much earlier or later as needed
+    set candidates {}
+    dict for {name net_gates} $net_gating {
+      if {$net_gates ne $gating || $name eq [$home getName]} {
+        continue
+      }
+      set net [$block findNet $name]
+      set driver {}
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+          set driver $term
+        }
+      }
+      if {$driver eq {}} {
+        continue
+      }
+      set up [[$driver getInst] getName]
+      while {$up ne $cell && [dict exists $parent $up]} {
+        set up [dict get $parent $up]
+      }
+      if {$up eq $cell} {
+        continue
+      }
+      set arrival [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
+      if {abs($arrival - $home_arrival - $shift) > 25} {
+        continue
+      }
+      lassign [$driver getAvgXY] ok dx dy
+      lappend candidates [list $net [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]]
+    }
+    set candidates [lrange [lsort -real -index 1 $candidates] 0 7]
+    set best [list {} $now 0.0 [expr {abs($shift)}]]
+    foreach candidate $candidates {
+      lassign $candidate net distance
+      $input disconnect
+      $input connect $net
+      estimate_parasitics -placement
+      set trial [pin_arrivals $pins]
+      set out [excess $trial $low $high]
+      set off [expr {abs($mean - [tcl::mathop::+ {*}$trial] / double([llength $trial]))}]
+      if {$out < [lindex $best 1] - 0.5 || ($out <= [lindex $best 1] + 0.5 && $off + 0.05 * $distance < [lindex $best 3] + 0.05 * [lindex $best 2])} {
+        set best [list [list net $net] $out $distance $off]
+      }
+      $input disconnect
+      $input connect $home
+    }
+    if {$shift > 0} {
+      foreach cell_name $buffer_cells {
+        set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cell_name] "clkdly_[llength [$block getInsts]]"]
+        set net [odb::dbNet_create $block "[$delay getName]_clk"]
+        $net setSigType CLOCK
+        $delay setLocation $x $y
+        $delay setPlacementStatus PLACED
+        $input disconnect
+        [$delay findITerm A] connect $home
+        [$delay findITerm Y] connect $net
+        $input connect $net
+        estimate_parasitics -placement
+        set trial [pin_arrivals $pins]
+        set out [excess $trial $low $high]
+        set off [expr {abs($mean - [tcl::mathop::+ {*}$trial] / double([llength $trial]))}]
+        if {$out < [lindex $best 1] - 0.5 || ($out <= [lindex $best 1] + 0.5 && $off < [lindex $best 3])} {
+          set best [list [list buffer $cell_name] $out 0.0 $off]
+        }
+        $input disconnect
+        $input connect $home
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $net
+      }
+    }
+    lassign $best move out distance off
+    if {$move eq {}} {
+      puts [format "cts: %s keeps its clock, %.1f ps outside the window" $cell $now]
+      continue
+    }
+    lassign $move kind what
+    if {$kind eq "net"} {
+      $input disconnect
+      $input connect $what
+      set told "from [$what getName]"
+      # a tree buffer left without loads goes
+      set driver {}
+      foreach term [$home getITerms] {
+        if {[$term isOutputSignal]} {
+          set driver $term
+        }
+      }
+      if {[llength [$home getITerms]] == 1 && $driver ne {} && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set spare [$driver getInst]
+        set told "$told; [$spare getName] goes"
+        [$spare findITerm A] disconnect
+        odb::dbInst_destroy $spare
+        odb::dbNet_destroy $home
+      }
+    } else {
+      set delay [odb::dbInst_create $block [[ord::get_db] findMaster $what] "clkdly_[llength [$block getInsts]]"]
+      set net [odb::dbNet_create $block "[$delay getName]_clk"]
+      $net setSigType CLOCK
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+      $input disconnect
+      [$delay findITerm A] connect $home
+      [$delay findITerm Y] connect $net
+      $input connect $net
+      set told "behind [$delay getName] ($what)"
+    }
+    incr moved
+    puts [format "cts: %s clocked %s: its %d registers %.1f ps outside the window, now %.1f" $cell $told [llength $pins] $now $out]
+    clock_network $block $clock
+  }
+  estimate_parasitics -placement
+  puts [format "cts: %d branches moved; %s registers' mean %.1f ps before, %.1f after" $moved $clock $mean [register_mean $clock]]
+}
+
 hang_srams $block $buffers $offset
 hang_srams $block $buffers $offset
+# after the SRAM buffers, whose wires load the nets they hang on and slow the branches there
+balance_branches $block core_clk $::env(FLOW_CTS_BRANCH_WINDOW)
+detailed_placement
+estimate_parasitics -placement
 set mean [register_mean core_clk]
 dict for {name buffer} $buffers {
   puts [format "cts: %s clocked from %s, %.1f ps ahead of the registers' mean of %.1f ps" $name \
