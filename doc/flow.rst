@@ -334,6 +334,10 @@ bench takes about 7 minutes to build, which is repeated only when the netlist or
 changes, and the three runs with their power about 5 minutes more. ``POWER_KEEP_VCD=1`` keeps the
 dumps (1.3 GB on the routed layout).
 
+``scripts/power_gates.py`` lists, from the kept dumps, each clock gate with the flops behind it,
+the share of cycles it is open, the share of its flops that change per clock edge, and its power.
+It finds register groups clocked more often than their data changes.
+
 ``make gated`` runs ``scripts/gated_flops.py`` on ``GATED_NETLIST`` (default the placed netlist).
 It follows each flip-flop's clock pin back through buffers and inverters only, by their Liberty
 functions. A flip-flop counts as gated when that path ends on a clock gate's GCLK. The script

@@ -64,6 +64,10 @@ PR-2   a dropped block's parity must not take the   design: block parity counts 
                                                     block decoded)
 PR-3   an outer errata set could be rewritten       design: the output copies each list at the      open
        while the output still reads it              codeword's start; bench ``workload``
+PR-4   clean-line power above 45% of full load:     run: ``make power`` on the routed netlist       miss
+       the data path handles every bit at the       (61.9% after register-group gating; floor of
+       same cost clean as at full load              about 52% from the clock tree, the syndromes
+                                                    of every bit and the line-rate registers)
 =====  ===========================================  ==============================================  ==========
 
 Surviving mutants
@@ -73,19 +77,19 @@ Sign-off's mutant check, default draw: 29 of 30 caught over all modules and 18 o
 logic. Each survivor of the first draw got a better test where a port can show it.
 
 =======  ===============================================  =============================================
-mutant   change                                           answer
+kind     change                                           answer
 =======  ===============================================  =============================================
-7        ``u_isyn.is_zero`` stuck at 0                    caught: latency bound for a block without
+all      ``u_isyn.is_zero`` stuck at 0                    caught: latency bound for a block without
                                                           inner errors (interface, "Output")
-23       reset synchroniser bypassed in ``u_rst_ring``    caught: ``ring_out`` checked low through the
+all      reset synchroniser bypassed in ``u_rst_ring``    caught: ``ring_out`` checked low through the
                                                           second ``ring_clk`` edge after ``rst_n`` rises
-5        ``u_dintl`` ``chunk_take`` stuck at 1 in         no port shows it: ``ib_first`` comes only with
+all      ``u_dintl`` ``chunk_take`` stuck at 1 in         no port shows it: ``ib_first`` comes only with
          ``chunk_take & ib_first``                        ``ib_valid`` and never with ``ib_abort``, so the
                                                           term equals ``ib_first``
-104      ``u_ichien`` ``v3`` reset value inverted         no port shows it: a record in the first cycle
+control  ``u_ichien`` ``v3`` reset value inverted         no port shows it: a record in the first cycle
                                                           after reset finds every inner-buffer slot free
                                                           and is released at once
-107      ``u_ibuf`` ``wstart0`` stuck at 1                no port shows it: it re-marks word 83's slot,
+control  ``u_ibuf`` ``wstart0`` stuck at 1                no port shows it: it re-marks word 83's slot,
                                                           already being written, with the same values; an
                                                           internal assertion sees it, and sign-off drops
                                                           assertions

@@ -1,3 +1,8 @@
+// tfec_dintl: deinterleaver. Stages the inner buffer's symbol stream three rounds of 16
+// codewords at a time and writes two 240-bit rows (codewords 0 to 7 and 8 to 15) into the
+// block's group of three 256x256 macros (group A for block parity 0, group B for parity 1).
+// Reads a complete block back by codeword, four symbols a cycle, and keeps the 84 inner-word
+// flags of each block for the erasure unit.
 module tfec_dintl (
   input  logic        clk,
   input  logic        rst,
@@ -95,24 +100,28 @@ module tfec_dintl (
     end
   end
 
+  // the slot counter moves with every chunk; the pointer and the write-data selects
+  // beside the macros move once a staging
+  logic wptr_clk;
+
   tfec_cg u_cg_wctl (
     .clk  (clk),
-    .en   (rst | ib_valid | ib_abort | wr_go | ib_flag_valid),
+    .en   (rst | ib_valid | ib_abort | wr_go),
     .te   (scan_en),
     .gclk (wctl_clk)
   );
 
+  tfec_cg u_cg_wptr (
+    .clk  (clk),
+    .en   (rst | ib_abort | (chunk_take & ib_first) | staging_full | wr_go | ib_flag_valid),
+    .te   (scan_en),
+    .gclk (wptr_clk)
+  );
+
   always_ff @(posedge wctl_clk) begin
-    wr_rem <= wr_rem_next;
     if (rst) begin
-      chunk_slot    <= '0;
-      wr_go         <= 1'b0;
-      wr_active     <= 1'b0;
-      wr_blk        <= 1'b0;
-      wr_next       <= 1'b0;
-      wr_quot       <= '0;
-      wr_addr_upper <= 8'd113;
-      flag_set      <= 1'b0;
+      chunk_slot <= '0;
+      wr_go      <= 1'b0;
     end else begin
       wr_go <= staging_full;
 
@@ -120,6 +129,23 @@ module tfec_dintl (
         chunk_slot <= staging_full ? 4'd0 : slot_in + 4'd1;
       end
 
+      if (ib_abort) begin
+        chunk_slot <= '0;
+        wr_go      <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge wptr_clk) begin
+    wr_rem <= wr_rem_next;
+    if (rst) begin
+      wr_active     <= 1'b0;
+      wr_blk        <= 1'b0;
+      wr_next       <= 1'b0;
+      wr_quot       <= '0;
+      wr_addr_upper <= 8'd113;
+      flag_set      <= 1'b0;
+    end else begin
       if (wr_end) begin
         wr_next <= ~wr_blk;
       end
@@ -130,8 +156,6 @@ module tfec_dintl (
 
       // abort and a new block restart the pointer; a staging write moves it
       if (ib_abort) begin
-        chunk_slot    <= '0;
-        wr_go         <= 1'b0;
         wr_active     <= 1'b0;
         wr_quot       <= '0;
         wr_addr_upper <= 8'd113;
@@ -238,25 +262,36 @@ module tfec_dintl (
   assign rd_addr_inc = rd_addr + 8'd1;
   assign next_upper  = rd_cw[3] | (rd_cw[2:0] == 3'd7);
 
+  // the beat counters move every cycle of a read, the codeword state once a codeword;
+  // sel_load opens the read-select registers in the cycle after rd_cw or rd_busy moves
+  logic rblk_clk;
+  logic sel_load;
+
   tfec_cg u_cg_rctl (
     .clk  (clk),
-    .en   (rst | rd_busy | full[0] | full[1] | wr_end),
+    .en   (rst | rd_busy | full[0] | full[1]),
     .te   (scan_en),
     .gclk (rctl_clk)
   );
 
-  always_ff @(posedge rctl_clk) begin
+  tfec_cg u_cg_rblk (
+    .clk  (clk),
+    .en   (rst | rd_start | (rd_busy & beat_end) | wr_end | sel_load),
+    .te   (scan_en),
+    .gclk (rblk_clk)
+  );
+
+  always_ff @(posedge rblk_clk) begin
     if (rst) begin
       full     <= 2'b00;
       rd_busy  <= 1'b0;
       rd_grp   <= 1'b0;
       rd_pref  <= 1'b0;
       rd_cw    <= '0;
-      rd_beat  <= '0;
-      rd_phase <= 3'b100;
-      rd_macro <= 3'b001;
-      rd_addr  <= '0;
+      sel_load <= 1'b0;
     end else begin
+      sel_load <= rd_start | (rd_busy & beat_end);
+
       for (int g = 0; g < 2; g++) begin
         if (wr_end & (wr_blk == 1'(g))) begin
           full[g] <= 1'b1;
@@ -266,17 +301,30 @@ module tfec_dintl (
       end
 
       if (rd_start) begin
-        rd_busy  <= 1'b1;
-        rd_grp   <= start_grp;
-        rd_pref  <= ~start_grp;
-        rd_cw    <= '0;
+        rd_busy <= 1'b1;
+        rd_grp  <= start_grp;
+        rd_pref <= ~start_grp;
+        rd_cw   <= '0;
+      end else if (rd_busy & beat_end) begin
+        rd_busy <= (rd_cw != 4'd15);
+        rd_cw   <= rd_cw + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge rctl_clk) begin
+    if (rst) begin
+      rd_beat  <= '0;
+      rd_phase <= 3'b100;
+      rd_macro <= 3'b001;
+      rd_addr  <= '0;
+    end else begin
+      if (rd_start) begin
         rd_beat  <= '0;
         rd_phase <= 3'b100;
         rd_macro <= 3'b001;
         rd_addr  <= '0;
       end else if (rd_busy & beat_end) begin
-        rd_busy  <= (rd_cw != 4'd15);
-        rd_cw    <= rd_cw + 4'd1;
         rd_beat  <= '0;
         rd_phase <= 3'b100;
         rd_macro <= next_upper ? 3'b100 : 3'b001;
@@ -321,6 +369,8 @@ module tfec_dintl (
     end
   end
 
+  logic         sel_clk;
+
   tfec_cg u_cg_dstage (
     .clk  (clk),
     .en   (rst | rd_busy | d_valid),
@@ -328,11 +378,21 @@ module tfec_dintl (
     .gclk (dstage_clk)
   );
 
-  // the upper row goes to macro (t + 2) mod 3, that is i when t mod 3 = i + 1
+  // the select registers beside the six macros change once a codeword
+  tfec_cg u_cg_sel (
+    .clk  (clk),
+    .en   (rst | sel_load),
+    .te   (scan_en),
+    .gclk (sel_clk)
+  );
+
+  // the lower row goes to macro t mod 3 and the upper row to macro (t + 2) mod 3, that is i
+  // when t mod 3 = i + 1; a pair's write data is held at zero outside its write
   for (genvar i = 0; i < 3; i++) begin : g_pair
     tfec_dintl_wdata u_wdata (
-      .clk        (wctl_clk),
-      .upper_next (wr_rem_next[(i + 1) % 3]),
+      .clk        (wptr_clk),
+      .lower_next (staging_full & wr_rem_next[i]),
+      .upper_next (staging_full & wr_rem_next[(i + 1) % 3]),
       .row_lower  (row_lower),
       .row_upper  (row_upper),
       .wd         (pair_wd[i])
@@ -373,7 +433,7 @@ module tfec_dintl (
     );
 
     tfec_dintl_rdsel u_rdsel (
-      .clk      (dstage_clk),
+      .clk      (sel_clk),
       .sel_next (sel_next),
       .rd       (rd[239:0]),
       .symbols  (macro_symbols[n])

@@ -1,3 +1,6 @@
+// tfec_front: front end. Line input flops, block lock state machine (HUNT, PRE1, PRE2,
+// LOCKED), 64-beat gap rule, block-start prediction that opens the intake on the predicted
+// start, beat and word counters, and the word framing of each accepted beat.
 module tfec_front (
   input  logic        clk,
   input  logic        rst,
@@ -114,6 +117,7 @@ module tfec_front (
   logic count_clk;
   logic gap_clk;
   logic block_clk;
+  logic word_clk;
 
   tfec_cg u_cg_data (
     .clk  (clk),
@@ -131,7 +135,7 @@ module tfec_front (
 
   tfec_cg u_cg_gap (
     .clk  (clk),
-    .en   (rst | (state == LOCKED) | lock_loss_q),
+    .en   (rst | (gap != 7'd0) | ((state == LOCKED) & ~in_valid)),
     .te   (scan_en),
     .gclk (gap_clk)
   );
@@ -141,6 +145,14 @@ module tfec_front (
     .en   (rst | fe_valid | fe_drop),
     .te   (scan_en),
     .gclk (block_clk)
+  );
+
+  // word, slot and block parity move once a word
+  tfec_cg u_cg_word (
+    .clk  (clk),
+    .en   (rst | fe_drop | (fe_valid & (fe_wend | fe_last))),
+    .te   (scan_en),
+    .gclk (word_clk)
   );
 
   // pins
@@ -203,36 +215,45 @@ module tfec_front (
     end
   end
 
-  // word and slot counters of the accepted block
+  // byte count of the accepted block's current word
   always_ff @(posedge block_clk) begin
     if (rst) begin
       word_byte <= 8'd0;
-      word      <= 7'd0;
-      slot      <= 3'd0;
-      blk       <= 1'b0;
       in_block  <= 1'b0;
     end else if (fe_drop) begin
-      // a word that had started keeps its slot
       word_byte <= 8'd0;
-      word      <= 7'd0;
-      if (word_byte != 8'd0) begin
-        slot <= slot + 3'd1;
-      end
-      in_block <= 1'b0;
+      in_block  <= 1'b0;
     end else if (fe_last) begin
       word_byte <= 8'd0;
-      word      <= 7'd0;
-      slot      <= slot + 3'd1;
-      blk       <= ~blk;
       in_block  <= 1'b0;
     end else if (fe_wend) begin
       word_byte <= word_byte - 8'd251;
-      word      <= word + 7'd1;
-      slot      <= slot + 3'd1;
       in_block  <= 1'b1;
     end else begin
       word_byte <= word_byte + 8'd5;
       in_block  <= 1'b1;
+    end
+  end
+
+  // word and slot counters of the accepted block
+  always_ff @(posedge word_clk) begin
+    if (rst) begin
+      word <= 7'd0;
+      slot <= 3'd0;
+      blk  <= 1'b0;
+    end else if (fe_drop) begin
+      // a word that had started keeps its slot
+      word <= 7'd0;
+      if (word_byte != 8'd0) begin
+        slot <= slot + 3'd1;
+      end
+    end else if (fe_last) begin
+      word <= 7'd0;
+      slot <= slot + 3'd1;
+      blk  <= ~blk;
+    end else begin
+      word <= word + 7'd1;
+      slot <= slot + 3'd1;
     end
   end
 

@@ -1,3 +1,7 @@
+// tfec_ibuf: inner buffer. Writes the information part of each inner word into the 64x256
+// SRAM, keeps each slot's outcome (zero syndromes or an error record), reads the words back in
+// order, inverts the recorded bits, drops parity and fill, and streams the block's information
+// bits in 40-bit chunks with each word's flag.
 module tfec_ibuf (
   input  logic         clk,
   input  logic         rst,
@@ -101,7 +105,11 @@ module tfec_ibuf (
 
   logic prev_clk;
   logic wctl_clk;
+  logic wrow_clk;
   logic wa_clk [5];
+  logic block_open;
+
+  assign block_open = store & (wwin == 6'd0) & (fe_word == 7'd0);
 
   tfec_cg u_cg_prev (
     .clk  (clk),
@@ -115,6 +123,14 @@ module tfec_ibuf (
     .en   (rst | fe_valid | fe_drop | flush_pend),
     .te   (scan_en),
     .gclk (wctl_clk)
+  );
+
+  // the row pointer moves once a row, the block rows once a block
+  tfec_cg u_cg_wrow (
+    .clk  (clk),
+    .en   (rst | row_write | block_open),
+    .te   (scan_en),
+    .gclk (wrow_clk)
   );
 
   for (genvar p = 0; p < 5; p++) begin : g_wa
@@ -143,10 +159,7 @@ module tfec_ibuf (
       wstart0      <= 1'b1;
       wblock0      <= 1'b1;
       wk           <= 3'd0;
-      wrow         <= 6'd0;
       flush_pend   <= 1'b0;
-      block_row[0] <= 6'd0;
-      block_row[1] <= 6'd0;
     end else begin
       if (fe_drop) begin
         wshift  <= SHIFT_40;
@@ -166,13 +179,7 @@ module tfec_ibuf (
         end
       end
 
-      // a block's first window opens a row
-      if (store & (wwin == 6'd0) & (fe_word == 7'd0)) begin
-        block_row[fe_blk] <= wrow;
-      end
-
       if (row_write) begin
-        wrow       <= wrow + 6'd1;
         wk         <= 3'd0;
         flush_pend <= 1'b0;
       end else if (fe_drop) begin
@@ -181,6 +188,23 @@ module tfec_ibuf (
         flush_pend <= 1'b1;
       end else if (store) begin
         wk <= wk + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge wrow_clk) begin
+    if (rst) begin
+      wrow         <= 6'd0;
+      block_row[0] <= 6'd0;
+      block_row[1] <= 6'd0;
+    end else begin
+      // a block's first window opens a row
+      if (block_open) begin
+        block_row[fe_blk] <= wrow;
+      end
+
+      if (row_write) begin
+        wrow <= wrow + 6'd1;
       end
     end
   end
@@ -240,7 +264,7 @@ module tfec_ibuf (
 
   tfec_cg u_cg_slot (
     .clk  (clk),
-    .en   (rst | fe_valid | fe_drop | is_valid | start | skip),
+    .en   (rst | start_at0 | start_mid | fe_drop | is_valid | start | skip),
     .te   (scan_en),
     .gclk (slot_clk)
   );
@@ -331,13 +355,14 @@ module tfec_ibuf (
     end
   end
 
-  // recorded positions inside window read_win: word byte - 5 read_win in 0 to 4
+  // recorded positions inside window read_win: word byte - 5 read_win in 0 to 4.
+  // An unused entry subtracts zero, so its subtractor does not toggle with read_byte.
   always_comb begin
     flip = '0;
     for (int e = 0; e < 8; e++) begin
       logic [7:0] distance;
       logic       hit;
-      distance = fix_pos[11*e+3 +: 8] - read_byte;
+      distance = fix_pos[11*e+3 +: 8] - (read_byte & {8{fix_en[e]}});
       hit      = fix_en[e] & (distance < 8'd5);
       for (int j = 0; j < 40; j++) begin
         if (hit & (distance[2:0] == 3'(j / 8)) & (fix_pos[11*e +: 3] == 3'(j % 8))) begin
@@ -388,11 +413,30 @@ module tfec_ibuf (
   logic fix_clk;
   logic w1_clk;
 
+  logic word_clk;
+  logic fetch_clk;
+
+  // the window counters move every cycle of a read-back, the word state once a word and the
+  // fetch state once a row
   tfec_cg u_cg_read (
     .clk  (clk),
-    .en   (rst | reading | start | skip | fetch_pend | w1_valid | fe_drop | row_write),
+    .en   (rst | reading | start | fetch_pend | w1_valid),
     .te   (scan_en),
     .gclk (read_clk)
+  );
+
+  tfec_cg u_cg_word (
+    .clk  (clk),
+    .en   (rst | start | skip | abort | last_consume),
+    .te   (scan_en),
+    .gclk (word_clk)
+  );
+
+  tfec_cg u_cg_fetch (
+    .clk  (clk),
+    .en   (rst | ram_read | fetch_pend | row_write),
+    .te   (scan_en),
+    .gclk (fetch_clk)
   );
 
   tfec_cg u_cg_row (
@@ -418,24 +462,80 @@ module tfec_ibuf (
 
   always_ff @(posedge read_clk) begin
     if (rst) begin
-      head       <= 3'd0;
-      reading    <= 1'b0;
       read_row   <= 6'd0;
       read_k     <= 3'd0;
       read_win   <= 6'd0;
-      read_last  <= LAST_WIN;
-      read_word  <= 7'd0;
       read_byte  <= 8'd0;
-      read_blk   <= 1'b0;
-      read_open  <= 1'b0;
       fetch_pend <= 1'b0;
-      fetch_row  <= 6'd0;
-      row_tag    <= 6'd0;
-      row_ok     <= 1'b0;
-      spare_ok   <= 1'b0;
       w1_valid   <= 1'b0;
     end else begin
       fetch_pend <= ram_read;
+      w1_valid   <= consume;
+
+      if (consume) begin
+        read_win  <= read_win + 6'd1;
+        read_byte <= read_byte + 8'd5;
+        if (read_k == 3'd5) begin
+          read_k   <= 3'd0;
+          read_row <= read_row + 6'd1;
+        end else begin
+          read_k <= read_k + 3'd1;
+        end
+      end
+
+      if (start) begin
+        read_win  <= 6'd0;
+        read_byte <= 8'd0;
+        if (slot_first[head]) begin
+          read_row <= block_row[slot_blk[head]];
+          read_k   <= 3'd0;
+        end
+      end
+    end
+  end
+
+  // once a word
+  always_ff @(posedge word_clk) begin
+    if (rst) begin
+      head      <= 3'd0;
+      reading   <= 1'b0;
+      read_last <= LAST_WIN;
+      read_word <= 7'd0;
+      read_blk  <= 1'b0;
+      read_open <= 1'b0;
+    end else begin
+      if (abort) begin
+        reading   <= 1'b0;
+        read_open <= 1'b0;
+      end else if (start) begin
+        reading   <= 1'b1;
+        read_word <= next_word;
+        read_last <= (next_word == WORD_83) ? LAST_WIN83 : LAST_WIN;
+        if (slot_first[head]) begin
+          read_blk  <= slot_blk[head];
+          read_open <= 1'b1;
+        end
+      end else if (last_consume) begin
+        reading <= 1'b0;
+        if (read_word == WORD_83) begin
+          read_open <= 1'b0;
+        end
+      end
+
+      if (start | skip) begin
+        head <= head + 3'd1;
+      end
+    end
+  end
+
+  // once a row
+  always_ff @(posedge fetch_clk) begin
+    if (rst) begin
+      fetch_row <= 6'd0;
+      row_tag   <= 6'd0;
+      row_ok    <= 1'b0;
+      spare_ok  <= 1'b0;
+    end else begin
       if (ram_read) begin
         fetch_row <= fetch_target;
       end
@@ -452,46 +552,6 @@ module tfec_ibuf (
         if (wrow == row_tag - 6'd1) begin
           spare_ok <= 1'b0;
         end
-      end
-
-      w1_valid <= consume;
-
-      if (consume) begin
-        read_win  <= read_win + 6'd1;
-        read_byte <= read_byte + 8'd5;
-        if (read_k == 3'd5) begin
-          read_k   <= 3'd0;
-          read_row <= read_row + 6'd1;
-        end else begin
-          read_k <= read_k + 3'd1;
-        end
-      end
-
-      if (abort) begin
-        reading   <= 1'b0;
-        read_open <= 1'b0;
-        w1_valid  <= 1'b0;
-      end else if (start) begin
-        reading   <= 1'b1;
-        read_win  <= 6'd0;
-        read_byte <= 8'd0;
-        read_word <= next_word;
-        read_last <= (next_word == WORD_83) ? LAST_WIN83 : LAST_WIN;
-        if (slot_first[head]) begin
-          read_row  <= block_row[slot_blk[head]];
-          read_k    <= 3'd0;
-          read_blk  <= slot_blk[head];
-          read_open <= 1'b1;
-        end
-      end else if (last_consume) begin
-        reading <= 1'b0;
-        if (read_word == WORD_83) begin
-          read_open <= 1'b0;
-        end
-      end
-
-      if (start | skip) begin
-        head <= head + 3'd1;
       end
     end
   end

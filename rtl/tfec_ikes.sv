@@ -1,3 +1,5 @@
+// tfec_ikes: inner key equation. Simplified inversionless Berlekamp-Massey for binary BCH,
+// t = 8: eight iterations of two cycles each, fixed latency of 17 cycles.
 module tfec_ikes (
   input  logic        clk,
   input  logic        rst,

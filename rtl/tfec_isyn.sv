@@ -1,3 +1,5 @@
+// tfec_isyn: inner syndromes S1, S3, ..., S15 of each BCH(2047,1959) word over GF(2^11),
+// 40 line bits a cycle, the word realigned to start at bit 0.
 module tfec_isyn (
   input  logic        clk,
   input  logic        rst,
@@ -127,6 +129,7 @@ module tfec_isyn (
   logic prev_clk;
   logic acc_clk;
   logic ctl_clk;
+  logic end_clk;
   logic out_clk;
 
   tfec_cg u_cg_prev (
@@ -148,6 +151,13 @@ module tfec_isyn (
     .en   (rst | fe_valid | fe_drop | finish | is_valid),
     .te   (scan_en),
     .gclk (ctl_clk)
+  );
+
+  tfec_cg u_cg_end (
+    .clk  (clk),
+    .en   (rst | (fe_valid & fe_wend)),
+    .te   (scan_en),
+    .gclk (end_clk)
   );
 
   tfec_cg u_cg_out (
@@ -186,13 +196,11 @@ module tfec_isyn (
     end
   end
 
-  always_ff @(posedge ctl_clk) begin
-    if (fe_valid & fe_wend) begin
-      tail        <= tail_bits;
-      finish_slot <= fe_wslot;
-      finish_word <= fe_word;
-      finish_blk  <= fe_blk;
-    end
+  always_ff @(posedge end_clk) begin
+    tail        <= tail_bits;
+    finish_slot <= fe_wslot;
+    finish_word <= fe_word;
+    finish_blk  <= fe_blk;
   end
 
   always_ff @(posedge out_clk) begin

@@ -1,3 +1,5 @@
+// tfec_obuf: outer buffer. Circular buffer of 128 rows over two 64x256 macros holding every
+// deinterleaver beat of the codewords in flight, read back in order by the output unit.
 module tfec_obuf (
   input  logic        clk,
   input  logic        rst,
@@ -152,13 +154,35 @@ module tfec_obuf (
     .gclk (ctl_gclk)
   );
 
+  // the row pointers move once a row
+  logic ptr_gclk;
+
+  tfec_cg u_cg_ptr (
+    .clk  (clk),
+    .en   (rst | wreq | load),
+    .te   (scan_en),
+    .gclk (ptr_gclk)
+  );
+
+  always_ff @(posedge ptr_gclk) begin
+    if (rst) begin
+      wrow <= '0;
+      rrow <= '0;
+    end else begin
+      if (wreq) begin
+        wrow <= wrow + 7'd1;
+      end
+      if (load) begin
+        rrow <= rrow + 7'd1;
+      end
+    end
+  end
+
   always_ff @(posedge ctl_gclk) begin
     if (rst) begin
       wslot <= '0;
       wreq <= 1'b0;
-      wrow <= '0;
       used <= '0;
-      rrow <= '0;
       rdv <= 1'b0;
       rcnt <= '0;
       rb <= '0;
@@ -167,13 +191,9 @@ module tfec_obuf (
       if (dr_valid) begin
         wslot <= ((wslot == 3'd5) | dr_last) ? 3'd0 : wslot + 3'd1;
       end
-      if (wreq) begin
-        wrow <= wrow + 7'd1;
-      end
       used <= used + 8'(wreq) - 8'(load);
       rdv <= issue | (rdv & ~load & ~clobber);
       if (load) begin
-        rrow <= rrow + 7'd1;
         rcnt <= rd_row[249:247] + 3'd1;
         rb <= '0;
       end else if (take) begin

@@ -97,7 +97,8 @@ module tfec_okes (
   logic gclk_array;
   logic gclk_theta;
 
-  assign en_ctl     = rst | os_valid | oe_valid | busy | syn_pending | locator_pending | skip | ok_valid;
+  // a half that is pending only waits for the other valid, so the control holds meanwhile
+  assign en_ctl     = rst | os_valid | oe_valid | busy | start | ok_valid;
   assign en_syn     = rst | take_syn | (state == PREP) | (state == OMEGA);
   assign en_locator = rst | take_locator | start | (state == HORNER);
   assign en_array   = rst | start | (state == HORNER) | (state == RIBM) | (state == PREP) | (state == OMEGA);

@@ -1,3 +1,5 @@
+// tfec_osyn: outer syndromes S0 to S15 of each RS(1023,1007) codeword over GF(2^10),
+// four symbols a cycle.
 module tfec_osyn (
   input  logic         clk,
   input  logic         rst,
@@ -31,6 +33,7 @@ module tfec_osyn (
 
   logic         acc_clk;
   logic         ctl_clk;
+  logic         last_clk;
   logic [15:0]  zero_next;
   logic [15:0]  zero;
 
@@ -39,6 +42,14 @@ module tfec_osyn (
     .en   (rst | dr_valid),
     .te   (scan_en),
     .gclk (acc_clk)
+  );
+
+  // the zero flags and codeword fields are used only with the codeword's last beat
+  tfec_cg u_cg_last (
+    .clk  (clk),
+    .en   (rst | (dr_valid & dr_last)),
+    .te   (scan_en),
+    .gclk (last_clk)
   );
 
   tfec_cg u_cg_ctl (
@@ -69,7 +80,7 @@ module tfec_osyn (
     assign os_syn[10*i +: 10] = acc;
   end
 
-  always_ff @(posedge acc_clk) begin
+  always_ff @(posedge last_clk) begin
     zero    <= zero_next;
     os_cw   <= dr_cw;
     os_blk  <= dr_blk;

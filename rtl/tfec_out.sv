@@ -1,3 +1,6 @@
+// tfec_out: output unit. Takes each codeword's decision in order, reads the codeword from the
+// outer buffer, adds the errata values, and packs the information symbols four a client beat,
+// continuous over the block, with block start and uncorrectable flags.
 module tfec_out (
   input  logic         clk,
   input  logic         rst,
@@ -196,6 +199,48 @@ module tfec_out (
     .gclk (ctl_gclk)
   );
 
+  // errata pointers and counts move only while a list is applied, the decision once a codeword
+  logic fix_gclk;
+
+  tfec_cg u_cg_fix (
+    .clk  (clk),
+    .en   (rst | start | (take & ((list_cnt != 5'd0) | ob_last))),
+    .te   (scan_en),
+    .gclk (fix_gclk)
+  );
+
+  always_ff @(posedge fix_gclk) begin
+    if (rst) begin
+      fixed_cnt <= '0;
+      list_cnt <= '0;
+      for (int b = 0; b < 4; b++) begin
+        bptr[b] <= '0;
+      end
+      out_stat_flag <= 1'b0;
+      out_stat_cnt <= '0;
+    end else begin
+      if (start) begin
+        fixed_cnt <= '0;
+        list_cnt <= hzero ? 5'd0 : el_cnt[5*hset +: 5];
+        for (int b = 0; b < 4; b++) begin
+          bptr[b] <= '0;
+        end
+      end else if (take) begin
+        fixed_cnt <= fixed_cnt + 5'(beat_fixed);
+        for (int b = 0; b < 4; b++) begin
+          if (hit[b]) begin
+            bptr[b] <= bptr[b] + 3'd1;
+          end
+        end
+      end
+
+      if (take & ob_last) begin
+        out_stat_flag <= cur_flag;
+        out_stat_cnt <= cur_flag ? 5'd0 : fixed_cnt + 5'(beat_fixed);
+      end
+    end
+  end
+
   always_ff @(posedge ctl_gclk) begin
     if (rst) begin
       dq_wp <= '0;
@@ -208,18 +253,11 @@ module tfec_out (
       cur_flag <= 1'b0;
       sob_pend <= 1'b0;
       blk_flag <= 1'b0;
-      fixed_cnt <= '0;
-      list_cnt <= '0;
-      for (int b = 0; b < 4; b++) begin
-        bptr[b] <= '0;
-      end
       el_free <= '0;
       client_valid <= 1'b0;
       client_sob <= 1'b0;
       client_uncorr <= 1'b0;
       out_stat_valid <= 1'b0;
-      out_stat_flag <= 1'b0;
-      out_stat_cnt <= '0;
       out_blk_done <= 1'b0;
       out_blk_uncorr <= 1'b0;
     end else begin
@@ -237,11 +275,6 @@ module tfec_out (
       if (start) begin
         run <= 1'b1;
         bidx <= '0;
-        fixed_cnt <= '0;
-        list_cnt <= hzero ? 5'd0 : el_cnt[5*hset +: 5];
-        for (int b = 0; b < 4; b++) begin
-          bptr[b] <= '0;
-        end
         cur_flag <= ~hzero & el_flag[hset];
         if (hcw == 4'd0) begin
           sob_pend <= 1'b1;
@@ -254,12 +287,6 @@ module tfec_out (
         end
       end else if (take) begin
         bidx <= bidx + 8'd1;
-        fixed_cnt <= fixed_cnt + 5'(beat_fixed);
-        for (int b = 0; b < 4; b++) begin
-          if (hit[b]) begin
-            bptr[b] <= bptr[b] + 3'd1;
-          end
-        end
         if (ob_last) begin
           run <= 1'b0;
         end
@@ -279,8 +306,6 @@ module tfec_out (
 
       // counters and block end
       out_stat_valid <= take & ob_last;
-      out_stat_flag <= cur_flag;
-      out_stat_cnt <= cur_flag ? 5'd0 : fixed_cnt + 5'(beat_fixed);
       out_blk_done <= emit & (cur_cw == 4'd15) & (bidx == 8'd251);
       out_blk_uncorr <= blk_flag;
     end
