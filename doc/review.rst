@@ -12,40 +12,42 @@ Design review
 =====  ===========================================  ==============================================  ==========
 id     finding                                      test or run                                     state
 =====  ===========================================  ==============================================  ==========
-DR-1   inner error record overwritten during        bench ``limits`` (back-to-back erroneous words, open
+DR-1   inner error record overwritten during        bench ``limits`` (back-to-back erroneous words, shown
        read-back                                    alternating clean and erroneous words) and
                                                     ``workload``: every word's correction and flag
                                                     checked through the client stream and counters
-DR-2   outer decision known only after the          bench ``limits`` (9 outer errors): every beat   open
+DR-2   outer decision known only after the          bench ``limits`` (9 outer errors): every beat   shown
        codeword left                                of the flagged codeword flagged and carrying
                                                     the received symbols
-DR-3   root clock gates stop the drain              bench ``ring`` and ``lock`` (port disable and    open
+DR-3   root clock gates stop the drain              bench ``ring`` and ``lock`` (port disable and    shown
                                                     lock loss mid-block: received blocks delivered,
                                                     partial block absent, outputs low after)
-DR-4   synchronous reset does not reach gated       bench ``reset`` (client_valid low from reset     open
+DR-4   synchronous reset does not reach gated       bench ``reset`` (client_valid low from reset     shown
        flops                                        release to the first block); gate-level runs
                                                     from all-ones and random starts (sign-off
                                                     gatesim)
-DR-5   intake opens at the wrong beat               bench ``lock`` (first block after lock decoded  open
+DR-5   intake opens at the wrong beat               bench ``lock`` (first block after lock decoded  shown
                                                     with no inner flag) and ``ring`` (re-enable
                                                     mid-block waits for the next start)
-DR-6   2t + e = 17 miscorrected without a flag      bench ``limits`` (13 + 2 flagged, 12 + 2        open
+DR-6   2t + e = 17 miscorrected without a flag      bench ``limits`` (13 + 2 flagged, 12 + 2        shown
                                                     corrected); 15 + 1, 14 + 1 and 16 + 0 in the
                                                     u_okes unit bench and the model tests (from the
                                                     line a flagged word erases 6, 7, 12 or 13
                                                     positions of a codeword, so e is 0, 6, 7, 12,
                                                     13 or over 16)
-DR-7   ``line_valid`` held low: no lock loss        bench ``gaps`` (short gaps decoded; a gap over  open
+DR-7   ``line_valid`` held low: no lock loss        bench ``gaps`` (short gaps decoded; a gap over  shown
                                                     64 beats drops the partial block, sets
                                                     ``alarm_lol``, held blocks delivered)
-DR-8   planned units exceed 50,000 cells            run: cell count per unit at the first           open
-                                                    synthesis against the budget (README)
-DR-9   inner Chien root recorder does not fit one   bench ``limits`` (8 errors in one 48-position   open
-       cycle                                        group); unit bench of u_ichien; placed timing
+DR-8   planned units exceed 50,000 cells            run: cell count per unit at the first           shown
+                                                    synthesis against the budget (report excerpt
+                                                    of the placement; CHIEN_P set to 42)
+DR-9   inner Chien root recorder does not fit one   bench ``limits`` (8 errors in one search group  shown
+       cycle                                        of 42 positions); unit bench of u_ichien; placed timing
                                                     with no recorder path over the period
-DR-10  hold on 2,400 SRAM inputs                    run: hold-buffer count after the clock tree     open
-                                                    and its repair (first routed layout)
-DR-11  north-east macro stack does not fit          run: first floorplan picture and global-route   open
+DR-10  hold on 2,400 SRAM inputs                    run: hold-buffer count after the clock tree     shown
+                                                    and its repair (180 on the first routed
+                                                    layout, 83 with the balanced tree)
+DR-11  north-east macro stack does not fit          run: first floorplan picture and global-route   shown
                                                     congestion map
 =====  ===========================================  ==============================================  ==========
 
@@ -55,14 +57,14 @@ Project reviews
 =====  ===========================================  ==============================================  ==========
 id     finding                                      test or run                                     state
 =====  ===========================================  ==============================================  ==========
-PR-1   a zero-syndrome word two words after an      design: the inner buffer copies each record at  open
+PR-1   a zero-syndrome word two words after an      design: the inner buffer copies each record at  shown
        erroneous one would overwrite its record     the start of the word's read-back; bench
        while it is read back (zero records are      ``limits`` alternating words
        written 1 cycle after the last beat)
-PR-2   a dropped block's parity must not take the   design: block parity counts completed blocks;   open
+PR-2   a dropped block's parity must not take the   design: block parity counts completed blocks;   shown
        deinterleaver group still being read         bench ``lock`` and ``ring`` (drop then next
                                                     block decoded)
-PR-3   an outer errata set could be rewritten       design: the output copies each list at the      open
+PR-3   an outer errata set could be rewritten       design: the output copies each list at the      shown
        while the output still reads it              codeword's start; bench ``workload``
 PR-4   clean-line power above 45% of full load:     run: ``make power`` on the routed netlist       miss
        the data path handles every bit at the       (61.9% after register-group gating; floor of
