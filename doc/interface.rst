@@ -11,33 +11,33 @@ Cycle counts are ``core_clk`` cycles unless a ``ring_clk`` cycle is named.
 Ports
 =====
 
-=========  ====================  =====  ==================================================  ===========================
-edge       port                  dir    meaning                                             timed against
-=========  ====================  =====  ==================================================  ===========================
-north      ``core_clk``          in     core clock, 930 ps (1.0755 GHz)                     -
-north      ``rst_n``             in     reset, active low, asynchronous at the pin          -
-west       ``line_data[39:0]``   in     line beat; bit 39 is first on the line              core_clk, input 420 ps
-west       ``line_valid``        in     the beat on ``line_data`` is valid                  core_clk, input 420 ps
-west       ``line_sob``          in     the valid beat is a block's first beat              core_clk, input 420 ps
-east       ``client_data[39:0]`` out    four payload symbols; bits 39:30 first              core_clk, output 465 ps
-east       ``client_valid``      out    the beat on ``client_data`` is valid                core_clk, output 465 ps
-east       ``client_sob``        out    the beat is a delivered block's first beat          core_clk, output 465 ps
-east       ``client_uncorr``     out    the beat holds a symbol of an uncorrectable         core_clk, output 465 ps
-                                        outer codeword
-north      ``ring_clk``          in     ring clock, 6.4 ns (156.25 MHz), asynchronous       -
-north      ``ring_in_data[7:0]`` in     ring byte from the previous node                    ring_clk, input 2.6 ns
-north      ``ring_in_frame``     in     the byte is a packet's first byte                   ring_clk, input 2.6 ns
-north      ``ring_out_data[7:0]`` out   ring byte to the next node                          ring_clk, output 2.6 ns
-north      ``ring_out_frame``    out    frame bit to the next node                          ring_clk, output 2.6 ns
-north      ``alarm_lol``         out    loss of lock: port enabled and not LOCKED           core_clk, output 510 ps
-north      ``alarm_uncorr``      out    the last delivered block held an uncorrectable      core_clk, output 510 ps
-                                        outer codeword
-north      ``scan_en``           in     scan shift enable                                   shift: 10 ns
-north      ``scan_mode``         in     scan mode: bypasses reset synchronisers, holds      shift: 10 ns
-                                        SRAM chip enables low
-north      ``scan_in[15:0]``     in     scan chain inputs, stitched in the layout           shift: 10 ns
-north      ``scan_out[15:0]``    out    scan chain outputs; tied low in the RTL             shift: 10 ns
-=========  ====================  =====  ==================================================  ===========================
+=========  =======================  =====  ==================================================  ===========================
+edge       port                     dir    meaning                                             timed against
+=========  =======================  =====  ==================================================  ===========================
+north      ``core_clk``             in     core clock, 930 ps (1.0755 GHz)                     -
+north      ``rst_n``                in     reset, active low, asynchronous at the pin          -
+west       ``line_data[39:0]``      in     line beat; bit 39 is first on the line              core_clk, input 420 ps
+west       ``line_valid``           in     the beat on ``line_data`` is valid                  core_clk, input 420 ps
+west       ``line_sob``             in     the valid beat is a block's first beat              core_clk, input 420 ps
+east       ``client_data[39:0]``    out    four payload symbols; bits 39:30 first              core_clk, output 465 ps
+east       ``client_valid``         out    the beat on ``client_data`` is valid                core_clk, output 465 ps
+east       ``client_sob``           out    the beat is a delivered block's first beat          core_clk, output 465 ps
+east       ``client_uncorr``        out    the beat holds a symbol of an uncorrectable         core_clk, output 465 ps
+                                           outer codeword
+north      ``ring_clk``             in     ring clock, 6.4 ns (156.25 MHz), asynchronous       -
+north      ``ring_in_data[7:0]``    in     ring byte from the previous node                    ring_clk, input 2.6 ns
+north      ``ring_in_frame``        in     the byte is a packet's first byte                   ring_clk, input 2.6 ns
+north      ``ring_out_data[7:0]``   out    ring byte to the next node                          ring_clk, output 2.6 ns
+north      ``ring_out_frame``       out    frame bit to the next node                          ring_clk, output 2.6 ns
+north      ``alarm_lol``            out    loss of lock: port enabled and not LOCKED           core_clk, output 510 ps
+north      ``alarm_uncorr``         out    the last delivered block held an uncorrectable      core_clk, output 510 ps
+                                           outer codeword
+north      ``scan_en``              in     scan shift enable                                   shift: 10 ns
+north      ``scan_mode``            in     scan mode: bypasses reset synchronisers, holds      shift: 10 ns
+                                           SRAM chip enables low
+north      ``scan_in[15:0]``        in     scan chain inputs, stitched in the layout           shift: 10 ns
+north      ``scan_out[15:0]``       out    scan chain outputs; tied low in the RTL             shift: 10 ns
+=========  =======================  =====  ==================================================  ===========================
 
 Every output comes from a flip-flop. ``client_valid``, ``client_sob`` and ``client_uncorr``
 are low in every cycle without a beat; ``client_data`` is then undefined.

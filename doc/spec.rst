@@ -102,17 +102,17 @@ Resets
 Crossings
 =========
 
-===================  ===========  ============================================================
-signal               direction    scheme
-===================  ===========  ============================================================
-port enable          ring to core level, ``tfec_sync2``
-snapshot request     ring to core toggle, ``tfec_sync2``, edge detected in the core
-snapshot done        core to ring toggle, ``tfec_sync2``, edge detected in the ring node
-status (4 bits)      core to ring levels, ``tfec_sync2`` each
-counter shadows      core to ring held stable between snapshots; read only while no snapshot is
-                                  busy (qualified by the synchronised done toggle)
-``rst_n``            pin          ``tfec_rstsync`` per domain
-===================  ===========  ============================================================
+===================  =============  ============================================================
+signal               direction      scheme
+===================  =============  ============================================================
+port enable          ring to core   level, ``tfec_sync2``
+snapshot request     ring to core   toggle, ``tfec_sync2``, edge detected in the core
+snapshot done        core to ring   toggle, ``tfec_sync2``, edge detected in the ring node
+status (4 bits)      core to ring   levels, ``tfec_sync2`` each
+counter shadows      core to ring   held stable between snapshots; read only while no snapshot is
+                                    busy (qualified by the synchronised done toggle)
+``rst_n``            pin            ``tfec_rstsync`` per domain
+===================  =============  ============================================================
 
 - Each crossing is bounded in the constraints by ``set_max_delay -ignore_clock_latency`` with
   ``set_false_path -hold``.

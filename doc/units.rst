@@ -208,7 +208,8 @@ Outer syndromes (``u_osyn``)
 ``os_valid``       1     a codeword's syndromes, at most 2 cycles after ``dr_last``
 ``os_syn``         160   S_i at [10i +: 10], S_i = r(β^i), r(x) = sum of r_j x^(1022-j), i = 0 to 15
 ``os_zero``        1     all sixteen zero
-``os_cw``, ``os_blk``    the codeword's index and block parity
+``os_cw``          4     the codeword's index
+``os_blk``         1     the codeword's block parity
 =================  ====  ======================================================================
 
 Outer erasures (``u_oera``)
@@ -243,7 +244,8 @@ from a register.
 ``ok_deg``         5     deg Ψ
 ``ok_fail``        1     e + 2(deg Ψ - e) > 16, or deg Ψ differs from the algorithm's register
                          length: uncorrectable
-``ok_cw``, ``ok_blk``    the codeword's index and block parity
+``ok_cw``          4     the codeword's index
+``ok_blk``         1     the codeword's block parity
 =================  ====  ======================================================================
 
 Outer Chien and Forney (``u_ochien``)
@@ -282,7 +284,10 @@ codeword and gives them back in order.
 ``ob_valid``       1     a beat is offered (same format as ``dr_sym``)
 ``ob_ready``       1     input: ``u_out`` takes the beat
 ``ob_sym``         40    the beat
-``ob_first``, ``ob_last``, ``ob_cw``, ``ob_blk``   as for ``dr_*``
+``ob_first``       1     as ``dr_first``
+``ob_last``        1     as ``dr_last``
+``ob_cw``          4     as ``dr_cw``
+``ob_blk``         1     as ``dr_blk``
 =================  ====  ======================================================================
 
 - Never full in operation (peak 98 rows in the unit bench); an assertion checks it.
