@@ -48,7 +48,10 @@ power from `make power` on the same routed netlist and its SPEF.
   - sign-off `record`: no `runs/signoff.csv` yet;
   - the first whole sign-off failed `structure` (16 scan outputs with a second, dead driver);
     the scan-stitching stage now removes those drivers, not yet re-run through the whole flow.
-- RTL freeze: not declared yet.
+- RTL freeze: commit `3a01919`. Outline from 56% utilisation at 1.6:1: core 283.392 x 177.120 um,
+  die 287.820 x 181.440 um. Cells: 50,196 synthesised (7,506 registers), 54,551 placed
+  (CHIEN_P = 42). After freeze an RTL change needs a reason from a report, a review or a failing
+  test, named in its commit.
 - The slice is flat: one level, so the flat timing is the level's own timing.
 
 ## Use
