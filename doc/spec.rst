@@ -193,23 +193,42 @@ Timing plan
 Cell budget
 ===========
 
-Synthesised cells at ``CHIEN_P`` = 48, per unit; measured figures are in the README.
+Synthesised cells per unit: the plan's line at ``CHIEN_P`` = 48, the corrected line, and the
+count of the frozen RTL at ``CHIEN_P`` = 42 (report excerpt of the placement). A unit more than 20%
+over the plan's line has its line corrected here with the reason.
 
-================  ======  ================  ======
-unit              cells   unit              cells
-================  ======  ================  ======
-``u_front``       600     ``u_osyn``        1,800
-``u_isyn``        3,500   ``u_oera``        800
-``u_ikes``        2,500   ``u_okes``        11,000
-``u_ichien``      15,000  ``u_ochien``      5,500
-``u_ibuf``        1,800   ``u_obuf``        1,500
-``u_dintl``       4,000   ``u_out``         800
-``u_regs``,       2,000   clock gates,      3,000
-``u_ring``                scan, repair
-================  ======  ================  ======
+================  ======  =========  ======  ===============================================================
+unit              plan    corrected  built   reason for a corrected line
+================  ======  =========  ======  ===============================================================
+``u_front``       600     600        312     -
+``u_isyn``        3,500   3,500      2,056   -
+``u_ikes``        2,500   4,800      4,809   two cycles an iteration need 13 GF(2^11) multipliers of about
+                                             214 cells each; 431 flops hold the syndrome ring and the
+                                             locator pair
+``u_ichien``      15,000  13,200     9,682   42 positions at about 230 cells each
+``u_ibuf``        1,800   4,200      4,145   890 flops: a 240-bit row register (the macro's read data is not
+                                             held across a write), 200 flops of write assembly, the record
+                                             copy; eight parallel correction decoders
+``u_dintl``       4,000   4,000      4,011   -
+``u_osyn``        1,800   1,800      1,612   -
+``u_oera``        800     1,300      1,263   the 170-bit locator register and two GF(2^10) multipliers are
+                                             about 680 cells; each QN-only flop needs an inverter
+``u_okes``        11,000  11,000     8,892   -
+``u_ochien``      5,500   7,600      7,590   two errata-list sets of 320 flops, a 24-entry root queue (504
+                                             flops and about 700 cells of selection), the pipelined inverse
+``u_obuf``        1,500   1,500      1,369   -
+``u_out``         800     2,500      2,435   the errata list copied at each codeword's start (320 flops and
+                                             its set select), four errata a beat without a stall, a
+                                             7-symbol packing window
+``u_regs``,       2,000   2,000      1,888   -
+``u_ring``
+top-level cells   -       -          123     -
+clock gates,      3,000   3,000      4,984   placed cells beyond the synthesised ones: clock tree, repair,
+scan, repair                                 hold and port buffers
+================  ======  =========  ======  ===============================================================
 
-Total about 54,000. A unit more than 20% over its line is redesigned, or its line corrected with
-the reason, before RTL freeze.
+Total: 50,187 synthesised and 55,171 placed, against about 50,000 planned. ``CHIEN_P`` is at the
+lowest accepted setting; the rest is the corrected lines above.
 
 Verification
 ============

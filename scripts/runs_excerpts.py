@@ -71,6 +71,17 @@ def layout_summary(commit):
     return out + layout + clocks
 
 
+def other_checks(commit):
+    out = header("Project checks: equivalence, power, gated flops, scan flush",
+                 "build/eq/summary.txt, build/power/final/power.rpt, the gated and scan-flush logs", commit)
+    out += "## Equivalence (make eqcheck)\n" + need("build/eq/summary.txt") + "\n"
+    out += "## Power (make power on the routed netlist with its SPEF)\n" + need("build/power/final/power.rpt") + "\n"
+    for title, log in (("Gated flops (make gated on the routed netlist)", "build/gated.log"),
+                       ("Scan flush (make scan-flush on the routed netlist)", "build/scan/flush.log")):
+        out += f"## {title}\n" + need(log) + "\n"
+    return out
+
+
 def signoff_summary(folder, commit):
     report = json.loads(need(Path(folder) / "report.json"))
     out = header("Sign-off: verdict, checks, figures", Path(folder) / "report.json", commit)
@@ -80,7 +91,7 @@ def signoff_summary(folder, commit):
         passed = sum(1 for item in items if item.get("status") == "pass")
         out += f"{check.get('status', '?'):8s} {name:12s} {passed} of {len(items)} items passed\n"
         for item in items:
-            if item.get("status") not in ("pass",):
+            if name == "slack" or item.get("status") not in ("pass",):
                 out += f"         {item.get('status')} {item.get('name')}: {item.get('text', '')}\n"
         for note in check.get("notes", []):
             out += f"         note: {note}\n"
@@ -95,6 +106,7 @@ def main():
     parser.add_argument("--signoff", help="a sign-off run's folder")
     parser.add_argument("--commit", help="the commit the reports come from")
     parser.add_argument("--layout", action="store_true", help="also the routed layout's reports")
+    parser.add_argument("--checks", action="store_true", help="also equivalence, power, gated flops, scan flush")
     args = parser.parse_args()
     commit = args.commit or subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True,
                                            text=True, check=True).stdout.strip()
@@ -104,6 +116,8 @@ def main():
     (runs / "place-summary.txt").write_text(placement_summary(commit))
     if args.layout:
         (runs / "layout-summary.txt").write_text(layout_summary(commit))
+    if args.checks:
+        (runs / "checks-summary.txt").write_text(other_checks(commit))
     if args.signoff:
         (runs / "signoff-summary.txt").write_text(signoff_summary(args.signoff, commit))
 

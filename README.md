@@ -9,49 +9,55 @@ decoder with erasures, and a ring node with correction counters. It is hardened 
 
 ## Targets and results
 
-Figures from the layout of commit `3d34570` (CHIEN_P = 42) and the whole sign-off run on it
-(`runs/signoff-summary.txt`, verdict FAIL on two items, both since mended in the flow, see Status);
-power from `make power` on the same routed netlist and its SPEF.
+Figures from the layout built from commit `3a01919` (the RTL freeze; CHIEN_P = 42) and the whole
+sign-off run on it, verdict **SIGNOFF PASS** (`runs/signoff-summary.txt`, `runs/signoff.csv`);
+layout and clock figures from `runs/layout-summary.txt`; power, gated flops, equivalence and scan
+flush from `runs/checks-summary.txt` (`make power` on the routed netlist with its SPEF).
 
 | target | requirement | result |
 |---|---|---|
-| core clock at SS, setup with 5% OCV | 930 ps | +67.9 ps worst setup slack (func, SS) |
-| hold at SS and FF | no violation | +1.6 ps worst (func, FF); 180 hold buffers |
+| core clock at SS, setup with 5% OCV | 930 ps | +70.0 ps worst setup slack (func, SS) |
+| hold at SS and FF | no violation | +1.1 ps worst (FF), +15.9 ps (SS); 55 hold buffers |
 | line input / client output / alarm output delay | 420 / 465 / 510 ps | met (sign-off slack, sdc, clocks) |
 | ring input and output delay | 2.6 ns | met |
-| cells | about 50,000 | 49,915 synthesised, 55,240 placed (CHIEN_P = 42, the nearest setting) |
+| scan shift | 100 MHz | met (shift mode at SS, TT, FF) |
+| cells | about 50,000 | 50,187 synthesised, 55,171 placed (CHIEN_P = 42, the nearest setting) |
 | outline | rectangle 1.6:1, fixed at RTL freeze | core 283.392 x 177.120 um, die 287.820 x 181.440 um |
-| starting utilisation | 56% | 55.9% (plan's definition); 56.9% routed |
-| SLVT share | at most 28% | 2.3% |
-| flops behind clock gates | at least 90% | 99.4% (7,454 of 7,502) |
-| idle power (no lock) | at most 15% of full load | 9.2% (1.153 of 12.536 mW) |
-| clean power (BER 1e-6) | at most 45% of full load | **64.3% (8.054 of 12.536 mW): open** |
-| static IR drop | 2% per rail | pass (sign-off ir, pins on M9) |
+| starting utilisation | 56% | 55.9% (plan's definition); 56.8% routed |
+| SLVT share | at most 28% | 5.0% (2,766 of 55,171) |
+| flops behind clock gates | at least 90% | 99.4% (7,458 of 7,506) |
+| idle power (no lock) | at most 15% of full load | 9.3% (1.067 of 11.470 mW) |
+| clean power (BER 1e-6) | at most 45% of full load | **61.9% (7.104 of 11.470 mW): missed** |
+| static IR drop | 2% per rail | pass (sign-off ir, fed at the M9 pins) |
 | throughput | at least 40.0 Gb/s | 40.281 Gb/s (bench workload) |
-| register skew at SS | at most 40 ps (plan) | **45.2 ps: open** (36.4 TT, 31.5 FF) |
-| clock insertion at SS | about 350 ps (plan) | 226.9 ps |
-| SRAM clock pins ahead of registers | about 50 ps (plan) | 48 to 57 ps at SS |
+| register skew at SS | at most 40 ps (plan) | 17.4 ps (14.9 TT, 16.3 FF) |
+| clock insertion at SS | about 350 ps (plan) | 215.2 ps |
+| SRAM clock pins ahead of registers | about 50 ps (plan) | 36 to 60 ps at SS |
 | DRC, LVS, routing | clean | pass (0 router markers, overflow 0) |
-| coverage | 90% lines and branches | 99.7% lines, 97.5% branches |
+| equivalence | netlists equal to the RTL | synthesised and routed proved (eqcheck, scan held off) |
+| coverage | 90% lines and branches | 99.7% lines, 97.3% branches |
 | mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 |
 
 ## Status
 
 - Closed: full-size RTL of every unit with unit benches; bit-accurate model with tests; slice
   bench (nine runs) with coverage and mutants at their bars; constraints for both modes; the flow
-  from synthesis to GDS and hand-off views; scan chains stitched and flushed; sign-off function,
-  logic, timing, layout and deck checks pass on the first routed layout.
+  from synthesis to GDS and hand-off views; scan chains stitched and flushed; clock trees with the
+  SRAM clocks 50 ps early; the whole sign-off passes on the routed layout in both modes at every
+  corner (SIGNOFF PASS, no pending row).
 - Open:
-  - clean-line power at 64.3% of full load against 45% (the data path that handles every bit
-    draws the same power clean as at full load; clock tree 3.2 mW of the 8.1 mW);
-  - register skew at SS 45.2 ps against the plan's 40 ps;
-  - sign-off `record`: no `runs/signoff.csv` yet;
-  - the first whole sign-off failed `structure` (16 scan outputs with a second, dead driver);
-    the scan-stitching stage now removes those drivers, not yet re-run through the whole flow.
+  - clean-line power at 61.9% of full load against 45%. The data path that handles every bit
+    draws the same power clean as at full load. Register-group gating took it from 64.3%; the
+    clock tree (0.84 mW), the syndromes of every bit (1.87 mW) and the line-rate data registers
+    (2.05 mW) alone set a floor near 52% for this architecture, so the target needs fewer
+    line-rate register stages (review table, PR-4).
+  - hold slack at FF is +1.1 ps: met, with little margin.
+  - cells: 55,171 placed against about 50,000, with CHIEN_P at its lowest accepted setting.
+    u_ikes, u_ibuf, u_oera, u_ochien and u_out are more than 20% over the plan's lines; the
+    specification corrects those lines with their reasons (section "Cell budget").
 - RTL freeze: commit `3a01919`. Outline from 56% utilisation at 1.6:1: core 283.392 x 177.120 um,
-  die 287.820 x 181.440 um. Cells: 50,196 synthesised (7,506 registers), 54,551 placed
-  (CHIEN_P = 42). After freeze an RTL change needs a reason from a report, a review or a failing
-  test, named in its commit.
+  die 287.820 x 181.440 um. Cells: 50,187 synthesised, 55,171 placed (CHIEN_P = 42). After freeze
+  an RTL change needs a reason from a report, a review or a failing test, named in its commit.
 - The slice is flat: one level, so the flat timing is the level's own timing.
 
 ## Use
