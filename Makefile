@@ -315,3 +315,13 @@ gated: $(GATED_NETLIST)
 eqcheck: $(BUILD)/synth/$(TOP).v $(BUILD)/final/$(TOP).odb
 	python3 scripts/eqcheck.py --synth $(BUILD)/synth/$(TOP).v --stages $(BUILD)/synth/stages \
 	  --routed $(BUILD)/final/$(TOP).v --out build/eq --threads 8
+
+# every result from the committed files: the layout and its views, the clock reports, equivalence,
+# scan flush, gated-flop share and the three power runs on the routed netlist. The power step
+# fails while clean-line power stays over its limit; its report stands in build/power/final.
+.PHONY: results
+results: all layout views clocks
+	$(MAKE) eqcheck
+	$(MAKE) scan-flush SCAN_NETLIST=$(BUILD)/final/$(TOP).v 2>&1 | tee build/scan/flush.log
+	$(MAKE) gated GATED_NETLIST=$(BUILD)/final/$(TOP).v 2>&1 | tee build/gated.log
+	$(MAKE) power POWER_DEF=$(BUILD)/final/$(TOP).def POWER_SPEF=$(BUILD)/final/$(TOP).spef

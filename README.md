@@ -66,15 +66,17 @@ flush from `runs/checks-summary.txt` (`make power` on the routed netlist with it
 |---|---|
 | `make ci` | the test command: model tests, unit benches, scan-flush test, sign-off function checks (design, bench, coverage, mutants), placement and the early sign-off checks |
 | `make all` | synthesis to placement, with picture and reports |
-| `make layout` | clock trees, routing, GDS, hand-off views and the layout report |
+| `make results` | every result: layout, views, clock reports, equivalence, scan flush, gated flops, power |
+| `make layout` | clock trees, routing, GDS and the layout report |
 | `make power` | idle, clean and full-load power from gate-level bench runs; ratios |
 | `make gated` | the share of flip-flops behind clock gates |
 | `make scan-flush` | shifts patterns through the 16 scan chains of a netlist |
 | `scripts/run_bench.sh` | builds the slice bench in Verilator and runs its nine runs |
 | `signoff run signoff/tfec_slice.toml` | the sign-off; only SIGNOFF PASS is signed off |
 
-`build/` holds every result and is not committed; one command (`make layout`) rebuilds it from the
-committed files.
+`build/` holds every result and is not committed; one command, `make results`, rebuilds them all
+from the committed files (it ends non-zero while clean-line power misses its limit).
+`scripts/runs_excerpts.py` then writes the excerpts under `runs/`.
 
 ## Tools
 
