@@ -87,7 +87,7 @@ Project reviews
      - shown
    * - PR-4
      - clean-line power above 45% of full load: the data path handles every bit at the same cost clean as at full load
-     - run: ``make power`` on the routed netlist (61.9% after register-group gating; floor of about 52% from the clock tree, the syndromes of every bit and the line-rate registers)
+     - run: ``make power`` on the routed netlist. Three attempts: (1) register-group gating in the data-path units, 64.3% to 61.9%, adopted; (2) clock-tree skew bound 20 to 25 ps, tree buffers 477 to 275, 61.4% on a private routed build, not adopted because one register clock pin then breaks the 60 ps clock-slew limit at TT; (3) timing-driven global placement without its own repair, no gain (placement repair adds the same 2,300 buffers back). Limit: the clock tree, the syndromes of every bit and the line-rate data registers draw about 52% of full load at any error rate, and the cells outside the units are 2.4 mW of the 7.1 mW clean, so no layout change reaches 45%; the target needs fewer line-rate register stages in the RTL
      - miss
 
 Surviving mutants

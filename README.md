@@ -46,11 +46,13 @@ flush from `runs/checks-summary.txt` (`make power` on the routed netlist with it
   SRAM clocks 50 ps early; the whole sign-off passes on the routed layout in both modes at every
   corner (SIGNOFF PASS, no pending row).
 - Open:
-  - clean-line power at 61.9% of full load against 45%. The data path that handles every bit
-    draws the same power clean as at full load. Register-group gating took it from 64.3%; the
-    clock tree (0.84 mW), the syndromes of every bit (1.87 mW) and the line-rate data registers
-    (2.05 mW) alone set a floor near 52% for this architecture, so the target needs fewer
-    line-rate register stages (review table, PR-4).
+  - clean-line power at 61.9% of full load against 45%, after three attempts (review table,
+    PR-4): register-group gating (64.3% to 61.9%, adopted), a looser clock-tree skew bound (61.4%
+    on a private build, not adopted: one clock pin breaks the clock-slew limit at TT), and
+    placement without its timing-driven repair (no gain). The data path that handles every bit
+    draws the same power clean as at full load: the clock tree (0.84 mW), the syndromes of every
+    bit (1.87 mW) and the line-rate data registers (2.05 mW) set a floor near 52% for this
+    architecture, so the target needs fewer line-rate register stages in the RTL.
   - hold slack at FF is +1.1 ps: met, with little margin.
   - cells: 55,171 placed against about 50,000, with CHIEN_P at its lowest accepted setting.
     u_ikes, u_ibuf, u_oera, u_ochien and u_out are more than 20% over the plan's lines; the
