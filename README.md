@@ -32,7 +32,7 @@ flush from `runs/checks-summary.txt` (`make power` on the routed netlist with it
 | throughput | at least 40.0 Gb/s | 40.281 Gb/s (bench workload) |
 | register skew at SS | at most 40 ps (plan) | 17.4 ps (14.9 TT, 16.3 FF) |
 | clock insertion at SS | about 350 ps (plan) | 215.2 ps |
-| SRAM clock pins ahead of registers | about 50 ps (plan) | 36 to 60 ps at SS |
+| SRAM clock pins ahead of registers | about 50 ps (plan) | 35 to 55 ps at SS |
 | DRC, LVS, routing | clean | pass (0 router markers, overflow 0) |
 | equivalence | netlists equal to the RTL | synthesised and routed proved (eqcheck, scan held off) |
 | coverage | 90% lines and branches | 99.7% lines, 97.3% branches |
