@@ -280,14 +280,18 @@ scan-flush:
 
 # the test command (continuous integration): model tests and the scan-flush test, unit benches,
 # the sign-off function checks on the RTL and its bench, then placement and the early sign-off checks
-.PHONY: ci ci-tests ci-units ci-function ci-early
-ci: ci-tests ci-units ci-function ci-early
+.PHONY: ci ci-tests ci-units ci-faults ci-function ci-early
+ci: ci-tests ci-units ci-faults ci-function ci-early
 
 ci-tests:
 	python3 -m pytest -q tests/test_model.py tests/scan
 
 ci-units:
 	for bench in tests/unit/run_*.sh; do echo "== $$bench"; bash $$bench > build/unit_$$(basename $$bench .sh).log 2>&1 || { tail -30 build/unit_$$(basename $$bench .sh).log; exit 1; }; tail -1 build/unit_$$(basename $$bench .sh).log; done
+
+# each fault of the plan, built into a copy of the RTL, must fail its bench run
+ci-faults:
+	bash tests/faults/run_faults.sh
 
 ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/ci/function

@@ -64,7 +64,10 @@
       "+test=erasures",
       "+test=ring",
       "+test=gaps",
-      "+test=reset"
+      "+test=reset",
+      "+test=records",
+      "+test=drain",
+      "+test=alarm"
     ]
   },
   "spec": "doc/spec.rst",

@@ -60,6 +60,45 @@ Clocks and timing
   pins lead the register tree by about 50 ps to meet the macros' input hold.
 - Every output comes from a flip-flop; the line inputs go straight into flip-flops.
 
+Port timing and the chip's clock tree
+-------------------------------------
+
+The port budgets count from the mean clock arrival at the slice's registers, at every corner, and
+not from the ``core_clk`` pin. The chip's clock tree must therefore clock the registers on the far
+side of the line, client and alarm paths at the slice's mean register arrival, which is the latency
+to the slice's ``core_clk`` pin plus the slice's own insertion delay. Sign-off holds every port
+register close to that mean (its clocks check).
+
+Mean register arrival after the ``core_clk`` pin, routed layout of the RTL freeze (commit
+``3a01919``), from the whole sign-off run recorded in ``runs/signoff.csv``:
+
+======  ==============
+corner  mean arrival
+======  ==============
+SS      211 ps
+TT      155 ps
+FF      124 ps
+======  ==============
+
+Port slack against the budgets in the same run. A far-side register clocked x ps before the
+slice's mean arrival takes x from the output setup slack and from the input hold slack; clocked
+x ps after it, x from the output hold slack and from the input setup slack.
+
+=================  ==============  ==============  ==============
+ports              slack           SS              FF
+=================  ==============  ==============  ==============
+``line_*``         input setup     266 ps          381 ps
+``line_*``         input hold      19 ps           1 ps
+``client_*``       output setup    196 ps          323 ps
+``client_*``       output hold     158 ps          75 ps
+``alarm_*``        output setup    174 ps          289 ps
+``alarm_*``        output hold     170 ps          80 ps
+=================  ==============  ==============  ==============
+
+The aligner's registers must not be clocked before the slice's mean arrival at FF (1 ps of input
+hold). A tree that clocked the deframer and the alarm block at the slice's pin time, 211 ps early
+at SS, would miss the alarm outputs' setup by about 37 ps.
+
 Reset
 =====
 

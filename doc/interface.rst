@@ -159,6 +159,10 @@ Intake and drain
 - A block accepted in PRE2 is dropped if the third start fails (no start at the expected beat).
 - The intake closes on leaving LOCKED, or when the port is disabled. The block whose last beat has
   not been received is then dropped; blocks already received are decoded and delivered (the drain).
+- The drain covers every word whose last beat was accepted. Inner decoding, read-back and
+  deinterleaver staging and writes run on core cycles, whatever ``line_valid``, the lock state and
+  the port enable do. A drop clears only the dropped block's inner slots, staging and write
+  pointer, so a block received up to the cycle before the drop is delivered whole.
 - A port enabled in the middle of a block waits for the next predicted block start.
 - Delivery of a block starts with ``client_sob``. Only complete blocks are delivered; a dropped
   block produces no client beat.
@@ -171,8 +175,16 @@ Output
 - Beats may have gaps (``client_valid`` low) within and between blocks.
 - ``client_sob`` is high on the block's first beat only.
 - ``client_uncorr`` is high on a beat when any of its four symbols belongs to a flagged codeword.
-- ``alarm_uncorr`` is updated when a block's last beat is sent: high if the block held a flagged
-  codeword, low otherwise. It is low after reset and while the port is disabled.
+- ``alarm_uncorr`` is a level. In the cycle after a delivered block's last beat it takes that
+  block's outcome: high if any outer codeword of the block was flagged (the beats carrying
+  ``client_uncorr``), low otherwise. It holds the value until the next delivered block's last beat,
+  so a set alarm stays high for at least one block of 4028 beats.
+- An inner word that is flagged while every codeword of its block decodes does not set
+  ``alarm_uncorr``. It shows only in the inner uncorrectable-word counter.
+- A snapshot does not change ``alarm_uncorr``.
+- ``alarm_uncorr`` is low after reset and while the port is disabled, also when a block of the
+  drain ends then. After the port is enabled it stays low until the next delivered block ends.
+  A disable in the cycle in which a block ends wins, so the alarm goes low.
 - Latency: a block's first beat leaves about 1.2 block periods after the block's first beat arrives.
 - Latency bound: for a block without inner bit errors, the first beat leaves at most 620 cycles
   after the block's last beat arrives. Worst case measured in the slice bench: 602 cycles, with 8

@@ -8,7 +8,8 @@ slice's area counts eight times.
 
 Companion documents: "Trochus-FEC slice: interface" (ports, line format, decoding rules, lock,
 output, ring protocol, registers) and "Trochus-FEC slice: unit interfaces" (the contract between
-the units). The review table is "Trochus-FEC slice: review table".
+the units). The design review
+is "Trochus-FEC slice: design review".
 
 .. contents::
    :local:
@@ -235,6 +236,9 @@ Verification
 
 - A bit-accurate Python model (``model``) with encoder, channel and decoder; pytest tests.
 - The slice bench (``tb/tfec_tb.sv``) encodes, adds errors and checks every client beat by rule.
-  Runs: workload, clean, idle, lock, limits, erasures, ring, gaps, reset. Throughput figure ``client_gbps``: at least 40.0 (40.28 in theory).
+  Runs: workload, clean, idle, lock, limits, erasures, ring, gaps, reset, records, drain, alarm.
+  Throughput figure ``client_gbps``: at least 40.0 (40.28 in theory).
+- Faults of the plan built into copies of the RTL (``tests/faults``): each must make its named
+  bench run fail.
 - Unit benches under ``tests/unit`` check each unit against vectors from its own reference script.
 - Coverage: 90% of lines and branches over the bench's runs. Mutants: as the sign-off bars.

@@ -257,3 +257,26 @@ def run_line(valid, sob, data, port_en=None):
         results.append(result)
         counters.add(result.counters)
     return run, results, counters
+
+
+def alarm_uncorr_levels(events):
+    """alarm_uncorr after each event, from reset.
+
+    An event is ("block", flagged) for the end of a delivered block, where flagged says whether
+    any of its outer codewords was flagged, or ("port", enabled) for a change of the port enable.
+    A block sets the level to its outcome while the port is enabled. A disable clears it, and it
+    stays low after an enable until the next block ends.
+    """
+    port_en = False
+    level = False
+    levels = []
+    for kind, value in events:
+        if kind == "port":
+            port_en = bool(value)
+            level = False
+        elif kind == "block":
+            level = port_en and bool(value)
+        else:
+            raise ValueError("unknown event %r" % (kind,))
+        levels.append(level)
+    return levels

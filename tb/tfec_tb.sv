@@ -317,7 +317,8 @@ module tfec_tb;
             exp_max[C_BLOCKS] += 1;
             last_unc = sb_cur.any_unc;
             unc_known = 1'b1;
-            unc_quiet_until = cycle + 8;
+            // the alarm takes the block's outcome in the cycle after its last beat
+            unc_quiet_until = cycle;
             note($sformatf("delivered %s", sb_cur.summary()));
             sb_cur = null;
           end
@@ -537,8 +538,8 @@ module tfec_tb;
     ring_write(A_CTRL, {31'd0, enable});
     repeat (20) @(posedge core_clk);
     port_en_tb = enable;
-    if (enable) unc_known = 1'b0;
-    else last_unc = 1'b0;
+    // low while disabled, and after an enable until the next delivered block ends
+    last_unc = 1'b0;
     unc_quiet_until = cycle + 8;
   endtask
 
@@ -1106,6 +1107,225 @@ module tfec_tb;
     end_run(1'b1);
   endtask
 
+  // a block whose last words carry inner errors, so they are still being decoded when the
+  // intake closes after its last beat; word 82 is flagged
+  function automatic tfec_block tail_block();
+    tfec_block blk;
+    blk = new_block();
+    outer_errors(blk, 4, 2, none);
+    blk.make_line();
+    for (int w = 76; w < WORDS; w++) blk.word_errors(rng, w, (w == 82) ? 9 : 8);
+    return blk;
+  endfunction
+
+  // alarm_uncorr after the n-th delivered block of the run
+  task automatic check_alarm_after(int blocks, bit expected, string where);
+    while (sb_blocks < blocks) @(posedge core_clk);
+    repeat (10) @(posedge core_clk);
+    if (alarm_uncorr !== expected)
+      fail($sformatf("alarm_uncorr %0b, expected %0b (%s)", alarm_uncorr, expected, where));
+  endtask
+
+  // records in use: a clean word or codeword must not take the record set that an earlier
+  // one of the same parity is still using
+  task automatic run_records();
+    tfec_block blk;
+    int late [$];
+    int w80 [$];
+    w80 = '{80};
+    late = '{0, 1, 4, 5, 8, 9};
+    port_enable(1'b1);
+    void'(acquire());
+
+    // outer: a wrong symbol late in codeword k, codewords k + 2 and k + 3 clean, for both
+    // errata sets; codeword 12 flagged with codeword 14 clean after it
+    blk = new_block();
+    foreach (late[i]) blk.symbol_error(late[i], 985, 10'(rng.below(1023) + 1));
+    blk.symbol_error(1, 1006, 10'h155);
+    blk.symbol_error(5, 1006, 10'h2aa);
+    outer_errors(blk, 12, 9, none);
+    blk.symbol_error(13, 1000, 10'h001);
+    blk.symbol_error(13, 1003, 10'h3ff);
+    blk.symbol_error(13, 1006, 10'h100);
+    blk.make_line();
+    void'(send(blk));
+
+    // inner: words k and k + 1 with 8 errors in their last rows, words k + 2 and k + 3
+    // clean. Word 80 is flagged and words 82 and 83 are clean; with one outer error a
+    // codeword, only the erasures of word 80 decode the block.
+    blk = new_block();
+    for (int c = 0; c < CWS; c++) outer_errors(blk, c, 1, w80);
+    blk.make_line();
+    for (int w = 0; w < WORDS; w++) begin
+      if (w == 80) begin
+        for (int k = 0; k < INFO_BITS; k += 13) blk.flip_word(w, k);
+      end else if (w % 4 < 2) begin
+        for (int k = 0; k < 8; k++) blk.flip_word(w, 1880 + 9 * k);
+      end
+    end
+    void'(send(blk));
+
+    // inner: one erroneous word in three
+    blk = new_block();
+    blk.make_line();
+    for (int w = 0; w < WORDS; w += 3) blk.word_errors(rng, w, 8);
+    void'(send(blk));
+    end_run(1'b1);
+  endtask
+
+  // drain: every block whose last beat was accepted is delivered, however the intake closes
+  // while its last words are still in the inner decoder
+  task automatic run_drain();
+    tfec_block blk;
+    tfec_block held;
+    int seq;
+    int gap_block;
+    port_enable(1'b1);
+    void'(acquire());
+
+    // a gap of 65 cycles right after the block's last beat: lock lost at its 65th cycle
+    blk = tail_block();
+    void'(send(blk));
+    void'(send_gap(70));
+    exp_min[C_LOCK_LOSS] += 1;
+    exp_max[C_LOCK_LOSS] += 1;
+
+    // three missing starts, the third at the beat after a block's last beat
+    void'(acquire());
+    blk = tail_block();
+    void'(send(blk));
+    blk = tail_block();
+    blk.sob_at = -1;
+    void'(send(blk));
+    blk = tail_block();
+    blk.sob_at = -1;
+    void'(send(blk));
+    blk = new_block();
+    blk.make_line();
+    blk.sob_at = -1;
+    blk.deliver = 1'b0;
+    blk.partial = 1'b1;
+    void'(send(blk));
+    exp_min[C_LOCK_LOSS] += 1;
+    exp_max[C_LOCK_LOSS] += 1;
+
+    // port disabled in a gap of 64 cycles right after a block's last beat; the next
+    // block is not taken, and the intake reopens at the start after the enable
+    void'(acquire());
+    held = tail_block();
+    seq = send(held);
+    void'(send_gap(64));
+    blk = ber_block(5e-4);
+    blk.deliver = 1'b0;
+    blk.partial = 1'b1;
+    void'(send(blk));
+    blk = canary_block();
+    void'(send(blk));
+
+    // one-cycle gaps every 7 beats; then one-cycle gaps on both sides of every word's end
+    blk = ber_block(5e-4);
+    for (int b = 1; b < BEATS; b += 7) begin
+      blk.gap_at.push_back(b);
+      blk.gap_len.push_back(1);
+    end
+    gap_block = send(blk);
+    blk = ber_block(5e-4);
+    for (int w = 0; w < WORDS; w++) begin
+      blk.gap_at.push_back((WORD_BITS * w + WORD_BITS - 1) / 40);
+      blk.gap_len.push_back(1);
+      blk.gap_at.push_back((WORD_BITS * w + WORD_BITS - 1) / 40 + 1);
+      blk.gap_len.push_back(1);
+    end
+    void'(send(blk));
+
+    wait_item(seq, BEATS - 1);
+    port_enable(1'b0);
+    note($sformatf("port disabled in the cycles up to %0d after the held block's last beat",
+                   cycle - held.last_beat_cycle));
+    wait_item(seq + 2, 1000);
+    port_enable(1'b1);
+    wait_item(gap_block, 10);
+    check_lol(1'b0, "locked after the port enable");
+    end_run(1'b1);
+  endtask
+
+  // alarm_uncorr: a level set by a block with a flagged codeword and kept until the next
+  // delivered block's end; low while the port is disabled and after the enable
+  task automatic run_alarm();
+    tfec_block blk;
+    bit [31:0] data;
+    int seq;
+    int w30 [$];
+    w30 = '{30};
+    port_enable(1'b1);
+    void'(acquire());
+
+    blk = ber_block(0.0);
+    void'(send(blk));
+    blk = new_block();
+    outer_errors(blk, 7, 9, none);
+    blk.make_line();
+    void'(send(blk));
+    // a flagged inner word that the outer code repairs
+    blk = new_block();
+    outer_errors(blk, 2, 1, w30);
+    blk.make_line();
+    blk.word_errors(rng, 30, 20);
+    void'(send(blk));
+    blk = ber_block(1e-4);
+    void'(send(blk));
+    blk = new_block();
+    outer_errors(blk, 0, 9, none);
+    outer_errors(blk, 15, 9, none);
+    blk.make_line();
+    void'(send(blk));
+    blk = new_block();
+    outer_errors(blk, 3, 9, none);
+    blk.make_line();
+    void'(send(blk));
+    // the port is disabled in the middle of the next block, which is dropped, and enabled
+    // in the middle of the one after, which waits for the next start
+    blk = ber_block(0.0);
+    blk.deliver = 1'b0;
+    blk.partial = 1'b1;
+    seq = send(blk);
+    blk = ber_block(0.0);
+    blk.deliver = 1'b0;
+    void'(send(blk));
+    blk = ber_block(0.0);
+    void'(send(blk));
+    blk = new_block();
+    outer_errors(blk, 9, 9, none);
+    blk.make_line();
+    void'(send(blk));
+
+    // the port is switched at line positions, apart from the checks at the client side
+    fork
+      begin
+        check_alarm_after(1, 1'b0, "after a clean block");
+        check_alarm_after(2, 1'b1, "after a block with a flagged codeword");
+        snapshot();
+        if (alarm_uncorr !== 1'b1) fail("alarm_uncorr cleared by a snapshot");
+        ring_read(A_STATUS, data);
+        if (data[2] !== 1'b1) fail("STATUS alarm_uncorr low after a block with a flagged codeword");
+        check_alarm_after(3, 1'b0, "after a flagged inner word that the outer code repaired");
+        check_alarm_after(4, 1'b0, "after a block with inner corrections only");
+        check_alarm_after(5, 1'b1, "after a block with two flagged codewords");
+      end
+    join_none
+    wait_item(seq, 1500);
+    if (sb_blocks != 5) fail($sformatf("%0d blocks delivered before the port disable, expected 5", sb_blocks));
+    port_enable(1'b0);
+    if (alarm_uncorr !== 1'b0) fail("alarm_uncorr high with the port disabled");
+    check_alarm_after(6, 1'b0, "after a block with a flagged codeword delivered with the port disabled");
+    wait_item(seq + 1, 2000);
+    port_enable(1'b1);
+    if (alarm_uncorr !== 1'b0) fail("alarm_uncorr high after the port enable, before the next block");
+    check_alarm_after(7, 1'b0, "after a clean block");
+    check_alarm_after(8, 1'b1, "after a block with a flagged codeword");
+    end_run(1'b1);
+  endtask
+
   task automatic finish_run();
     if (print_rate) begin
       if (sb_sobs >= 2)
@@ -1208,6 +1428,18 @@ module tfec_tb;
       "reset": begin
         watchdog_cycles = 60000;
         run_reset();
+      end
+      "records": begin
+        watchdog_cycles = 45000;
+        run_records();
+      end
+      "drain": begin
+        watchdog_cycles = 110000;
+        run_drain();
+      end
+      "alarm": begin
+        watchdog_cycles = 80000;
+        run_alarm();
       end
       default: fail($sformatf("unknown test %s", test));
     endcase

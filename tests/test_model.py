@@ -619,3 +619,29 @@ def test_vector_files(tmp_path):
     payload = framing.random_payload(rng)
     beats = [int(l.split()[2], 16) for l in client]
     assert (framing.client_beats_to_payload(beats) == payload).all()
+
+
+def test_alarm_uncorr_is_a_level_held_to_the_next_block():
+    levels = slice_model.alarm_uncorr_levels([
+        ("port", 1),
+        ("block", False),
+        ("block", True),
+        ("block", False),
+        ("block", True),
+        ("port", 0),
+        ("block", True),
+        ("port", 1),
+        ("block", False),
+        ("block", True),
+    ])
+    assert levels == [False, False, True, False, True, False, False, False, False, True]
+
+
+def test_alarm_uncorr_ignores_an_inner_flag_that_the_outer_code_repairs(block):
+    rng = np.random.default_rng(12)
+    bits = channel.flagged_word(block.bits, 30, rng)
+    result = slice_model.decode_block(framing.bits_to_beats(bits))
+    check.check_payload(block.payload, result)
+    assert result.flagged_words == [30]
+    assert result.flagged_codewords == []
+    assert slice_model.alarm_uncorr_levels([("port", 1), ("block", result.uncorr)]) == [False, False]

@@ -1,0 +1,177 @@
+====================================
+Trochus-FEC slice: design review
+====================================
+
+One row per fault found in the plan (DR-n) and per fault found in the project's own work (PR-n),
+with the failing case, its severity, the fix and the test or run that shows the fix. States:
+**shown** (the named test or run passes and shows the fix), **open** (not shown yet), **miss**
+(the test runs and fails). Severity: **high** where the slice would deliver wrong or unflagged
+data, lose or repeat blocks, or not fit or time; **medium** where a target or a figure is missed.
+
+Where a test is said to catch a fault, the fault was built into a copy of the RTL
+(``tests/faults``) and the named bench run failed on it.
+
+Plan review
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 6 27 29 6
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - state
+   * - DR-1
+     - Word k+1's Chien search rewrites word k's error record during k's read-back; a zero-syndrome word inherits a stale record and flag.
+     - high
+     - An error record per word in two sets by slot parity; a zero-syndrome word is marked clean by the syndrome unit.
+     - bench ``limits`` (back-to-back and alternating erroneous words) and ``workload``: every word's correction and flag checked through the client stream and the counters
+     - shown
+   * - DR-2
+     - A codeword with 9 errors is decided only at position 1022, after its beats left unflagged and with Forney values applied.
+     - high
+     - A fourth outer stage: the output reads a codeword only after its decision; the outer buffer frees row by row.
+     - bench ``limits`` (9 outer errors): every beat of the flagged codeword flagged and carrying the received symbols
+     - shown
+   * - DR-3
+     - Root clock gates close on lock loss or port disable and stop the drain; ``client_valid`` stays high behind a closed gate.
+     - high
+     - Separate intake and drain enables; the output drives its flags low in every cycle without a beat.
+     - bench ``ring`` and ``lock`` (port disable and lock loss in mid-block: received blocks delivered, the partial block absent, outputs low after)
+     - shown
+   * - DR-4
+     - Gates closed during reset keep gated control flops at their power-up values.
+     - high
+     - Each domain's synchronised reset is ORed into every clock-gate enable.
+     - bench ``reset`` (``client_valid`` low from reset release to the first block); gate-level runs from all-ones and random starts (sign-off gatesim)
+     - shown
+   * - DR-5
+     - The intake opens two beats into the first locked block, or at an arbitrary beat after a re-enable.
+     - high
+     - The intake opens only at a block start that the lock state predicts; a re-enable waits for the next start.
+     - bench ``lock`` (first block after lock decoded with no inner flag) and ``ring`` (re-enable in mid-block waits for the next start)
+     - shown
+   * - DR-6
+     - 15 erasures and 1 error give a degree-16 locator with all its roots: miscorrected without a flag.
+     - high
+     - The outer key equation flags a codeword when e + 2ν > 16.
+     - bench ``limits`` (13 + 2 flagged, 12 + 2 corrected); 15 + 1, 14 + 1 and 16 + 0 in the u_okes unit bench and the model tests (from the line a flagged word erases 6, 7, 12 or 13 positions of a codeword, so e is 0, 6, 7, 12, 13 or over 16)
+     - shown
+   * - DR-7
+     - ``line_valid`` held low: no lock loss is seen and the received block waits inside.
+     - medium
+     - Only the intake pauses on ``line_valid``; more than 64 invalid beats in LOCKED are a lock loss.
+     - bench ``gaps`` (short gaps decoded; a gap over 64 beats drops the partial block, sets ``alarm_lol``, held blocks delivered)
+     - shown
+   * - DR-8
+     - The planned units exceed 50,000 cells before sharing.
+     - medium
+     - A cell budget per unit, resets on control flops only, a serial erasure locator, a folded inner key equation.
+     - run: cell count per unit at the first synthesis against the budget (specification, "Cell budget"; ``CHIEN_P`` set to 42)
+     - shown
+   * - DR-9
+     - Ranking 48 root flags into 8 slots takes 1.3 to 1.6 ns.
+     - high
+     - The root recorder and the root count are pipelined; record sets let the tail overlap the next search.
+     - bench ``limits`` (8 errors in one search group); unit bench of u_ichien; placed timing with no recorder path over the period
+     - shown
+   * - DR-10
+     - Hold repair on 2,400 SRAM inputs adds 5,000 to 12,000 buffers.
+     - medium
+     - SRAM clock pins hang on the register tree about 50 ps early.
+     - run: hold-buffer count after the clock tree and its repair (180 on the first routed layout, 83 with the balanced tree)
+     - shown
+   * - DR-11
+     - Two 64x256 macros stacked over the south row do not fit the core height.
+     - high
+     - The three 64x256 macros along the north edge; client pins between the row and the north-east pair.
+     - run: first floorplan picture and global-route congestion map
+     - shown
+   * - DR-12
+     - A clean word or codeword writes its empty record over the set that the word or codeword two ahead of it still uses. Outer: codeword 6's syndromes end before codeword 4's symbol 985 leaves, which then goes out uncorrected and unflagged. Inner: word w+2's empty record lands before word w's last row is read back.
+     - high
+     - A zero-syndrome word or codeword writes no record. Its inner-buffer slot or its entry in the output's decision queue carries the zero mark. The inner buffer and the output copy a record at the start of its read-out and free the set then.
+     - bench ``records`` (a late error in codewords 0, 1, 4, 5, 8, 9 and 13 with clean codewords two after them, codeword 12 flagged with codeword 14 clean; erroneous inner words with their errors in the last rows followed by clean ones; word 80 flagged with 82 and 83 clean, decoded only through its erasures); faults ``outer_record`` and ``inner_record`` caught by it
+     - shown
+   * - DR-13
+     - The intake closes at a third missing start or a port disable right after a block's last beat, and with it deinterleaver staging and writes, while the block's last words are still in the inner decoder. Its tail is lost. A one-cycle ``line_valid`` gap likewise pauses staging while read-back goes on.
+     - high
+     - Only the front end, the inner syndromes and the inner-buffer writes follow ``line_valid`` and the intake. Read-back, staging and deinterleaver writes run on core cycles. Slots, read-back and staging carry the block parity, and a drop clears only the dropped block's.
+     - bench ``drain`` (lock lost by a gap at the 65th cycle after a block's last beat and by a third missing start at the next beat; port disabled within 76 cycles of a block's last beat; one-cycle gaps every 7 beats and on both sides of every word end); fault ``drain`` caught by it
+     - shown
+   * - DR-14
+     - ``alarm_uncorr`` has no rule: a pulse is missed by an alarm block that samples a level, and a held level counts once.
+     - medium
+     - Interface, "Output": a level set by a block with a flagged outer codeword, held to the next delivered block's end, low while the port is disabled; a flagged inner word that the outer code repairs does not set it.
+     - bench ``alarm`` (set, hold through a snapshot, clear by a clean block, no set by a repaired inner word, low with the port disabled and after the enable); model test of the rule; fault ``alarm_pulse`` caught by it
+     - shown
+
+Project reviews
+===============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 6 27 29 6
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - state
+   * - PR-1
+     - A zero-syndrome word two words after an erroneous one would overwrite its record while it is read back (zero records are written 1 cycle after the last beat).
+     - high
+     - The inner buffer copies each record at the start of the word's read-back.
+     - bench ``limits`` alternating words and ``records``
+     - shown
+   * - PR-2
+     - A dropped block's parity must not take the deinterleaver group still being read.
+     - high
+     - Block parity counts completed blocks.
+     - bench ``lock`` and ``ring`` (drop, then the next block decoded)
+     - shown
+   * - PR-3
+     - An outer errata set could be rewritten while the output still reads it.
+     - high
+     - The output copies each list at the codeword's start.
+     - bench ``workload`` and ``records``
+     - shown
+   * - PR-4
+     - Clean-line power is above 45% of full load: the data path handles every bit at the same cost clean as at full load.
+     - medium
+     - Three attempts: (1) register-group gating in the data-path units, 64.3% to 61.9%, adopted; (2) clock-tree skew bound 20 to 25 ps, tree buffers 477 to 275, 61.4% on a private routed build, not adopted because one register clock pin then breaks the 60 ps clock-slew limit at TT; (3) timing-driven global placement without its own repair, no gain (placement repair adds the same 2,300 buffers back). Limit: the clock tree, the syndromes of every bit and the line-rate data registers draw about 52% of full load at any error rate, and the cells outside the units are 2.4 mW of the 7.1 mW clean, so no layout change reaches 45%. The target needs fewer line-rate register stages in the RTL.
+     - run: ``make power`` on the routed netlist
+     - miss
+
+Surviving mutants
+=================
+
+Sign-off's mutant check, default draw: 29 of 30 caught over all modules and 18 of 20 in control
+logic. Each survivor of the first draw got a better test where a port can show it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - kind
+     - change
+     - answer
+   * - all
+     - ``u_isyn.is_zero`` stuck at 0
+     - caught: latency bound for a block without inner errors (interface, "Output")
+   * - all
+     - reset synchroniser bypassed in ``u_rst_ring``
+     - caught: ``ring_out`` checked low through the second ``ring_clk`` edge after ``rst_n`` rises
+   * - all
+     - ``u_dintl`` ``chunk_take`` stuck at 1 in ``chunk_take & ib_first``
+     - no port shows it: ``ib_first`` comes only with ``ib_valid`` and never with ``ib_abort``, so the term equals ``ib_first``
+   * - control
+     - ``u_ichien`` ``v3`` reset value inverted
+     - no port shows it: a record in the first cycle after reset finds every inner-buffer slot free and is released at once
+   * - control
+     - ``u_ibuf`` ``wstart0`` stuck at 1
+     - no port shows it: it re-marks word 83's slot, already being written, with the same values; an internal assertion sees it, and sign-off drops assertions

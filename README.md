@@ -41,12 +41,12 @@ flush from `runs/checks-summary.txt` (`make power` on the routed netlist with it
 ## Status
 
 - Closed: full-size RTL of every unit with unit benches; bit-accurate model with tests; slice
-  bench (nine runs) with coverage and mutants at their bars; constraints for both modes; the flow
+  bench (twelve runs) with coverage and mutants at their bars; constraints for both modes; the flow
   from synthesis to GDS and hand-off views; scan chains stitched and flushed; clock trees with the
   SRAM clocks 50 ps early; the whole sign-off passes on the routed layout in both modes at every
   corner (SIGNOFF PASS, no pending row).
 - Open:
-  - clean-line power at 61.9% of full load against 45%, after three attempts (review table,
+  - clean-line power at 61.9% of full load against 45%, after three attempts (design review,
     PR-4): register-group gating (64.3% to 61.9%, adopted), a looser clock-tree skew bound (61.4%
     on a private build, not adopted: one clock pin breaks the clock-slew limit at TT), and
     placement without its timing-driven repair (no gain). The data path that handles every bit
@@ -73,7 +73,8 @@ flush from `runs/checks-summary.txt` (`make power` on the routed netlist with it
 | `make power` | idle, clean and full-load power from gate-level bench runs; ratios |
 | `make gated` | the share of flip-flops behind clock gates |
 | `make scan-flush` | shifts patterns through the 16 scan chains of a netlist |
-| `scripts/run_bench.sh` | builds the slice bench in Verilator and runs its nine runs |
+| `scripts/run_bench.sh` | builds the slice bench in Verilator and runs its twelve runs |
+| `tests/faults/run_faults.sh` | builds each fault of the plan into a copy of the RTL; each must fail its bench run |
 | `signoff run signoff/tfec_slice.toml` | the sign-off; only SIGNOFF PASS is signed off |
 
 `build/` holds every result and is not committed; one command, `make results`, rebuilds them all
@@ -92,6 +93,8 @@ with pytest and NumPy, and the ASAP7 kit under `/opt/orfs/flow/platforms/asap7`.
 - `doc/interface.rst`: ports, line format, decoding rules, lock, output, ring protocol, registers.
 - `doc/units.rst`: the contract between the units.
 - `doc/flow.rst`: the implementation flow.
-- `doc/review.rst`: the review table (DR-1 to DR-11 and the project's own findings).
+- `doc/design_review.rst`: the design review (DR-1 to DR-14 and the project's own findings).
+- `doc/integration.rst`: integration notes (views, pins, power, port timing against the chip's
+  clock tree, reset, scan, ring).
 - `model/`: the bit-accurate Python model; `tb/`: the slice bench; `tests/`: unit benches, model
   tests, scan-flush test.
