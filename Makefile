@@ -10,8 +10,7 @@ MISSING = $(shell python3 scripts/flow_design_json.py --missing)
 # each stage writes under build/flow/STAGE and runs again only when the content of an input or a
 # setting changes: its stamp is rewritten only then, whatever the files' dates
 HASH := python3 scripts/flow_hash.py
-SYNTHESIS := gatesyn
-LAYOUT := laypnr -exit
+include tools/tools.mk
 OPENROAD_PY := openroad -threads 8 -python -exit -no_splash
 
 # cells that no stage may use: the smallest drives (pin access), flops and latches without a scan
@@ -89,10 +88,10 @@ design:
 # synthesis
 $(BUILD)/synth/inputs.sha256: FORCE
 	@if [ -n "$(MISSING)" ]; then echo "synth: rtl/ lacks $(MISSING)"; exit 1; fi
-	@$(HASH) $@ flow/synth.tcl $(FUNC_SDC) $(RTL) -- "$(DONT_USE)"
+	@$(HASH) $@ $(SYNTH_SCRIPT) $(FUNC_SDC) $(RTL) -- "$(DONT_USE)"
 
 $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha256
-	FLOW_DONT_USE="$(DONT_USE)" $(SYNTHESIS) flow/synth.tcl $(@D) $(FUNC_SDC) $(RTL) \
+	FLOW_DONT_USE="$(DONT_USE)" $(SYNTHESIS) $(SYNTH_SCRIPT) $(@D) $(FUNC_SDC) $(RTL) \
 	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -E "^(cells|registers|area|worst slack) " $(@D)/synth.log
 
@@ -280,8 +279,8 @@ scan-flush:
 
 # the test command (continuous integration): model tests and the scan-flush test, unit benches,
 # the sign-off function checks on the RTL and its bench, then placement and the early sign-off checks
-.PHONY: ci ci-tests ci-units ci-faults ci-function ci-early
-ci: ci-tests ci-units ci-faults ci-function ci-early
+.PHONY: ci ci-tests ci-units ci-faults ci-function ci-early ci-reset ci-equivalence
+ci: ci-tests ci-units ci-faults ci-function ci-early ci-reset ci-equivalence
 
 ci-tests:
 	python3 -m pytest -q tests/test_model.py tests/scan
@@ -299,6 +298,15 @@ ci-function:
 ci-early: $(BUILD)/place/place.def
 	signoff run signoff/$(TOP).toml --early $< --out build/ci/early
 
+# the reset simulation on the RTL and the placed netlist, and its fault run
+ci-reset: $(BUILD)/place/place.def
+	RESET_NETLIST=$(BUILD)/place/place.v $(RESET_SIM)
+	$(RESET_SIM) --fault
+
+# the placed netlist equal to the RTL, and a copy with one output buffer inverted found unequal
+ci-equivalence: $(BUILD)/place/place.def
+	$(EQUIVALENCE) --routed $(BUILD)/place/place.v --jobs routed,fault --out build/ci/equivalence --threads 8
+
 # power of the bench's idle, clean and full-load runs on a layout, at the typical corner; parasitics
 # from POWER_SPEF when given, else estimated from the placement
 POWER_DEF ?= $(BUILD)/place/place.def
@@ -313,19 +321,28 @@ GATED_NETLIST ?= $(BUILD)/place/place.v
 gated: $(GATED_NETLIST)
 	python3 scripts/gated_flops.py $(GATED_NETLIST)
 
-# equivalence of the synthesised and routed netlists with the RTL, scan held off, by eqcheck; a third
-# job checks a routed copy with one output buffer made an inverter and must find it not equivalent
-.PHONY: eqcheck
-eqcheck: $(BUILD)/synth/$(TOP).v $(BUILD)/final/$(TOP).odb
-	python3 scripts/eqcheck.py --synth $(BUILD)/synth/$(TOP).v --stages $(BUILD)/synth/stages \
+# equivalence of the synthesised and routed netlists with the RTL, scan held off; a third job checks a
+# routed copy with one output buffer made an inverter and must find it not equivalent
+.PHONY: equivalence
+equivalence: $(BUILD)/synth/$(TOP).v $(BUILD)/final/$(TOP).odb
+	$(EQUIVALENCE) --synth $(BUILD)/synth/$(TOP).v --stages $(BUILD)/synth/stages \
 	  --routed $(BUILD)/final/$(TOP).v --out build/eq --threads 8
 
+# control outputs known after reset in a four-state simulation of the RTL and the routed netlist;
+# the second call runs the RTL with a reset taken out and must see it fail
+.PHONY: reset-sim
+reset-sim: $(BUILD)/final/$(TOP).v
+	$(RESET_SIM)
+	$(RESET_SIM) --fault
+
 # every result from the committed files: the layout and its views, the clock reports, equivalence,
-# scan flush, gated-flop share and the three power runs on the routed netlist. The power step
-# fails while clean-line power stays over its limit; its report stands in build/power/final.
+# the reset simulation, scan flush, gated-flop share and the three power runs on the routed
+# netlist. The power step fails while clean-line power stays over its limit; its report stands in
+# build/power/final.
 .PHONY: results
 results: all layout views clocks
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
+	$(MAKE) reset-sim
 	$(MAKE) scan-flush SCAN_NETLIST=$(BUILD)/final/$(TOP).v 2>&1 | tee build/scan/flush.log
 	$(MAKE) gated GATED_NETLIST=$(BUILD)/final/$(TOP).v 2>&1 | tee build/gated.log
 	$(MAKE) power POWER_DEF=$(BUILD)/final/$(TOP).def POWER_SPEF=$(BUILD)/final/$(TOP).spef

@@ -1,7 +1,7 @@
 #!/bin/bash
 # Synthesises one unit alone at the SS corner (RVT and LVT cells, the two SRAM views last)
 # and prints gatesyn's cell count and timing estimate at 930 ps.
-# Usage: scripts/unit_synth.sh TOP OUTDIR FILE.sv...   (extra gatesyn flags in $GATESYN_FLAGS)
+# Usage: tools/unit_synth.sh TOP OUTDIR FILE.sv...   (extra gatesyn flags in $GATESYN_FLAGS)
 set -euo pipefail
 top=$1; out=$2; shift 2
 mkdir -p "$out"

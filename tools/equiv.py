@@ -1,10 +1,10 @@
 """Proves the synthesised and the routed tfec_slice netlists equivalent to the RTL with eqcheck.
 
-Usage: eqcheck.py [--synth NETLIST.v] [--stages DIR] [--routed NETLIST.v] [--out DIR] [--rtl-root DIR]
+Usage: tools/equiv.py [--synth NETLIST.v] [--stages DIR] [--routed NETLIST.v] [--out DIR] [--rtl-root DIR]
                   [--jobs synth,routed,fault] [--fault-port PORT] [--threads N] [--budget SECONDS]
 
 Reference: `gatesyn ref` on the RTL files that scripts/flow_design_json.py lists, with the
-libraries of flow/synth.tcl. The SRAM macros are Liberty cells without a function: eqcheck keeps
+libraries of tools/synth.tcl. The SRAM macros are Liberty cells without a function: eqcheck keeps
 them as black boxes and compares them at their pins. The routed job's reference has no scan_out
 (--remove-port), since the layout rewires those outputs to the chains.
 
@@ -56,7 +56,7 @@ class CannotRun(Exception):
 
 
 def libraries():
-    """The libraries of flow/synth.tcl, in its order: RVT, LVT, SLVT at SS, then the macros."""
+    """The libraries of tools/synth.tcl, in its order: RVT, LVT, SLVT at SS, then the macros."""
     nldm = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lib/NLDM")
     files = []
     for vt in ("R", "L", "SL"):
@@ -252,7 +252,7 @@ def main():
             if not os.path.isfile(netlist):
                 raise CannotRun(f"{netlist} is missing")
         if not os.path.isfile(os.path.join(stages, "hints.lec")):
-            raise CannotRun(f"{stages} holds no synthesis stages: run make synth with flow/synth.tcl")
+            raise CannotRun(f"{stages} holds no synthesis stages: run make synth with tools/synth.tcl")
         libs = libraries()
         known = library_cells(libs)
         sources = rtl_files(os.path.abspath(args.rtl_root))

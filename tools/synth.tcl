@@ -1,4 +1,4 @@
-# usage: gatesyn flow/synth.tcl OUT_DIR SDC FILE.sv...
+# usage: gatesyn tools/synth.tcl OUT_DIR SDC FILE.sv...
 lassign $argv out_dir sdc
 set sources [lrange $argv 2 end]
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -37,7 +37,7 @@ read_rtl -top tfec_slice $sources
 set unit_separator /
 read_sdc -read_dir /opt/signoff $sdc
 
-# the inner stages guide the equivalence check (make eqcheck); they do not change the netlist
+# the inner stages guide the equivalence check (make equivalence); they do not change the netlist
 synthesize -effort medium -stages $out_dir/stages
 write_netlist -flat -paths $out_dir/tfec_slice.v
 report_results
