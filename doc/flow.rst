@@ -17,7 +17,7 @@ Stages
 =========  ===========================  ==========================================  ======================
 target     step                         script                                      database
 =========  ===========================  ==========================================  ======================
-synth      synthesis at the SS corner   ``flow/synth.tcl``                          ``tfec_slice.v``
+synth      synthesis at the SS corner   ``tools/synth.tcl``                         ``tfec_slice.v``
 floorplan  outline, rows, macros        ``flow/floorplan.py``                       ``floorplan.def``
 pins       pin placement                ``flow/pins.py``                            ``pins.def``
 scan       scan flops swapped in        ``flow/scan_swap.tcl``                      ``scan.odb``
@@ -346,31 +346,47 @@ lists the ungated flip-flops by clock source and unit, and fails under 90%.
 Equivalence
 ===========
 
-``make eqcheck`` runs ``scripts/eqcheck.py``, which proves with eqcheck that the synthesised and the
-routed netlists compute what the RTL computes, with scan held off.
+``make equivalence`` proves that the synthesised and the routed netlists compute what the RTL
+computes, with scan held off. How the checker is driven is in "Trochus-FEC slice: tools",
+section "Equivalence".
 
-- Reference: ``gatesyn ref`` on the RTL with the libraries of synthesis. The SRAM macros are Liberty
-  cells without a function, so eqcheck keeps all nine as black boxes and compares their 2,397 input
-  pins. The routed job's reference has no ``scan_out``, since the layout rewires those outputs to the
-  chains.
+- Reference: the RTL with the libraries of synthesis. The nine SRAM macros are Liberty cells
+  without a function, so they stay black boxes and their 2,397 input pins are compared. The routed
+  job's reference has no ``scan_out``, since the layout rewires those outputs to the chains.
 - Netlists: the synthesised netlist as written, and a copy of the routed netlist without the
   ``scan_out`` port and without the fill and tap cells, which have no pins and no Liberty model.
-- Job: ``core_clk`` and ``ring_clk`` as clocks with ``control_rule: off``, which eqcheck requires
-  with two clocks; ``scan_en`` and ``scan_mode`` held at 0; registers free under ``mode: replace``;
-  ``golden_x: dont_care``, because the RTL gives x where ``tfec_obuf`` reads ``row_q`` past entry
-  249. Synthesis writes its inner stages to ``build/flow/synth/stages`` (``synthesize -stages``),
-  and each job takes them as hints, of which eqcheck believes nothing.
+- Clocks and modes: ``core_clk`` and ``ring_clk`` are both clocks; ``scan_en`` and ``scan_mode``
+  are held at 0; registers are paired freely; values where the RTL gives x (``tfec_obuf`` reads
+  ``row_q`` past entry 249) are don't-care.
 - Fault: a third job turns the output buffer of ``ring_out_data[0]`` into an inverter in a copy of
   the routed netlist and must end not equivalent. That port's register loads from ``ring_in_data``
   every ``ring_clk`` cycle, so the difference shows in the second frame.
 - Result: 3,052 points for the synthesised netlist (70 outputs) and 3,036 for the routed one
   (54 outputs), about 25 s each; the fault job ends not equivalent in 80 to 130 s, on 8 threads.
-- Files: ``build/eq/JOB/`` holds each job's inputs, ``job.yaml``, ``report.json`` and
-  ``eqcheck.log``; ``build/eq/summary.txt`` holds one line a job. ``--rtl-root`` takes the RTL from
-  another folder, for a layout older than the RTL.
+- Files: ``build/eq/JOB/`` holds each job's inputs, job file and report; ``build/eq/summary.txt``
+  holds one line a job.
 - Exit status: 0 only when both netlists are equivalent and the fault is found; 1 on a difference or
   an unseen fault; 2 when a job cannot run, ends undecided or exceeds its budget of 1,800 s.
-- Not covered: glitches and clock-domain crossings (``control_rule: off``), scan shift and capture
-  (``make scan-flush`` covers the chains), the macros' contents, values where the RTL gives x, the
-  RTL's power-up state (any state that serves), and timing. A fault that shows only after a decoded
-  codeword, such as an inverted ``client_data[0]``, ended undecided after 16 minutes (exit 2).
+- Not covered: glitches and clock-domain crossings (with two clocks the checker leaves them out),
+  scan shift and capture (``make scan-flush`` covers the chains), the macros' contents, values where
+  the RTL gives x, the RTL's power-up state (any state that serves), and timing. A fault that shows
+  only after a decoded codeword, such as an inverted ``client_data[0]``, ended undecided after 16
+  minutes (exit 2).
+
+Reset simulation
+================
+
+``make reset-sim`` runs ``tests/reset/tfec_reset_tb.sv`` in the four-state simulator, with every
+flip-flop unset at the start, on the RTL and on the routed netlist (``build/flow/final/tfec_slice.v``
+with the kit's RVT cell models, without timing; LVT and SLVT cells wrap their RVT twins). The line
+toggles with random data through reset and after, and the port stays disabled.
+
+- Pass: the seven control outputs (``client_valid``, ``client_sob``, ``client_uncorr``,
+  ``alarm_uncorr``, ``alarm_lol``, ``ring_out_frame``, ``ring_out_data``) are known from the third
+  edge of their clock after ``rst_n`` rises through 2,000 core cycles; ``client_valid``,
+  ``client_sob``, ``client_uncorr`` and ``alarm_uncorr`` also from the third ``core_clk`` edge
+  after ``rst_n`` falls.
+- Fault: the second call applies ``tests/reset/fault_no_reset.diff`` (``client_valid`` without
+  reset) to a copy of the RTL and must fail.
+- Result: RTL and routed netlist pass in 0.2 s and 1.8 s; the fault run fails with 76 unknown
+  samples, the first in reset. Logs stand in ``build/reset/``.

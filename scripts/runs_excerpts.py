@@ -74,7 +74,7 @@ def layout_summary(commit):
 def other_checks(commit):
     out = header("Project checks: equivalence, power, gated flops, scan flush",
                  "build/eq/summary.txt, build/power/final/power.rpt, the gated and scan-flush logs", commit)
-    out += "## Equivalence (make eqcheck)\n" + need("build/eq/summary.txt") + "\n"
+    out += "## Equivalence (make equivalence)\n" + need("build/eq/summary.txt") + "\n"
     out += "## Power (make power on the routed netlist with its SPEF)\n" + need("build/power/final/power.rpt") + "\n"
     for title, log in (("Gated flops (make gated on the routed netlist)", "build/gated.log"),
                        ("Scan flush (make scan-flush on the routed netlist)", "build/scan/flush.log")):

@@ -34,7 +34,7 @@ flush from `runs/checks-summary.txt` (`make power` on the routed netlist with it
 | clock insertion at SS | about 350 ps (plan) | 215.2 ps |
 | SRAM clock pins ahead of registers | about 50 ps (plan) | 35 to 55 ps at SS |
 | DRC, LVS, routing | clean | pass (0 router markers, overflow 0) |
-| equivalence | netlists equal to the RTL | synthesised and routed proved (eqcheck, scan held off) |
+| equivalence | netlists equal to the RTL | synthesised and routed proved (scan held off) |
 | coverage | 90% lines and branches | 99.7% lines, 97.3% branches |
 | mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 |
 
@@ -66,13 +66,15 @@ flush from `runs/checks-summary.txt` (`make power` on the routed netlist with it
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, unit benches, scan-flush test, sign-off function checks (design, bench, coverage, mutants), placement and the early sign-off checks |
+| `make ci` | the test command: model tests, unit benches, scan-flush test, bench faults, sign-off function checks (design, bench, coverage, mutants), placement with the early sign-off checks, reset simulation and equivalence of the placed netlist |
 | `make all` | synthesis to placement, with picture and reports |
 | `make results` | every result: layout, views, clock reports, equivalence, scan flush, gated flops, power |
 | `make layout` | clock trees, routing, GDS and the layout report |
 | `make power` | idle, clean and full-load power from gate-level bench runs; ratios |
 | `make gated` | the share of flip-flops behind clock gates |
 | `make scan-flush` | shifts patterns through the 16 scan chains of a netlist |
+| `make equivalence` | proves the synthesised and routed netlists equal to the RTL |
+| `make reset-sim` | four-state simulation: no control output unknown after reset (RTL and routed netlist) |
 | `scripts/run_bench.sh` | builds the slice bench in Verilator and runs its twelve runs |
 | `tests/faults/run_faults.sh` | builds each fault of the plan into a copy of the RTL; each must fail its bench run |
 | `signoff run signoff/tfec_slice.toml` | the sign-off; only SIGNOFF PASS is signed off |
@@ -83,9 +85,11 @@ from the committed files (it ends non-zero while clean-line power misses its lim
 
 ## Tools
 
-The machine's `signoff` command (sign-off), `gatesyn` (synthesis), `laypnr` (place and route),
-`openroad` (pictures), `eqcheck` (equivalence), Verilator 5, Icarus Verilog, KLayout, Python 3
-with pytest and NumPy, and the ASAP7 kit under `/opt/orfs/flow/platforms/asap7`.
+The machine's `signoff` command is the sign-off and is needed to sign off. Synthesis, layout,
+the four-state simulation and the equivalence check use the installed tools that `tools/README.rst`
+lists with their versions; only `tools/` names them. The rest: OpenROAD (pictures and the Python
+stages), Verilator 5, Icarus Verilog, KLayout, Python 3 with pytest and NumPy, and the ASAP7 kit
+under `/opt/orfs/flow/platforms/asap7`.
 
 ## Documents
 
