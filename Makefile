@@ -279,8 +279,8 @@ scan-flush:
 
 # the test command (continuous integration): model tests and the scan-flush test, unit benches,
 # the sign-off function checks on the RTL and its bench, then placement and the early sign-off checks
-.PHONY: ci ci-tests ci-units ci-faults ci-function ci-early ci-reset ci-equivalence
-ci: ci-tests ci-units ci-faults ci-function ci-early ci-reset ci-equivalence
+.PHONY: ci ci-tests ci-units ci-function ci-early ci-reset ci-equivalence
+ci: ci-tests ci-units ci-function ci-early ci-reset ci-equivalence
 
 ci-tests:
 	python3 -m pytest -q tests/test_model.py tests/scan
@@ -288,12 +288,8 @@ ci-tests:
 ci-units:
 	for bench in tests/unit/run_*.sh; do echo "== $$bench"; bash $$bench > build/unit_$$(basename $$bench .sh).log 2>&1 || { tail -30 build/unit_$$(basename $$bench .sh).log; exit 1; }; tail -1 build/unit_$$(basename $$bench .sh).log; done
 
-# each fault of the plan, built into a copy of the RTL, must fail its bench run
-ci-faults:
-	bash tests/faults/run_faults.sh
-
 ci-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/ci/function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants,faults --out build/ci/function
 
 ci-early: $(BUILD)/place/place.def
 	signoff run signoff/$(TOP).toml --early $< --out build/ci/early

@@ -8,8 +8,8 @@ with the failing case, its severity, the fix and the test or run that shows the 
 (the test runs and fails). Severity: **high** where the slice would deliver wrong or unflagged
 data, lose or repeat blocks, or not fit or time; **medium** where a target or a figure is missed.
 
-Where a test is said to catch a fault, the fault was built into a copy of the RTL
-(``tests/faults``) and the named bench run failed on it.
+Where a test is said to catch a fault, sign-off's fault check builds the fault (a patch in
+``tests/faults``) into a copy of the project and requires the named bench run to fail on it.
 
 Plan review
 ===========

@@ -238,7 +238,7 @@ Verification
 - The slice bench (``tb/tfec_tb.sv``) encodes, adds errors and checks every client beat by rule.
   Runs: workload, clean, idle, lock, limits, erasures, ring, gaps, reset, records, drain, alarm.
   Throughput figure ``client_gbps``: at least 40.0 (40.28 in theory).
-- Faults of the plan built into copies of the RTL (``tests/faults``): each must make its named
-  bench run fail.
+- Faults of the plan, kept as patches in ``tests/faults``: sign-off's fault check builds each
+  into a copy of the project, and the bench run named for it must fail.
 - Unit benches under ``tests/unit`` check each unit against vectors from its own reference script.
 - Coverage: 90% of lines and branches over the bench's runs. Mutants: as the sign-off bars.

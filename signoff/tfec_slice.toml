@@ -63,3 +63,20 @@ reason = "in scan mode the reset pin drives the internal resets directly, past t
 workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
+
+# faults of the plan, each built into a copy of the RTL; the bench run written for it must fail
+[[fault]]
+patch = "tests/faults/outer_record.diff"
+fails = "bench:run/test=records"
+
+[[fault]]
+patch = "tests/faults/inner_record.diff"
+fails = "bench:run/test=records"
+
+[[fault]]
+patch = "tests/faults/drain.diff"
+fails = "bench:run/test=drain"
+
+[[fault]]
+patch = "tests/faults/alarm_pulse.diff"
+fails = "bench:run/test=alarm"

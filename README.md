@@ -66,7 +66,7 @@ flush from `runs/checks-summary.txt` (`make power` on the routed netlist with it
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, unit benches, scan-flush test, bench faults, sign-off function checks (design, bench, coverage, mutants), placement with the early sign-off checks, reset simulation and equivalence of the placed netlist |
+| `make ci` | the test command: model tests, unit benches, scan-flush test, sign-off function checks (design, bench, coverage, mutants, faults), placement with the early sign-off checks, reset simulation and equivalence of the placed netlist |
 | `make all` | synthesis to placement, with picture and reports |
 | `make results` | every result: layout, views, clock reports, equivalence, scan flush, gated flops, power |
 | `make layout` | clock trees, routing, GDS and the layout report |
@@ -76,7 +76,6 @@ flush from `runs/checks-summary.txt` (`make power` on the routed netlist with it
 | `make equivalence` | proves the synthesised and routed netlists equal to the RTL |
 | `make reset-sim` | four-state simulation: no control output unknown after reset (RTL and routed netlist) |
 | `scripts/run_bench.sh` | builds the slice bench in Verilator and runs its twelve runs |
-| `tests/faults/run_faults.sh` | builds each fault of the plan into a copy of the RTL; each must fail its bench run |
 | `signoff run signoff/tfec_slice.toml` | the sign-off; only SIGNOFF PASS is signed off |
 
 `build/` holds every result and is not committed; one command, `make results`, rebuilds them all
