@@ -1,0 +1,578 @@
+=====================================
+Trochus-FEC slice: layout runs
+=====================================
+
+The slice ``tfec_slice`` is laid out flat in ASAP7 with a 930 ps core clock. The RTL freeze is
+commit 3a01919. The layout of that commit in ``build/flow`` passed the whole sign-off. The private
+builds ``build/pw``, ``build/pw2``, ``build/pw3``, ``build/skew`` and ``build/alt`` tried changes
+for clean-line power and for the clock tree. Layouts whose build folder was later overwritten are
+named by their commit. Every figure below comes from a build log, a build report, a commit
+message or a report excerpt committed with a commit, and the source is named with it. A figure
+that no source gives is written as "not recorded".
+
+Conventions
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - mark
+     - meaning
+     - source
+   * - so
+     - Sign-off timing in the functional mode at the named corner.
+     - ``build/signoff/tfec_slice/report.json``, or its excerpt in the named commit
+   * - lt
+     - The layout tool's last report in the final stage, after the final extraction. The SS and
+       FF corners are loaded together, and the log does not name the corner of the worst path.
+       TNS is the "total" of the last extracted repair round (RCX-0910 or RCX-0911).
+     - ``build/RUN/final/final.log``
+   * - gp
+     - The global placer's last timing-driven iteration, on ideal clocks, before placement repair.
+     - ``build/RUN/gpl/gpl.log``
+   * - placed
+     - Standard cells in the layout, without taps, fill and macros.
+     - layout or placement report
+   * - um2
+     - Movable standard-cell area at the last legalisation of the run (DPL-0007), or the global
+       placer's final placement area (GPL-1014) where no legalisation ran.
+     - stage log
+
+Global-route overflow is the overflow of the final congestion report of the global route. DRC is
+the count of router markers after the last detailed-route iteration. The run name is the build
+folder, or the commit where no folder holds the run.
+
+Runs
+====
+
+Rows stand in the order of their build files and commits. The run time of the last row is not
+recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 10 11 9 7 7 10 14
+
+   * - run
+     - what it tried
+     - stage reached
+     - WNS / TNS, SS setup (ps)
+     - worst hold (ps, corner)
+     - global-route overflow
+     - DRC (router markers)
+     - cells or area
+     - source
+   * - 3005e49
+     - Flow through placement at CHIEN_P = 48.
+     - placement
+     - +45 / not recorded (ideal clocks)
+     - not recorded
+     - not recorded
+     - not recorded
+     - 56,120 placed
+     - commits 3005e49 and 42f3475
+   * - 3d34570
+     - First routed layout at CHIEN_P = 42. Clock trees with the SRAM clock pins about 50 ps early,
+       repair at SS and FF, global and detailed route, ECO stage, fill, GDS.
+     - sign-off (FAIL)
+     - +67.9 (so) / not recorded
+     - +1.6 (so, FF)
+     - 0
+     - 0
+     - 55,240 placed, 7,114 um2
+     - commits 3d34570 and e9d4088 (report excerpts)
+   * - ``build/alt``
+     - Not recorded. Synthesis to scan stitching of an RTL with 7,502 registers (49,986 cells).
+     - global placement and scan stitching. Placement repair not run.
+     - -39.0 / -54 (gp)
+     - not recorded
+     - not recorded
+     - not recorded
+     - 6,829 um2
+     - ``build/alt/synth/synth.log``, ``build/alt/gpl/gpl.log``
+   * - ``build/pw``, first pass
+     - Register-group gating, placed and measured for power on placement wires. The placed DEF
+       (sha256 2c519f…) is no longer in the folder.
+     - placement
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 58,709 DEF components with taps and macros
+     - ``build/pw/power_place/power.rpt``, ``build/pw/power_place/netlist.log``
+   * - ``build/skew``
+     - Clock tree with extraction rules read first, SRAM clock buffers at the nearest tree pin and
+       branch balancing (15 ps window). Placed DEF sha256 9ab9c5d6…, the RTL before the gating.
+     - detailed route, ECO and fill, clock reports
+     - +55.07 / 0.000 (lt)
+     - +2.36 (lt)
+     - 0
+     - 0
+     - 7,019.41 um2
+     - ``build/skew/clocks/SS.rpt``, ``build/skew/route/route.log``, ``build/skew/final/final.log``,
+       commit c27d566
+   * - ``build/pw``
+     - Register-group gating with the balanced clock tree. The final DEF is byte-identical to the
+       freeze layout's (sha256 117cdb31…).
+     - detailed route, ECO and fill, power
+     - +61.07 / 0.000 (lt)
+     - +2.26 (lt)
+     - 0
+     - 0
+     - 7,069.86 um2
+     - ``build/pw/final/final.log``, ``build/pw/route/route.log``,
+       ``build/pw/power_final/power.rpt``
+   * - ``build/pw2``
+     - Not recorded. A different synthesised netlist, 50,323 cells and 7,506 registers against
+       50,196 and 7,506 in ``build/pw``.
+     - detailed route, ECO and fill, power
+     - +77.16 / 0.000 (lt)
+     - +3.03 (lt)
+     - 0
+     - 0
+     - 7,097.69 um2
+     - ``build/pw2/synth/synth.log``, ``build/pw2/route/route.log``,
+       ``build/pw2/final/final.log``, ``build/pw2/power_final/power.rpt``
+   * - ``build/flow``
+     - The RTL freeze (3a01919) with the register-group gating and the balanced clock tree.
+     - sign-off (PASS)
+     - +70.0 (so) / 0.000 (lt)
+     - +1.1 (so, FF)
+     - 0
+     - 0
+     - 55,171 placed, 7,069.86 um2
+     - ``build/signoff/tfec_slice/report.json``, ``build/flow/layout/layout.rpt``,
+       ``build/flow/final/final.log``, commit 1238c4b
+   * - ``build/pw3``
+     - Clock-tree skew bound 25 ps instead of 20 ps, on the freeze placement.
+     - detailed route, ECO and fill, layout and clock reports, power
+     - +57.54 / 0.000 (lt)
+     - +2.20 (lt)
+     - 0
+     - 0
+     - 54,988 placed, 7,089 um2
+     - ``build/pw3/make.log``, ``build/pw3/layout/layout.rpt``,
+       ``build/pw3/power_final/power.rpt``, commit 92b6397
+   * - no folder (92b6397)
+     - Timing-driven global placement without the global placer's own repair.
+     - placement. Later stages not recorded.
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - commit 92b6397, design review PR-4
+
+Records
+=======
+
+Placement at CHIEN_P = 48
+-------------------------
+
+The first placement had 56,120 placed cells at CHIEN_P = 48 (commit 3005e49). The target is
+about 50,000 cells ("Trochus-FEC decoder slice", section "Targets and results"). Commit 42f3475
+set CHIEN_P to 42, the setting within 42 to 64 nearest to 50,000 placed cells. The slice bench
+passed its nine runs at 42. No placed count at 42 is recorded in that commit.
+
+The placement excerpt committed with e9d4088 is labelled commit 3d34570. Its cell count equals
+the count in 3005e49, and its outline differs from the routed layout's 287.820 x 181.440 um.
+
+::
+
+   outline (die)      288.252 x 181.710 um
+   placed cells       56120 (taps excluded), SLVT 4.1%
+   setup WNS, TNS     45.2 ps, 0.0 ps (SS, func, ideal clocks, placement wires)
+
+Unchecked. The placed counts at the other CHIEN_P settings are not recorded. An early sign-off
+report in ``build/signoff/tfec_slice.early/report.json`` read a placed DEF (sha256 38661223…) with
+verdict PARTIAL. Five checks passed and 29 were not run. Its DEF cannot be tied to a commit.
+
+First routed layout
+-------------------
+
+Commit 3d34570 carried the flow from placement to GDS. The whole sign-off on it failed. The
+structure check found 16 ``scan_out`` nets with a second, dead driver. The record check found no
+row in the sign-off record. The clock report failed its 40 ps register-skew limit at SS.
+
+Fixes. Commit 1c2c0dc makes scan stitching remove the constant scan outputs' tie cell and port
+buffers with their nets. Commit c27d566 changes the clock-tree stage (record "Balanced clock tree").
+
+Quoted from the report excerpts of commit e9d4088, layout and sign-off summaries.
+
+::
+
+   core_clk registers  7432  insertion min 202.1 mean 226.9 max 247.2 ps  skew 45.2 ps
+   hold buffers 180
+   FAIL core_clk register skew 45.2 ps breaks $value <= 40
+   verdict: FAIL
+   fail     structure    5 of 6 items passed
+            fail drivers: 16 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_out[0], scan_out[10], scan_out[11], scan_out[12], scan_out[13] and 11 more
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - figure
+     - value
+     - source
+   * - setup WNS, func, SS
+     - +67.9 ps
+     - commit 3d34570
+   * - hold WNS, func, FF
+     - +1.6 ps
+     - commit 3d34570
+   * - hold buffers
+     - 180
+     - commit 3d34570
+   * - register skew at SS, TT, FF
+     - 45.2, 36.4, 31.5 ps
+     - commit e9d4088, layout summary
+   * - clock slew at a register pin (sign-off)
+     - 40.649 ps
+     - commit e9d4088, sign-off summary
+   * - clean / full standard-cell power
+     - 64.3% (8.054 of 12.536 mW)
+     - ``build/power/final.run.log``
+   * - placed cells, cell area
+     - 55,240, 7,114 um2
+     - commit e9d4088, layout summary
+   * - first-route overflow, final overflow
+     - 205 tracks on 192 gcell edges, 0
+     - commit e9d4088, layout summary
+
+Unchecked. "Trochus-FEC decoder slice" at commit e9d4088, section "Status", records that the
+stitching fix was not yet run through the whole flow. The layout tool's logs of this run are
+overwritten. TNS is not recorded.
+
+Balanced clock tree
+-------------------
+
+Cause. "Trochus-FEC slice: implementation flow", section "Clock tree", gives the reasons for the
+three changes of commit c27d566. Wire estimates without the kit's extraction rules were 18 ps late
+on average and up to 36 ps late behind long leaf wires. The wire to an SRAM macro, hung on the
+tree, slowed a clock gate's input edge and its 65 registers by about 24 ps. The tree builder
+balances gated against free branches coarsely.
+
+Fix. The clock-tree stage reads the extraction rules before the tree. Each SRAM clock buffer
+stands beside the tree net's nearest pin. A balancing step moves each cell that drives register
+clock pins whose registers lie more than 15 ps from the registers' mean at SS.
+
+The private build ``build/skew`` starts from a copy of the placement in ``build/flow`` before the
+gating. Its placement log records the write of ``build/flow/place/place.def`` with sha256
+9ab9c5d6…, the DEF that the placement power run named in ``build/power/place/inputs.txt`` read.
+Commit c27d566 records the result.
+
+Quoted from ``build/skew/cts/cts.log`` and ``build/skew/clocks/SS.rpt``.
+
+::
+
+   cts: clkbuf_leaf_3_u_dintl__2312_ clocked behind clkdly_59055 (BUFx6f_ASAP7_75t_L): its 16 registers 5.8 ps outside the window, now 0.0
+   cts: 1 branches moved; core_clk registers' mean 254.0 ps before, 254.0 after
+   core_clk registers  7432  insertion min 231.2 mean 242.1 max 251.1 ps  skew 19.9 ps
+   hold buffers 83
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - figure
+     - first routed layout (3d34570)
+     - ``build/skew``
+     - ``build/flow`` (freeze)
+     - source of the last two
+   * - register skew at SS
+     - 45.2 ps
+     - 19.9 ps
+     - 17.4 ps
+     - ``build/skew/clocks/SS.rpt``, ``build/flow/clocks/SS.rpt``
+   * - register skew at FF
+     - 31.5 ps
+     - 25.8 ps
+     - 16.3 ps
+     - ``build/skew/clocks/FF.rpt``, ``build/flow/clocks/FF.rpt``
+   * - hold buffers
+     - 180
+     - 83
+     - 55
+     - clock reports of each build
+   * - core_clk registers
+     - 7,432
+     - 7,432
+     - 7,436
+     - clock reports of each build
+   * - clock-tree buffers (CTS-0018)
+     - not recorded
+     - 311 (291 + 20)
+     - 477 (461 + 16)
+     - ``build/skew/cts/cts.log``, ``build/flow/cts/cts.log``
+
+The logs of the freeze layout show 24 hold buffers from the clock-tree stage, 28 from the route
+stage and 3 from the final stage, which make the 55 of its clock report. The route stage also
+inserted 3 and 10 in a repair that it took back because it cost hold slack (RSZ-9930 in
+``build/flow/route/route.log``).
+
+Unchecked. ``build/skew`` has no GDS and no sign-off. Its tree builder reported a largest slew at a
+register of 105.4 ps at SS before balancing (CTS-0901). No clock-slew check at TT ran on it. The
+files of ``build/skew/cts`` are newer than the route stage and the clock reports that read them, so
+the clock-tree log may belong to a later repeat of that stage. The 83 and the 55 come from
+different RTL (7,432 and 7,436 core_clk registers) and different placements.
+
+Register-group gating
+---------------------
+
+Cause. The data path handles every bit at the same cost clean as at full load ("Trochus-FEC
+slice: design review", section "Project reviews", PR-4). Clean-line power was 64.3% of full load
+on the first routed layout, against the 45% limit.
+
+Fix. Commit 3a01919 gates register groups on their own events. The groups are the deinterleaver
+read selects, write pointer and codeword state, the inner-buffer slot, read and row groups, the
+output and outer-buffer pointers, and the syndrome and front-end fields. Deinterleaver write data
+is held at zero outside a pair's write. Unused correction operands are isolated. The change was
+adopted and is part of the RTL freeze.
+
+Quoted from ``build/power/final.run.log`` (before) and ``build/pw/power_final/power.rpt`` (after).
+
+::
+
+   clean / full standard-cell power  64.3 % (at most 45 %): FAIL
+   run                   window ns   total mW   macro mW   cells mW         annotated pins
+   idle           870.0 -   6635.1     28.259     27.192      1.067   209319 of 209319 100.0 %
+   clean        12402.9 -  24123.7     34.483     27.379      7.104   209319 of 209319 100.0 %
+   workload     12468.0 -  32123.6     38.848     27.378     11.470   209319 of 209319 100.0 %
+   clean / full standard-cell power  61.9 % (at most 45 %): FAIL
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - before
+     - after
+     - layout
+   * - clean / full, routed, extracted wires
+     - 64.3%
+     - 61.9%
+     - first routed layout, then ``build/pw``
+   * - clean standard-cell power
+     - 8.054 mW
+     - 7.104 mW
+     - same
+   * - full-load standard-cell power
+     - 12.536 mW
+     - 11.470 mW
+     - same
+   * - idle / full
+     - 9.2%
+     - 9.3%
+     - same
+   * - clean / full, placement wires
+     - 62.1%
+     - 60.3%
+     - ``build/power/place``, then ``build/pw`` first pass
+   * - clock-tree power, sign-off, full load
+     - 2.551 mW
+     - 2.023 mW
+     - sign-off of 3d34570 (commit e9d4088), then ``build/signoff/tfec_slice/report.json``
+
+Unchecked. The 64.3% baseline is the first routed layout, built before the clock-tree change of
+c27d566. No routed build separates the gain of the gating from the gain of the clock-tree change.
+The result still fails the 45% limit. The power runs have no cell delays, so glitch power is not
+counted. The SRAM power comes from the typical-only fakeram Liberty ("Trochus-FEC slice:
+implementation flow", section "Power").
+
+RTL freeze layout
+-----------------
+
+The layout of commit 3a01919 in ``build/flow`` passed the whole sign-off (commit 1238c4b). 28
+checks passed in both modes at SS, TT and FF. The sign-off read the DEF, GDS and synthesised
+netlist whose sha256 figures ``build/flow`` still holds (117cdb31…, e2e9f79d…, 5a2953ee…).
+Commit 4f34c57 moved the synthesis script and rewrote ``build/flow/synth`` with a byte-identical
+netlist, so no layout stage ran again.
+
+Quoted from ``build/signoff/tfec_slice/report.json`` and ``build/flow/clocks/SS.rpt``.
+
+::
+
+   "verdict": "PASS",
+   "text": "0.069997 ns (at least 0), u_dintl.dr_first$_DFF_P_/QN to u_osyn.zero[10]$_DFF_P_/D"
+   "text": "0.001083 ns (at least 0), u_ochien.g_qbank[1].g_qrow[2].q[3]$_DFF_P_/QN to u_ochien.om_q[85]$_DFF_P_/SI"
+   "text": "56.832 ps (at most 60), u_dintl.g_macro[0].u_rdsel.sel[0]$_DFF_P_/CLK; 0 of 7506 pins over"
+   core_clk registers  7436  insertion min 209.6 mean 215.2 max 227.0 ps  skew 17.4 ps
+   hold buffers 55
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - figure
+     - value
+     - source
+   * - setup WNS, func, SS (sign-off)
+     - +70.0 ps
+     - ``build/signoff/tfec_slice/report.json``
+   * - setup WNS, final stage (layout tool)
+     - +61.07 ps
+     - ``build/flow/final/final.log``
+   * - hold WNS, func, FF and SS (sign-off)
+     - +1.1 ps, +15.9 ps
+     - ``build/signoff/tfec_slice/report.json``
+   * - clock slew at a register pin, TT, limit 60 ps
+     - 56.832 ps
+     - ``build/signoff/tfec_slice/report.json``
+   * - register skew at SS, TT, FF
+     - 17.4, 14.9, 16.3 ps
+     - ``build/flow/clocks/*.rpt``
+   * - first-route overflow, final overflow
+     - 149 tracks on 147 gcell edges, 0
+     - ``build/flow/route/route.log``
+   * - detailed-route markers, first and last iteration
+     - 3,625, 0
+     - ``build/flow/route/route.log``
+   * - placed cells at placement, routed
+     - 54,551, 55,171
+     - ``build/flow/reports/summary.rpt``, ``build/flow/layout/layout.rpt``
+   * - clean / full standard-cell power
+     - 61.9%
+     - ``build/power/final/power.rpt``
+
+Unchecked. The DRC deck ran on 111 of the die's 551 windows. 47,446 markers in 13 rules that stock
+blocks also break were not judged. The kit has no antenna rules and no LVS deck, so LVS traced
+metal to pins without device extraction. Equivalence compared only with ``scan_en`` = 0, and 1 of
+24,969 compare points rests on 20,000 random cycles. Paths through the SRAM macros are estimates,
+because their timing views are typical only. Clean-line power misses its 45% limit. The
+sign-off's power items check annotation, total power and clock periods, not that ratio.
+
+Clock-tree skew bound 25 ps
+---------------------------
+
+Cause. A looser clock-tree skew bound was tried as a clean-line power measure (commit 92b6397).
+With it the tree builder placed 275 clock buffers instead of 477.
+
+Change. ``build/pw3`` rebuilt the freeze RTL with ``FLOW_CTS_MAX_SKEW=25`` in place of 20. Its
+placement is the freeze placement (the same sha256 f09749fc… in ``build/pw3/place/place.log``).
+The change was not adopted. The design review records that one register clock pin then breaks the
+60 ps clock-slew limit at TT ("Trochus-FEC slice: design review", section "Project reviews",
+PR-4).
+
+Quoted from ``build/pw3/make.log``, ``build/pw3/cts/cts.log`` and
+``build/pw3/power_final/power.rpt``.
+
+::
+
+     FLOW_CTS_MAX_SKEW=25 FLOW_CTS_MAX_SLEW=55 FLOW_CTS_BRANCH_WINDOW=15 \
+   [INFO CTS-0018]     Created 263 clock buffers.
+   [INFO CTS-0901]  Latency 186.4 - 199.4 ps, skew 13.1 ps, largest slew at a register 70.1 ps, wire 12384 um
+   [INFO DPL-9534] Registers went too far for their clock tree (slew 70.1 to 70.1 ps, skew +1.5 ps). The cells move anew, and registers go less far.
+   clean / full standard-cell power  61.4 % (at most 45 %): FAIL
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - ``build/flow`` (20 ps)
+     - ``build/pw3`` (25 ps)
+     - source
+   * - clock-tree buffers (CTS-0018)
+     - 477 (461 + 16)
+     - 275 (263 + 12)
+     - ``cts/cts.log``
+   * - largest slew at a register, tree builder, SS
+     - 51.2 ps
+     - 70.1 ps
+     - ``cts/cts.log``
+   * - register skew at SS, TT, FF
+     - 17.4, 14.9, 16.3 ps
+     - 15.5, 19.7, 23.5 ps
+     - ``clocks/*.rpt``
+   * - hold buffers
+     - 55
+     - 100
+     - ``clocks/SS.rpt``
+   * - setup WNS, final stage (lt)
+     - +61.07 ps
+     - +57.54 ps
+     - ``final/final.log``
+   * - clean standard-cell power
+     - 7.104 mW
+     - 6.984 mW
+     - ``power_final/power.rpt``
+   * - clean / full standard-cell power
+     - 61.9%
+     - 61.4%
+     - ``power_final/power.rpt``
+
+Unchecked. No sign-off ran on ``build/pw3``, and no GDS was written. The clock slew at TT and the
+pin that breaks 60 ps are not in any build log. The design review is the only source of that
+miss.
+
+Placement without its own timing repair
+---------------------------------------
+
+Cause. The global placer repairs the design during timing-driven placement. In the freeze layout
+that repair adds 301.46 um2 (+4.61%) of cells (GPL-1013 in ``build/flow/gpl/gpl.log``). The
+attempt ran timing-driven global placement without that repair, as a clean-line power measure
+(commit 92b6397).
+
+Result. No gain. The placement repair added the same 2,300 buffers back ("Trochus-FEC slice:
+design review", section "Project reviews", PR-4, and commit 92b6397). The change was not adopted.
+
+Unchecked. No build folder holds this run and no report of it survives, so no line is quoted. Its
+timing, routing and power figures are not recorded. The design review puts the floor of clean-line
+power at about 52% of full load for this architecture. The clock tree, the syndromes of every bit
+and the line-rate data registers draw that share at any error rate. The review concludes that the
+45% target needs fewer line-rate register stages in the RTL.
+
+Figures not recorded
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - run
+     - figures that no log, report or commit message gives
+   * - 3005e49
+     - TNS, hold, global-route overflow, router markers and cell area, outside the unattributed
+       excerpt of commit e9d4088. Placed counts at CHIEN_P other than 48.
+   * - 3d34570
+     - TNS. The layout tool's logs. Clock-tree buffer count.
+   * - ``build/alt``
+     - Purpose. Placement repair, routing, hold and power figures.
+   * - ``build/pw``, first pass
+     - Timing, routing and placed-cell figures. Its placed DEF.
+   * - ``build/pw2``
+     - Purpose. Placed-cell count, clock reports, GDS, sign-off.
+   * - ``build/skew``
+     - Power. Clock slew at TT. GDS and sign-off.
+   * - ``build/pw3``
+     - Clock slew at TT and the failing pin. GDS and sign-off.
+   * - 92b6397 attempt
+     - Every figure except "no gain" and the 2,300 buffers.
+
+Discrepancies between sources
+=============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - figure
+     - one source
+     - other source
+   * - synthesised cells of the freeze
+     - 50,196 (``build/flow/synth/synth.log``, commit d23e74e)
+     - 50,187 (sign-off figure ``synth_cells``, "Trochus-FEC decoder slice", section "Targets and
+       results")
+   * - placed cells of the freeze
+     - 54,551 at placement (``build/flow/reports/summary.rpt``, commit d23e74e)
+     - 55,171 routed (``build/flow/layout/layout.rpt``, sign-off)
+   * - cells outside the units, clean
+     - 2.498 mW (``build/power/final/power.rpt``)
+     - 2.4 mW (design review, PR-4)
+   * - setup WNS of the freeze
+     - +61.07 ps, layout tool (``build/flow/final/final.log``)
+     - +70.0 ps, sign-off at SS (``build/signoff/tfec_slice/report.json``)
+   * - placement excerpt of commit e9d4088
+     - labelled commit 3d34570
+     - outline 288.252 x 181.710 um and 56,120 cells, the count of commit 3005e49
