@@ -108,15 +108,19 @@ module tfec_ichien #(
   for (genvar j = 1; j < 9; j++) begin : g_step
     localparam logic [120:0] STEP = step_columns(j * CHIEN_P);
 
+    logic [10:0] stepped;
+
     always_comb begin
       for (int b = 0; b < 11; b++) begin
         logic [10:0] row;
         for (int k = 0; k < 11; k++) begin
           row[k] = STEP[11 * k + b];
         end
-        coef_next[11 * (j - 1) + b] = ^(coef[11 * (j - 1) +: 11] & row);
+        stepped[b] = ^(coef[11 * (j - 1) +: 11] & row);
       end
     end
+
+    assign coef_next[11 * (j - 1) +: 11] = stepped;
   end
 
   tfec_ichien_eval #(
