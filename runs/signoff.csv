@@ -11,7 +11,7 @@ tfec_slice,exceptions,20
 tfec_slice,hold_slack_ns,0.001083
 tfec_slice,max_delays_ns,9.13
 tfec_slice,period_ns,0.93
-tfec_slice,power_mw,54.2678
+tfec_slice,power_mw,54.2675
 tfec_slice,setup_slack_ns,0.069997
 tfec_slice,synth_cells,50187
 tfec_slice,timed_endpoints,35038

@@ -9,10 +9,13 @@ decoder with erasures, and a ring node with correction counters. It is hardened 
 
 ## Targets and results
 
-Figures from the layout built from commit `3a01919` (the RTL freeze; CHIEN_P = 42) and the whole
-sign-off run on it, verdict **SIGNOFF PASS** (`runs/signoff-summary.txt`, `runs/signoff.csv`);
-layout and clock figures from `runs/layout-summary.txt`; power, gated flops, equivalence and scan
-flush from `runs/checks-summary.txt` (`make power` on the routed netlist with its SPEF).
+Figures from the layout built from commit `3a01919` (the RTL freeze; CHIEN_P = 42). The one RTL
+change since, in commit `def4f9a`, leaves the synthesised netlist byte-identical, so that layout is
+also the layout of the current RTL. The whole sign-off ran on commit `def4f9a` with that layout:
+**SIGNOFF PASS**, 29 checks (`runs/signoff-summary.txt`, `runs/signoff.csv`). Layout and clock
+figures are from `runs/layout-summary.txt`; power, gated flops, equivalence and scan flush from
+`runs/checks-summary.txt` (`make power` on the routed netlist with its SPEF); layout runs and their
+records in `runs/runs.rst`.
 
 | target | requirement | result |
 |---|---|---|
@@ -35,16 +38,22 @@ flush from `runs/checks-summary.txt` (`make power` on the routed netlist with it
 | SRAM clock pins ahead of registers | about 50 ps (plan) | 35 to 55 ps at SS |
 | DRC, LVS, routing | clean | pass (0 router markers, overflow 0) |
 | equivalence | netlists equal to the RTL | synthesised and routed proved (scan held off) |
-| coverage | 90% lines and branches | 99.7% lines, 97.3% branches |
+| coverage | 90% lines and branches | 99.7% lines, 97.5% branches |
+| faults of the plan | each caught by its bench run | 4 of 4 (sign-off faults) |
+| control outputs after reset | none unknown | 0 unknown samples, RTL and routed netlist (`make reset-sim`) |
 | mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 |
 
 ## Status
 
 - Closed: full-size RTL of every unit with unit benches; bit-accurate model with tests; slice
-  bench (twelve runs) with coverage and mutants at their bars; constraints for both modes; the flow
-  from synthesis to GDS and hand-off views; scan chains stitched and flushed; clock trees with the
-  SRAM clocks 50 ps early; the whole sign-off passes on the routed layout in both modes at every
-  corner (SIGNOFF PASS, no pending row).
+  bench (twelve runs) with coverage and mutants at their bars; the second review of the plan
+  (DR-12 to DR-14: records in use, drain after the intake closes, the `alarm_uncorr` rule), each
+  case shown by its bench run and each plan fault caught by sign-off's fault check; a four-state
+  reset simulation of the RTL and the routed netlist; constraints for both modes; the flow from
+  synthesis to GDS and hand-off views; scan chains stitched and flushed; clock trees with the SRAM
+  clocks 50 ps early; the whole sign-off passes on the routed layout in both modes at every corner.
+- Not signed off as a product: clean-line power misses its limit, and stands as the project's own
+  row in `signoff/pending`.
 - Open:
   - clean-line power at 61.9% of full load against 45%, after three attempts (design review,
     PR-4): register-group gating (64.3% to 61.9%, adopted), a looser clock-tree skew bound (61.4%
@@ -57,6 +66,10 @@ flush from `runs/checks-summary.txt` (`make power` on the routed netlist with it
   - cells: 55,171 placed against about 50,000, with CHIEN_P at its lowest accepted setting.
     u_ikes, u_ibuf, u_oera, u_ochien and u_out are more than 20% over the plan's lines; the
     specification corrects those lines with their reasons (section "Cell budget").
+  - port timing assumes that the chip's clock tree clocks the registers beyond the line, client
+    and alarm ports at the slice's mean register arrival (211 ps after the `core_clk` pin at SS);
+    the integration notes give the slack each port group leaves for a tree that does not.
+  - three surviving mutants, judged unobservable at the ports (design review, "Surviving mutants").
 - RTL freeze: commit `3a01919`. Outline from 56% utilisation at 1.6:1: core 283.392 x 177.120 um,
   die 287.820 x 181.440 um. Cells: 50,187 synthesised, 55,171 placed (CHIEN_P = 42). After freeze
   an RTL change needs a reason from a report, a review or a failing test, named in its commit.
