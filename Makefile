@@ -279,8 +279,8 @@ scan-flush:
 
 # the test command (continuous integration): model tests and the scan-flush test, unit benches,
 # the sign-off function checks on the RTL and its bench, then placement and the early sign-off checks
-.PHONY: ci ci-tests ci-units ci-function ci-early ci-reset ci-equivalence
-ci: ci-tests ci-units ci-function ci-early ci-reset ci-equivalence
+.PHONY: ci ci-tests ci-units ci-function ci-early ci-floorplan ci-reset ci-equivalence
+ci: ci-tests ci-units ci-function ci-early ci-floorplan ci-reset ci-equivalence
 
 ci-tests:
 	python3 -m pytest -q tests/test_model.py tests/scan
@@ -293,6 +293,12 @@ ci-function:
 
 ci-early: $(BUILD)/place/place.def
 	signoff run signoff/$(TOP).toml --early $< --out build/ci/early
+
+# the placed design and the flow's settings against the floorplan and scan targets; the tests edit
+# copies of the DEF and a stage script and must see the check fail
+ci-floorplan: $(BUILD)/place/place.def
+	python3 scripts/check_floorplan.py $<
+	python3 -m pytest -q tests/floorplan
 
 # the reset simulation on the RTL and the placed netlist, and its fault run
 ci-reset: $(BUILD)/place/place.def

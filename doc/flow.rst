@@ -343,6 +343,30 @@ It follows each flip-flop's clock pin back through buffers and inverters only, b
 functions. A flip-flop counts as gated when that path ends on a clock gate's GCLK. The script
 lists the ungated flip-flops by clock source and unit, and fails under 90%.
 
+Floorplan and scan check
+========================
+
+``scripts/check_floorplan.py`` holds the placed DEF and the flow's settings to the floorplan and
+scan targets of the specification. CI runs it after placement (``make ci-floorplan``).
+
+- Outline: core width over height 1.6 within 1%; the core is the rows' bounding box.
+- Utilisation by the specification's definition, from the synthesised netlist with each flop
+  counted as its scan replacement: 56% within 1 point (55.9%).
+- Macros: six fakeram7_256x256 in one south row as three MY and R0 pairs with their pins facing
+  the channel, ``u_ibuf_ram`` MY at the north-west, ``u_obuf_ram0`` MY and ``u_obuf_ram1`` R0 at
+  the north-east, all fixed in the core.
+- Keep-outs: no standard cell and no row in a macro halo; read-select cells inside their channel;
+  no row under 14 um beside a macro.
+- Pins: ``line_*`` west, ``client_*`` east, the rest north, none south, on the 0.48 um pitch.
+- Taps: a tap in every row, every cell within 25 um of a tap in its row (24.95 um at worst).
+- Scan: 16 chains traced from ``scan_in`` to ``scan_out``, every scan flop on one chain, no chain
+  ending on a synchroniser's first stage, lengths within 10% in a clock domain.
+- Routing layers: no stage sets a signal layer above M7.
+
+``tests/floorplan`` runs it on the real DEF and on edited copies (a line pin on the south edge,
+``u_obuf_ram1`` flipped to MY, a cell in a halo, a stage script routing signals on M8), each of
+which must fail.
+
 Equivalence
 ===========
 

@@ -79,7 +79,7 @@ records in `runs/runs.rst`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, unit benches, scan-flush test, sign-off function checks (design, bench, coverage, mutants, faults), placement with the early sign-off checks, reset simulation and equivalence of the placed netlist |
+| `make ci` | the test command: model tests, unit benches, scan-flush test, sign-off function checks (design, bench, coverage, mutants, faults), placement with the early sign-off checks, floorplan and scan targets, reset simulation and equivalence of the placed netlist |
 | `make all` | synthesis to placement, with picture and reports |
 | `make results` | every result: layout, views, clock reports, equivalence, scan flush, gated flops, power |
 | `make layout` | clock trees, routing, GDS and the layout report |
