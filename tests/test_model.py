@@ -540,6 +540,18 @@ def test_lock_gap_at_block_boundary():
     assert run.states[-1] == LOCKED
 
 
+def test_gap_loss_right_after_a_block_keeps_it():
+    """Design review DR-13: a block whose last beat was accepted is delivered after a lock loss."""
+    line = Line()
+    starts = [line.block() for _ in range(3)]
+    gap_start = line.cycle
+    line.idle(65)
+    run = line.run()
+    assert [b.start_cycle for b in run.delivered] == [starts[2]]
+    assert run.dropped == []
+    assert run.lock_losses == [gap_start + 64]
+
+
 def test_port_disable_mid_block_and_reenable_mid_block():
     line = Line()
     starts = [line.block() for _ in range(7)]
