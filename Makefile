@@ -345,6 +345,21 @@ reset-sim: $(BUILD)/final/$(TOP).v
 results: all layout views clocks
 	$(MAKE) equivalence
 	$(MAKE) reset-sim
+	mkdir -p build/scan
+	$(MAKE) scan-flush SCAN_NETLIST=$(BUILD)/final/$(TOP).v 2>&1 | tee build/scan/flush.log
+	$(MAKE) gated GATED_NETLIST=$(BUILD)/final/$(TOP).v 2>&1 | tee build/gated.log
+	$(MAKE) power POWER_DEF=$(BUILD)/final/$(TOP).def POWER_SPEF=$(BUILD)/final/$(TOP).spef
+
+# sign-off from a clean checkout: the layout to GDS and its views, the whole sign-off run, then the
+# project's own checks of what the command does not measure (floorplan and scan targets, reset
+# simulation, scan flush, gated-flop share, power ratios). It ends non-zero while any of them
+# fails; the clean-line power ratio fails today and stands in signoff/pending.
+.PHONY: signoff
+signoff: all layout views clocks
+	signoff run signoff/$(TOP).toml
+	python3 scripts/check_floorplan.py $(BUILD)/place/place.def
+	$(MAKE) reset-sim
+	mkdir -p build/scan
 	$(MAKE) scan-flush SCAN_NETLIST=$(BUILD)/final/$(TOP).v 2>&1 | tee build/scan/flush.log
 	$(MAKE) gated GATED_NETLIST=$(BUILD)/final/$(TOP).v 2>&1 | tee build/gated.log
 	$(MAKE) power POWER_DEF=$(BUILD)/final/$(TOP).def POWER_SPEF=$(BUILD)/final/$(TOP).spef

@@ -82,6 +82,7 @@ records in `runs/runs.rst`.
 | `make ci` | the test command: model tests, unit benches, scan-flush test, sign-off function checks (design, bench, coverage, mutants, faults), placement with the early sign-off checks, floorplan and scan targets, reset simulation and equivalence of the placed netlist |
 | `make all` | synthesis to placement, with picture and reports |
 | `make results` | every result: layout, views, clock reports, equivalence, scan flush, gated flops, power |
+| `make signoff` | the layout to GDS and views, the whole sign-off run, then the project's own checks (floorplan and scan targets, reset simulation, scan flush, gated flops, power ratios); ends non-zero while clean-line power misses |
 | `make layout` | clock trees, routing, GDS and the layout report |
 | `make power` | idle, clean and full-load power from gate-level bench runs; ratios |
 | `make gated` | the share of flip-flops behind clock gates |
