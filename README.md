@@ -15,7 +15,10 @@ also the layout of the current RTL. The whole sign-off ran on commit `def4f9a` w
 **SIGNOFF PASS**, 29 checks (`runs/signoff-summary.txt`, `runs/signoff.csv`). Layout and clock
 figures are from `runs/layout-summary.txt`; power, gated flops, equivalence and scan flush from
 `runs/checks-summary.txt` (`make power` on the routed netlist with its SPEF); layout runs and their
-records in `runs/runs.rst`.
+records in `runs/runs.rst`. `make signoff` on a clean clone of commit `04f66de` rebuilt the layout
+in 50 minutes with the same DEF, netlist and SPEF byte for byte (the GDS differs only in its
+timestamps), gave SIGNOFF PASS, passed the floorplan, reset, scan-flush and gated-flop checks, and
+ended non-zero on the clean-line power ratio (61.9%), as it must until that target is met.
 
 | target | requirement | result |
 |---|---|---|
