@@ -86,3 +86,14 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_client_gbps"
 min = 40.0
+
+# Outline, fixed at RTL freeze: core 283.392 x 177.120 um, die 287.820 x 181.440 um (56% utilisation, 1.6:1).
+[[goal]]
+figure = "die_area_um2"
+max = 52222.1
+
+[[goal]]
+figure = "core_aspect"
+value = "core_width_um / core_height_um"
+min = 1.59
+max = 1.61
