@@ -17,9 +17,11 @@ OPENROAD_PY := openroad -threads 8 -python -exit -no_splash
 # twin, the scan flops themselves until the swap, and the clock gates with a duty-cycle corrector
 DONT_USE := *x1p*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* DHLx* DLLx* ICGx*DC*
 
-# floorplan
-UTILISATION := 0.56
-ASPECT := 1.6
+# floorplan: the outline is fixed (core 283.392 x 177.120 um, die 287.820 x 181.440 um); the cells
+# (scan flops counted) and macros may fill at most 60% of the core, the global placement's density
+CORE_WIDTH := 283.392
+CORE_HEIGHT := 177.120
+MAX_UTILISATION := 0.60
 MACRO_HALO_X := 2.16
 MACRO_HALO_Y := 2.16
 CORE_MARGIN := 2.2
@@ -97,10 +99,10 @@ $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha256
 
 # floorplan: outline, rows, tracks and macros
 $(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/$(TOP).v FORCE
-	@$(HASH) $@ flow/floorplan.py $< -- $(UTILISATION) $(ASPECT) $(MACRO_HALO_X) $(MACRO_HALO_Y) $(CORE_MARGIN)
+	@$(HASH) $@ flow/floorplan.py $< -- $(CORE_WIDTH) $(CORE_HEIGHT) $(MAX_UTILISATION) $(MACRO_HALO_X) $(MACRO_HALO_Y) $(CORE_MARGIN)
 
 $(BUILD)/floorplan/floorplan.def: $(BUILD)/floorplan/inputs.sha256
-	FLOW_NETLIST=$(BUILD)/synth/$(TOP).v FLOW_OUT=$@ FLOW_UTILISATION=$(UTILISATION) FLOW_ASPECT=$(ASPECT) \
+	FLOW_NETLIST=$(BUILD)/synth/$(TOP).v FLOW_OUT=$@ FLOW_CORE_WIDTH=$(CORE_WIDTH) FLOW_CORE_HEIGHT=$(CORE_HEIGHT) FLOW_MAX_UTILISATION=$(MAX_UTILISATION) \
 	  FLOW_MACRO_HALO_X=$(MACRO_HALO_X) FLOW_MACRO_HALO_Y=$(MACRO_HALO_Y) FLOW_CORE_MARGIN=$(CORE_MARGIN) \
 	  $(OPENROAD_PY) flow/floorplan.py > $(@D)/floorplan.log 2>&1 || { tail -20 $(@D)/floorplan.log; exit 1; }
 	@grep "^floorplan:" $(@D)/floorplan.log

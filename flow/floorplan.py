@@ -10,8 +10,9 @@ env = os.environ
 platform = env["FLOW_HOME"] + "/platforms/asap7"
 netlist = env["FLOW_NETLIST"]
 out_def = env["FLOW_OUT"]
-utilisation = float(env["FLOW_UTILISATION"])
-aspect = float(env["FLOW_ASPECT"])
+core_width = float(env["FLOW_CORE_WIDTH"])
+core_height = float(env["FLOW_CORE_HEIGHT"])
+max_utilisation = float(env["FLOW_MAX_UTILISATION"])
 halo_x = float(env["FLOW_MACRO_HALO_X"])
 halo_y = float(env["FLOW_MACRO_HALO_Y"])
 core_margin = float(env["FLOW_CORE_MARGIN"])
@@ -52,19 +53,23 @@ for inst in block.getInsts():
     scan = re.sub(r"^DFF([HL])QNx(\d)", r"SDF\1x\2", name)
     cell_area += master_area(masters.get(scan, master))
 
-# outline: width = aspect x height, core area from the utilisation
+# outline: the core is fixed; it must be a whole number of rows and sites, and the cells must fit it
 site = db.findMaster("TAPCELL_ASAP7_75t_R").getSite()
 site_width = um(site.getWidth())
 row_height = um(site.getHeight())
-core_area = (cell_area + macro_area) / utilisation
-height = math.sqrt(core_area / aspect)
-rows = math.ceil(height / row_height)
-height = rows * row_height
-sites = math.ceil(aspect * height / site_width)
+rows = round(core_height / row_height)
+sites = round(core_width / site_width)
+if abs(rows * row_height - core_height) > 1e-6 or abs(sites * site_width - core_width) > 1e-6:
+    sys.exit(f"floorplan: core {core_width} x {core_height} um is not {site_width} um sites by {row_height} um rows")
 width = sites * site_width
+height = rows * row_height
+utilisation = (cell_area + macro_area) / (width * height)
 print(f"floorplan: cells {cell_area:.1f} um2 (scan flops counted), macros {macro_area:.1f} um2")
 print(f"floorplan: core {width:.3f} x {height:.3f} um = {width * height:.0f} um2, "
-      f"utilisation {(cell_area + macro_area) / (width * height) * 100:.1f}%")
+      f"utilisation {utilisation * 100:.1f}%")
+if utilisation > max_utilisation:
+    sys.exit(f"floorplan: the cells do not fit the fixed core: utilisation {utilisation * 100:.1f}% "
+             f"over {max_utilisation * 100:.0f}%")
 
 margin_x = round(core_margin / site_width) * site_width
 margin_y = round(core_margin / row_height) * row_height

@@ -17,17 +17,19 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 # targets of the specification
-ASPECT = 1.6
-ASPECT_TOLERANCE = 0.01
-UTILISATION = 0.56
-UTILISATION_TOLERANCE = 0.01
+# the outline frozen at RTL freeze (um), and the largest share of the core that the synthesised cells
+# and the macros may take: the global placement's density
+CORE = (283.392, 177.120)
+DIE = (287.820, 181.440)
+OUTLINE_TOLERANCE = 0.0005
+MAX_UTILISATION = 0.60
 MACROS = {"fakeram7_256x256": 6, "fakeram7_64x256": 3}
 SCAN_CHAINS = 16
 CHAIN_SPREAD = 0.10
 # tapcell's row_min_width (flow/grid.tcl): a shorter row piece gets no tap
 ROW_MIN_UM = 14.0
 TOP_SIGNAL_LAYER = 7
-SETTINGS = ("UTILISATION", "ASPECT", "MACRO_HALO_X", "MACRO_HALO_Y", "CORE_MARGIN", "PIN_PITCH",
+SETTINGS = ("CORE_WIDTH", "CORE_HEIGHT", "MAX_UTILISATION", "MACRO_HALO_X", "MACRO_HALO_Y", "CORE_MARGIN", "PIN_PITCH",
             "TAP_DISTANCE", "SCAN_CHAINS")
 
 EDGE_PINS = {"west": ("line_*",), "east": ("client_*",),
@@ -291,10 +293,12 @@ class Checks:
         width, height = c[2] - c[0], c[3] - c[1]
         ratio = width / height
         problems = []
-        if abs(ratio / ASPECT - 1) > ASPECT_TOLERANCE:
-            problems.append(f"core width/height {ratio:.4f}")
-        if float(self.settings["ASPECT"]) != ASPECT:
-            problems.append(f"ASPECT {self.settings['ASPECT']} in the Makefile")
+        for what, measured, fixed in (("core", (width, height), CORE), ("die", (d[2] - d[0], d[3] - d[1]), DIE)):
+            if any(abs(m / self.units - f) > OUTLINE_TOLERANCE for m, f in zip(measured, fixed)):
+                problems.append(f"{what} {self.fmt(measured[0])} x {self.fmt(measured[1])} um")
+        if (float(self.settings["CORE_WIDTH"]), float(self.settings["CORE_HEIGHT"])) != CORE:
+            problems.append(f"CORE_WIDTH x CORE_HEIGHT {self.settings['CORE_WIDTH']} x "
+                            f"{self.settings['CORE_HEIGHT']} in the Makefile")
         # margins: CORE_MARGIN on the site grid across and the row grid up
         margin = float(self.settings["CORE_MARGIN"]) * self.units
         margins = (c[0] - d[0], c[1] - d[1], d[2] - c[2], d[3] - c[3])
@@ -305,7 +309,8 @@ class Checks:
         self.report("outline", not problems,
                     f"die {self.fmt(d[2] - d[0])} x {self.fmt(d[3] - d[1])} um, core {self.fmt(width)} x "
                     f"{self.fmt(height)} um at ({self.fmt(c[0])}, {self.fmt(c[1])}), core width/height {ratio:.4f}",
-                    f"{ASPECT} +- {ASPECT_TOLERANCE:.0%}, margins CORE_MARGIN {self.settings['CORE_MARGIN']} um "
+                    f"core {CORE[0]} x {CORE[1]} um, die {DIE[0]} x {DIE[1]} um, margins CORE_MARGIN "
+                    f"{self.settings['CORE_MARGIN']} um "
                     "on the site and row grid", problems)
 
     def utilisation(self):
@@ -334,16 +339,16 @@ class Checks:
         share = (cell_area + macro_area) / core_area
         placed_flops = sum(1 for c in self.d.components.values() if c[0].startswith("SDF"))
         problems = []
-        if abs(share - UTILISATION) > UTILISATION_TOLERANCE:
-            problems.append(f"utilisation {share:.1%}")
+        if share > MAX_UTILISATION:
+            problems.append(f"utilisation {share:.1%}: the cells do not fit the fixed core")
         if flops != placed_flops:
             problems.append(f"the netlist holds {flops} flops, the placement {placed_flops} scan flops")
-        if float(self.settings["UTILISATION"]) != UTILISATION:
-            problems.append(f"UTILISATION {self.settings['UTILISATION']} in the Makefile")
+        if float(self.settings["MAX_UTILISATION"]) != MAX_UTILISATION:
+            problems.append(f"MAX_UTILISATION {self.settings['MAX_UTILISATION']} in the Makefile")
         self.report("utilisation", not problems,
                     f"({cell_area:.1f} um2 synthesised cells with scan flops + {macro_area:.1f} um2 macros) / "
                     f"{core_area:.1f} um2 core = {share:.1%}",
-                    f"{UTILISATION:.0%} +- {UTILISATION_TOLERANCE * 100:.0f} point", problems)
+                    f"at most {MAX_UTILISATION:.0%}", problems)
 
     def pin_side(self, master, orient):
         # the edge of the macro that holds its signal pins, in the placed orientation

@@ -107,3 +107,30 @@ def test_routing_layer_above_m7(tmp_path):
 def test_missing_input(tmp_path):
     status, output = run(str(tmp_path / "none.def"))
     assert status == 2, output
+
+
+@needs_def
+def test_die_not_frozen(placed, tmp_path):
+    # a die 2 um wider than the frozen outline
+    die = re.compile(r"^(DIEAREA \( -?\d+ -?\d+ \) \( )(\d+)( \d+ \) ;)$", re.M)
+    text, count = die.subn(lambda m: f"{m.group(1)}{int(m.group(2)) + 2000}{m.group(3)}", placed, count=1)
+    assert count == 1
+    status, output = run(write(tmp_path, text))
+    assert status == 1, output
+    assert "die 289.820 x 181.440 um" in fail_line(output, "outline")
+
+
+@needs_def
+def test_cells_do_not_fit(tmp_path):
+    # the synthesised netlist with 20,000 more BUFx16f cells (about 6,400 um2) no longer fits 60% of the
+    # fixed core
+    netlist = os.path.join(ROOT, "build", "flow", "synth", "tfec_slice.v")
+    text = open(netlist).read()
+    extra = "".join(f"  BUFx16f_ASAP7_75t_R extra_{i} ( .A(core_clk) );\n" for i in range(20000))
+    text, count = re.subn(r"^endmodule", lambda m: extra + "endmodule", text, count=1, flags=re.M)
+    assert count == 1
+    path = tmp_path / "big.v"
+    path.write_text(text)
+    status, output = run(PLACED_DEF, "--netlist", str(path))
+    assert status == 1, output
+    assert "the cells do not fit the fixed core" in fail_line(output, "utilisation")
