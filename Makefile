@@ -319,6 +319,13 @@ POWER_SPEF ?=
 power: $(POWER_DEF)
 	POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_LAYOUT_TOOL="$(LAYOUT)" scripts/power_runs.sh
 
+# power by unit and class, flops clocked per cycle, and the largest register and net groups, from the
+# power runs of the routed netlist; the runs must keep their dumps (make power POWER_KEEP_VCD=1)
+.PHONY: power-attribution
+power-attribution:
+	python3 scripts/power_attribution.py build/power/final > build/power/final/attribution.rpt
+	@cat build/power/final/attribution.rpt
+
 # flip-flops behind a clock gate, on the placed netlist or GATED_NETLIST=PATH
 GATED_NETLIST ?= $(BUILD)/place/place.v
 .PHONY: gated

@@ -160,6 +160,78 @@ Power
   Chien stages gated; the line bus into the front end is isolated while the intake is closed.
 - IR: 2.0 mW for each 256x256 macro and 1.2 mW for each 64x256; at most 2% static drop per rail.
 
+Power plan after RTL freeze
+---------------------------
+
+Standard-cell power of the routed layout of the RTL freeze (``make power``, TT, extracted
+parasitics, zero-delay activity): idle 1.07 mW, clean 7.10 mW, full 11.47 mW. Clean is 61.9% of
+full. The attribution is in "Trochus-FEC slice: layout runs", record "Clean-line power
+attribution".
+
+- The error-dependent logic costs 4.37 mW (full minus clean). A saving in logic that runs at any
+  error rate lowers clean and full alike. With the increment unchanged, 45% needs clean power at
+  most 3.57 mW and 42% at most 3.16 mW: savings of 3.53 and 3.94 mW.
+- Leakage of the standard cells is 0.035 mW at TT. The 1.16 mW leakage of sign-off's power figure
+  is the macros', which the standard-cell figure leaves out.
+- Clean power by class: flops 2.48 mW (1,034 of 7,506 flops clocked in an average cycle), logic
+  1.98 mW, repair buffers 0.95 mW, clock tree and clock gates 1.65 mW.
+
+Measures, each with its saving estimated from the attribution (mW, clean / full):
+
+====  ========================================================  ===========  =============
+id    measure                                                   saving       attempt
+====  ========================================================  ===========  =============
+P1    root clock gate on ``u_ikes``, ``u_ichien``, ``u_okes``,    0.26 / 0.10  clock network
+      ``u_oera``, ``u_ochien``, opened by the unit's work
+P2    SRAM clock gated by its chip enable (mean access duty       0.12 / 0.12  clock network
+      23%)
+P3    one word realignment for ``u_isyn`` and ``u_ibuf``          0.12 / 0.12  line-rate path
+      (today the same 32-bit ``prev`` and 5:1 window twice)
+P4    slot-addressed banks see their data only while they         0.13 / 0.13  line-rate path
+      capture (``u_dintl`` staging, ``u_obuf`` slots,
+      ``u_ibuf`` windows)
+P5    per-word and per-codeword fields off per-cycle gates        0.11 / 0.11  line-rate path
+      (64 flops a cycle in six units)
+P6    ``u_isyn`` closing multiplier fed only at a word's end      0.08 / 0.08  line-rate path
+P7    ``u_out`` loads only the accumulator slots in use           0.05 / 0.05  line-rate path
+P8    ``u_ibuf`` macro write data and ``u_obuf`` read select      0.05 / 0.05  line-rate path
+      held while unused
+P9    cells with setup slack swapped to RVT after routing         0.02 / 0.02  leakage
+====  ========================================================  ===========  =============
+
+Budget per unit, clean line (mW): the measured figure, the plan after P1 to P9 (P2 counted in
+the units that own the macros), and the share
+that 42% of full would leave if every unit gave up the same fraction of its clean power.
+
+=====================  ========  =========  ==========
+unit                   measured  plan       42% share
+=====================  ========  =========  ==========
+``u_dintl``            1.46      1.28       0.65
+``u_ibuf``             1.33      1.13       0.59
+``u_osyn``             1.00      1.00       0.44
+``u_isyn``             0.97      0.88       0.43
+``u_obuf``             0.63      0.54       0.28
+``u_out``              0.44      0.37       0.20
+clock trunk            0.36      0.36       0.16
+``u_front``            0.24      0.22       0.11
+``u_ochien``           0.24      0.04       0.11
+others                 0.44      0.37       0.19
+all                    7.10      6.19       3.16
+=====================  ========  =========  ==========
+
+- With P1 to P9 clean falls to about 6.2 mW and full to about 10.7 mW: about 58%. The plan does
+  not reach 45%. The identified measures cover a quarter of the 3.53 mW needed.
+- Floor of this architecture, from the attribution: the inner and outer syndrome networks
+  (0.99 mW), the flops the data flow must clock (about 760 a cycle, about 1.3 mW), the SRAM data
+  and address buses (about 0.5 mW), and a root clock tree that reaches every clock gate (about
+  0.6 mW) draw about 3.4 mW before any control, pipeline or repair buffer. Clean power near 4.3 mW
+  is the estimated floor, about 50% of full. Reaching 45% needs an architecture that handles fewer
+  bits per cycle in registers (a narrower internal rate, or syndromes computed on a slower,
+  wider path), which the outline and the RTL freeze rule out for this release.
+- Higher-risk line-rate measures, not in the plan: ``u_ibuf`` without its ``w1`` stage (0.15 mW,
+  about +10 to +80 ps of slack left), ``u_obuf`` read straight from the macro's held read data
+  (0.11 mW), ``u_osyn`` with two beats a Horner step (0.10 mW, 1,000 to 1,500 more cells).
+
 Floorplan
 =========
 
@@ -236,7 +308,8 @@ Verification
 
 - A bit-accurate Python model (``model``) with encoder, channel and decoder; pytest tests.
 - The slice bench (``tb/tfec_tb.sv``) encodes, adds errors and checks every client beat by rule.
-  Runs: workload, clean, idle, lock, limits, erasures, ring, gaps, reset, records, drain, alarm.
+  Runs: workload, clean, idle, lock, limits, erasures, ring, gaps, reset, records, drain, alarm,
+  reset_ring_stop, reset_first_sob, reset_first_ring, reset_drain.
   Throughput figure ``client_gbps``: at least 40.0 (40.28 in theory).
 - Faults of the plan, kept as patches in ``tests/faults``: sign-off's fault check builds each
   into a copy of the project, and the bench run named for it must fail.

@@ -523,6 +523,61 @@ power at about 52% of full load for this architecture. The clock tree, the syndr
 and the line-rate data registers draw that share at any error rate. The review concludes that the
 45% target needs fewer line-rate register stages in the RTL.
 
+Clean-line power attribution
+----------------------------
+
+Purpose. Find where clean-line power goes before any RTL change after freeze. The layout of commit
+494ab7c was rebuilt from a clean folder (synthesised netlist, 55,171 placed cells and routed result
+equal to the freeze's; setup +61.07 ps and hold +2.26 ps in the final stage's log). ``make power``
+with ``POWER_KEEP_VCD=1`` gave idle 1.067, clean 7.104 and full 11.470 mW, clean 61.94% of full,
+as at the freeze. ``scripts/power_attribution.py`` splits the clean and full runs by unit and
+class; the excerpt is ``runs/power-attribution-494ab7c.txt``.
+
+Result, clean line (mW):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - class
+     - clean
+     - full
+     - note
+   * - flops (internal and output switching)
+     - 2.480
+     - 3.533
+     - 1,034 of 7,506 flops clocked in an average clean cycle
+   * - logic
+     - 1.984
+     - 4.131
+     - syndrome networks 0.98 clean
+   * - repair buffers
+     - 0.954
+     - 1.736
+     - deinterleaver SRAM write data 0.32, its other buses 0.24
+   * - clock tree and clock gates
+     - 1.650
+     - 2.039
+     - trunk 0.358; ``u_ochien`` 0.235 while idle
+   * - leakage, all threshold voltages
+     - 0.035
+     - 0.029
+     - TT; RVT 0.005, LVT 0.006, SLVT 0.024
+
+Flops clocked in an average clean cycle against the least the data flow needs (bits that must be
+stored per cycle, from the register-group tables of each unit): ``u_ibuf`` 291 / 193,
+``u_osyn`` 154 / 153, ``u_dintl`` 133 / 113, ``u_isyn`` 128 / 122 (90 with one realignment shared
+with ``u_ibuf``), ``u_obuf`` 107 / 56, ``u_out`` 101 / 62, ``u_front`` 70 / 59. The seven line-rate
+units clock 984 a cycle; the data flow needs about 758. At about 1.7 uW per flop clocked each cycle
+(clock pin, leaf buffers and gate), the difference is worth about 0.38 mW.
+
+Diagnosis. The line-rate units and the clock trunk draw 6.4 of the 7.1 mW, the same clean as at
+full load. The error-dependent increment is 4.37 mW, nearly all in ``u_ichien``, ``u_ikes``,
+``u_ochien`` and ``u_oera``. Leakage at TT is 0.5% of clean power, so threshold-voltage recovery
+can move the ratio by at most that. The plan ("Trochus-FEC slice: specification and plan",
+section "Power plan after RTL freeze") lists the measures and their estimated savings: about
+0.9 mW, which leaves clean near 58% of full.
+
 Figures not recorded
 ====================
 
