@@ -81,7 +81,7 @@ final: $(BUILD)/final/$(TOP).odb
 gds: $(BUILD)/final/$(TOP).gds
 clocks: $(BUILD)/clocks/SS.rpt $(BUILD)/clocks/TT.rpt $(BUILD)/clocks/FF.rpt
 views: $(BUILD)/views/$(TOP)_SS.lib $(BUILD)/views/$(TOP)_FF.lib $(BUILD)/views/$(TOP).v $(BUILD)/views/$(TOP).spef \
-  $(BUILD)/views/$(TOP).gds
+  $(BUILD)/views/$(TOP).gds $(BUILD)/views/$(TOP).func.sdc $(BUILD)/views/$(TOP).shift.sdc $(BUILD)/views/check.rpt
 layout: $(BUILD)/layout/layout.rpt $(BUILD)/layout/layout.png
 
 design:
@@ -217,7 +217,7 @@ $(BUILD)/clocks/%.rpt: $(BUILD)/final/$(TOP).odb flow/clock_report.tcl
 	@cat $@
 
 # hand-off views: Liberty at SS and FF (one corner a session, from the SDC without its driving cells),
-# LEF abstract and SDC with the slow one, and the final netlist, parasitics and GDS
+# LEF abstract and netlist with the slow one, the final parasitics and GDS, and the SDC of both modes
 $(BUILD)/views/$(TOP).nodrive.sdc: $(FUNC_SDC)
 	@mkdir -p $(@D)
 	grep -v "^set_driving_cell" $< > $@
@@ -226,8 +226,37 @@ $(BUILD)/views/$(TOP)_%.lib: $(BUILD)/final/$(TOP).odb $(BUILD)/views/$(TOP).nod
 	FLOW_IN=$< FLOW_SPEF=$(BUILD)/final/$(TOP).spef FLOW_CORNER=$* FLOW_SDC=$(BUILD)/views/$(TOP).nodrive.sdc \
 	  FLOW_OUT=$(@D) $(LAYOUT) flow/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -20 $(@D)/views_$*.log; exit 1; }
 
-$(BUILD)/views/$(TOP).v $(BUILD)/views/$(TOP).spef $(BUILD)/views/$(TOP).gds: $(BUILD)/views/$(TOP).%: $(BUILD)/final/$(TOP).%
+$(BUILD)/views/$(TOP).v: $(BUILD)/views/$(TOP)_SS.lib
+
+$(BUILD)/views/$(TOP).spef $(BUILD)/views/$(TOP).gds: $(BUILD)/views/$(TOP).%: $(BUILD)/final/$(TOP).%
 	cp $< $@
+
+$(BUILD)/views/$(TOP).func.sdc $(BUILD)/views/$(TOP).shift.sdc: $(BUILD)/views/$(TOP).%.sdc: constraints/$(TOP).%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# each view read back once as a user reads it: the netlist links and each mode's SDC applies to it, the
+# abstract LEF and each corner's Liberty load and a top that instantiates the block times through it.
+# A warning or an error in any read-back stops the target.
+VIEW_CHECKS := netlist_func netlist_shift block_SS block_FF
+$(BUILD)/views/check.rpt: $(BUILD)/views/$(TOP)_SS.lib $(BUILD)/views/$(TOP)_FF.lib $(BUILD)/views/$(TOP).v \
+  $(BUILD)/views/$(TOP).func.sdc $(BUILD)/views/$(TOP).shift.sdc flow/views_check.tcl
+	@rm -f $@.new
+	@for check in $(VIEW_CHECKS); do \
+	  FLOW_VIEWS=$(@D) FLOW_OUT=$(@D) FLOW_CHECK="$${check/_/ }" $(LAYOUT) flow/views_check.tcl > $(@D)/check_$$check.log 2>&1 \
+	    || { tail -5 $(@D)/check_$$check.log; echo "views: $$check read-back failed"; exit 1; }; \
+	  if grep -E "^\[?(WARNING|ERROR)|^Error" $(@D)/check_$$check.log; then echo "views: $$check read-back warned"; exit 1; fi; \
+	  grep -q "^views_check: done" $(@D)/check_$$check.log || { echo "views: $$check read-back did not finish"; exit 1; }; \
+	  grep "^views_check: " $(@D)/check_$$check.log | head -1 | sed "s/^/$$check: /" >> $@.new; \
+	done
+	@# the same read-back must fail on an SDC that names a cell the netlist lacks
+	@{ cat $(@D)/$(TOP).func.sdc; echo "set_false_path -to [get_cells no_such_cell]"; } > $(@D)/$(TOP).unmatched.sdc
+	@if FLOW_VIEWS=$(@D) FLOW_OUT=$(@D) FLOW_CHECK="netlist unmatched" $(LAYOUT) flow/views_check.tcl > $(@D)/check_unmatched.log 2>&1 \
+	  && ! grep -qE "^\[?(WARNING|ERROR)|^Error" $(@D)/check_unmatched.log; then \
+	  echo "views: the read-back passed an SDC with an unmatched object"; exit 1; fi
+	@echo "unmatched: an SDC naming a missing cell fails the read-back, as it must" >> $@.new
+	@mv $@.new $@
+	@cat $@
 
 # layout figures and picture of the routed slice
 $(BUILD)/layout/layout.rpt: $(BUILD)/final/$(TOP).odb scripts/flow_layout_report.py scripts/flow_vt_share.py

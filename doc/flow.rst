@@ -147,17 +147,32 @@ Both modes time ``core_clk`` and ``ring_clk`` as the specification's limits stat
 ``constraints/tfec_slice.func.sdc`` and ``constraints/tfec_slice.shift.sdc`` (ps and fF). Port
 delays count from the mean clock arrival at the registers. The ``ring_clk`` domain's scan ports
 are chain 15's. Every crossing between the clocks is bounded by ``set_max_delay
--ignore_clock_latency`` with its hold check removed:
+-ignore_clock_latency`` with its hold check removed. Each row is a ``set_max_delay -ignore_clock_latency`` and its ``set_false_path -hold`` on the
+same points, so it counts as two of sign-off's 20 exceptions; the other four are the case analysis
+of ``scan_en`` and ``scan_mode`` in each mode. The endpoints are those that sign-off's exception
+audit lists for each line (2,768 in all, run on commit 494ab7c; each endpoint counted once for the
+bound and once for the removed hold check):
 
-================================  ===========================  ========
-crossing                          into                         bound ps
-================================  ===========================  ========
-port enable, snapshot request     two-flop synchronisers       930
-snapshot done, status bits        two-flop synchronisers       930
-counter shadows                   ring read data               3200
-``rst_n`` (functional mode)       reset synchronisers          930
-``rst_n`` (shift mode)            every reset flop             5000
-================================  ===========================  ========
+================================  =======================================  ========  ====  =====
+crossing                          endpoints                                bound ps  func  shift
+================================  =======================================  ========  ====  =====
+port enable, snapshot request     ``u_regs.u_sync_port_en.meta``,          930       2     2
+                                  ``u_regs.u_sync_snap.meta``
+snapshot done, status bits        ``u_ring.u_sync_done.meta`` and the      930       5     5
+                                  four ``u_sync_status.meta``
+counter shadows                   ``u_ring.rdata[31:0]``                   3200      32    32
+``rst_n`` (functional mode)       the two reset synchronisers' first       930       3     -
+                                  stages, and the scan-mode bypass input
+                                  of the reset select, where the case
+                                  analysis of ``scan_mode`` stops it
+``rst_n`` (shift mode)            the D pins of the 1,097 reset flops and  5000      -     1303
+                                  the enables of the 206 clock gates,
+                                  through the bypass
+================================  =======================================  ========  ====  =====
+
+Each exception covers only the points its reason names. The shift-mode bound on ``rst_n`` is wide
+because scan mode makes ``rst_n`` the reset of every control flop; it keeps that wire within half
+a shift cycle.
 
 The counter shadows are read only after the done toggle has passed its synchroniser, two ring
 cycles after the shadows load. Cell names inside a unit use a dot in the netlist; synthesis, which
@@ -240,10 +255,12 @@ Views
 =====
 
 ``make views`` writes under ``build/flow/views/``: Liberty timing models at SS and FF, the LEF
-abstract, the SDC, and copies of the final netlist, SPEF and GDS. Each Liberty model is written in
-a session of its own with one corner loaded, since with several the fast model takes the slow
-clock-to-output. The SDC for the models is the functional one without ``set_driving_cell``, whose
-driver would otherwise count into every arc.
+abstract, the netlist without taps and fill, the SDC of both modes, and copies of the final SPEF
+and GDS. Each Liberty model is written in a session of its own with one corner loaded, since with
+several the fast model takes the slow clock-to-output. The SDC for the models is the functional
+one without ``set_driving_cell``, whose driver would otherwise count into every arc.
+``flow/views_check.tcl`` then reads each view back in a session of its own and ``check.rpt`` lists
+the results; any warning or error stops the target.
 
 Reports of the routed layout
 ============================

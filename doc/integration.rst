@@ -11,24 +11,36 @@ What chip integration needs to place eight slices in the framer. Port behaviour 
 Hand-off views
 ==============
 
-``make views`` writes them under ``build/flow/views/`` from the routed slice.
+``make views`` writes them under ``build/flow/views/`` from the routed slice and reads each back
+once, as a user reads it (``check.rpt``): the netlist links against the kit's slow views and the
+macros', and each mode's SDC applies to it; the LEF abstract and each Liberty model load, and a top
+with one instance of the slice links against the model and times through its arcs. A warning or an
+error in any read-back stops the target; an SDC that names a missing cell is seen to stop it.
 
-==========================  ================================================================
-view                        content
-==========================  ================================================================
-``tfec_slice.gds``          layout; the SRAM macros are black boxes (the kit has no layout of them)
-``tfec_slice.lef``          abstract: outline, pins, obstructions
-``tfec_slice_SS.lib``       timing model at SS (0.63 V, 100 C), written alone in its session
-``tfec_slice_FF.lib``       timing model at FF, written alone in its session
-``tfec_slice.v``            final netlist, scan chains stitched
-``tfec_slice.spef``         parasitics of the routed slice
-``tfec_slice.sdc``          the functional constraints as the block used them
-==========================  ================================================================
+==========================  ==================================================  ======================================
+view                        models                                              leaves out
+==========================  ==================================================  ======================================
+``tfec_slice.gds``          layout: cells, wires, vias, pins, filler cells in   the SRAM macros' insides (black boxes:
+                            every row                                           the kit has no layout of them); metal fill
+``tfec_slice.lef``          abstract: outline, pins, obstructions on the        inner wiring
+                            routing layers
+``tfec_slice_SS.lib``       timing at SS (0.63 V, 100 C): arcs from the clocks  the ring/core crossings' exceptions
+                            to the outputs and setup and hold of the inputs     (inside the slice); power
+``tfec_slice_FF.lib``       the same at FF                                      the same
+``tfec_slice.v``            gate-level netlist, scan chains stitched            taps and fill, which have no function
+``tfec_slice.spef``         parasitics of the routed wires; one set of RC       coupling to wires outside the slice
+                            rules serves every corner
+``tfec_slice.func.sdc``     functional constraints, ps and fF                   -
+``tfec_slice.shift.sdc``    scan-shift constraints                              -
+==========================  ==================================================  ======================================
 
 - The timing models come from an SDC without ``set_driving_cell``, so the clock port's driver is not
-  counted twice.
+  counted twice. Each is written in a session with its corner alone loaded.
 - Path exceptions that use ``-through`` or ``-to`` (the ring/core crossings) are not in the models;
   they lie wholly inside the slice.
+- Timing into and out of the SRAM macros rests on their typical-only views, derated 10% at every
+  corner: the arcs of the models that pass through the macros are estimates. No port arc passes
+  through a macro.
 
 Outline and pins
 ================
