@@ -104,6 +104,10 @@ iteration, eight iterations.
 
 - At most one word each 51 cycles.
 
+Clock: the root gate ``u_cg_root`` on ``clk`` drives the unit's three register gates. Its enable is
+``rst | start | busy | done``, with ``start`` = ``is_valid & ~is_zero``: open from a word with
+nonzero syndromes through its ``ik_valid`` cycle, closed for zero-syndrome words.
+
 Inner Chien (``u_ichien``)
 ==========================
 
@@ -126,6 +130,11 @@ Writes the error record into set r = ``ik_slot[0]``.
 - The record is complete at most ceil(2047/``CHIEN_P``) + 8 cycles after ``ik_valid``.
 - A set is free before its next word arrives (the inner buffer takes it within 2 cycles of
   ``rec_valid``); an assertion checks this.
+
+Clock: the root gate ``u_cg_root`` on ``clk`` drives the unit's 23 register gates. Its enable is
+``rst | ik_valid | busy | v0 | v1 | v2 | v3 | rec_free[0] | rec_free[1]``: open from ``ik_valid``
+through the search and the four record stages, and in each ``rec_free`` cycle, which clears
+``rec_valid``.
 
 Inner buffer (``u_ibuf``)
 =========================
@@ -228,6 +237,10 @@ Builds Γ(x) = product over erased j of (1 + β^(1022-j) x) serially, with two G
 
 - One ``oe_valid`` for every codeword, zero syndromes or not.
 
+Clock: the root gate ``u_cg_root`` on ``clk`` drives the unit's three register gates. Its enable is
+``rst | (dr_valid & dr_first) | (state != HOLD) | oe_valid``: open from a codeword's first beat
+through its ``oe_valid`` cycle.
+
 Outer key equation (``u_okes``)
 ===============================
 
@@ -247,6 +260,11 @@ from a register.
 ``ok_cw``          4     the codeword's index
 ``ok_blk``         1     the codeword's block parity
 =================  ====  ======================================================================
+
+Clock: the root gate ``u_cg_root`` on ``clk`` drives the unit's five register gates. Its enable is
+``rst | os_valid | oe_valid | busy | start | ok_valid`` (``busy``: state not IDLE; ``start``: both
+halves pending and the array idle): open in each valid-in cycle, since the pairing flags change for
+zero-syndrome codewords too, and from the start through the ``ok_valid`` cycle.
 
 Outer Chien and Forney (``u_ochien``)
 =====================================
@@ -269,6 +287,11 @@ into set r = ``ok_cw[0]``.
 
 - Complete at most 276 cycles after ``ok_valid`` (16 roots in the last four groups share one
   pipelined inverter, one root a cycle). ``ok_valid`` comes at least 256 cycles apart (asserted).
+
+Clock: the root gate ``u_cg_root`` on ``clk`` drives the unit's 96 register gates. Its enable is
+``rst | ok_valid | busy[0] | busy[1] | el_free[0] | el_free[1]``: a set is busy from its
+``ok_valid`` until its last errata value is written, which covers the search, the root queue and
+the divider, and ``el_free`` clears ``el_valid``. Zero-syndrome codewords leave it closed.
 
 Outer buffer (``u_obuf``)
 =========================

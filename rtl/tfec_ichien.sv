@@ -49,6 +49,8 @@ module tfec_ichien #(
   endfunction
 
   // clock gates
+  logic en_root;
+  logic gclk_root;
   logic en_load;
   logic en_search;
   logic en_pipe;
@@ -60,27 +62,38 @@ module tfec_ichien #(
   logic v1;
   logic v2;
   logic v3;
+  logic [1:0] en_set;
 
+  // root gate: open from the locator through the search and the four record stages, and for a
+  // set's release
+  assign en_root = rst | ik_valid | busy | v0 | v1 | v2 | v3 | (|rec_free);
   assign en_load = rst | ik_valid;
   assign en_search = rst | ik_valid | busy | v0;
   assign en_pipe = rst | v0 | v1 | v2 | v3;
 
-  tfec_cg u_cg_load (
+  tfec_cg u_cg_root (
     .clk  (clk),
+    .en   (en_root),
+    .te   (scan_en),
+    .gclk (gclk_root)
+  );
+
+  tfec_cg u_cg_load (
+    .clk  (gclk_root),
     .en   (en_load),
     .te   (scan_en),
     .gclk (gclk_load)
   );
 
   tfec_cg u_cg_search (
-    .clk  (clk),
+    .clk  (gclk_root),
     .en   (en_search),
     .te   (scan_en),
     .gclk (gclk_search)
   );
 
   tfec_cg u_cg_pipe (
-    .clk  (clk),
+    .clk  (gclk_root),
     .en   (en_pipe),
     .te   (scan_en),
     .gclk (gclk_pipe)
@@ -291,19 +304,20 @@ module tfec_ichien #(
     logic       flag;
     logic [3:0] count;
     logic       uncorrectable;
+    logic [7:0] en_slots;
 
     assign en_info = rst | (ik_valid & (ik_slot[0] == 1'(r)));
     assign en_result = rst | (finish & (set3 == 1'(r))) | rec_free[r];
 
     tfec_cg u_cg_info (
-      .clk  (clk),
+      .clk  (gclk_root),
       .en   (en_info),
       .te   (scan_en),
       .gclk (gclk_info)
     );
 
     tfec_cg u_cg_result (
-      .clk  (clk),
+      .clk  (gclk_root),
       .en   (en_result),
       .te   (scan_en),
       .gclk (gclk_result)
@@ -341,9 +355,10 @@ module tfec_ichien #(
       logic [10:0] pos;
 
       assign en_pos = rst | (v3 & slot_hit[s] & (set3 == 1'(r)));
+      assign en_slots[s] = en_pos;
 
       tfec_cg u_cg_pos (
-        .clk  (clk),
+        .clk  (gclk_root),
         .en   (en_pos),
         .te   (scan_en),
         .gclk (gclk_pos)
@@ -355,6 +370,9 @@ module tfec_ichien #(
 
       assign rec_pos[88 * r + 11 * s +: 11] = pos;
     end
+
+    // any register gate of the set open, for the root gate's assertion
+    assign en_set[r] = en_info | en_result | (|en_slots);
 
     assign rec_valid[r] = valid;
     assign rec_flag[r] = flag;
@@ -371,6 +389,15 @@ module tfec_ichien #(
               && !(v1 && (set1 == ik_slot[0])) && !(v2 && (set2 == ik_slot[0]))
               && !(v3 && (set3 == ik_slot[0])))
       else $error("tfec_ichien: record set %0d not free", ik_slot[0]);
+    end
+  end
+
+  // the root gate is open in every cycle that a register gate below it is open; no register of
+  // the unit is ungated
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(en_load || en_search || en_pipe || (|en_set)) || en_root)
+      else $error("tfec_ichien: register gate open under a closed root gate");
     end
   end
 

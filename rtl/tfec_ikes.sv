@@ -39,6 +39,19 @@ module tfec_ikes (
   assign start = is_valid & ~is_zero;
   assign last_step = busy & phase & (iter == 3'd7);
 
+  // root gate: the whole unit, open from a word's start to its result
+  logic en_root;
+  logic gclk_root;
+
+  assign en_root = rst | start | busy | done;
+
+  tfec_cg u_cg_root (
+    .clk  (clk),
+    .en   (en_root),
+    .te   (scan_en),
+    .gclk (gclk_root)
+  );
+
   // clock gates: control, second half of an iteration (with the load), first half
   logic en_ctl;
   logic en_upd;
@@ -52,21 +65,21 @@ module tfec_ikes (
   assign en_dsc = rst | (busy & ~phase);
 
   tfec_cg u_cg_ctl (
-    .clk  (clk),
+    .clk  (gclk_root),
     .en   (en_ctl),
     .te   (scan_en),
     .gclk (gclk_ctl)
   );
 
   tfec_cg u_cg_upd (
-    .clk  (clk),
+    .clk  (gclk_root),
     .en   (en_upd),
     .te   (scan_en),
     .gclk (gclk_upd)
   );
 
   tfec_cg u_cg_dsc (
-    .clk  (clk),
+    .clk  (gclk_root),
     .en   (en_dsc),
     .te   (scan_en),
     .gclk (gclk_dsc)
@@ -252,6 +265,15 @@ module tfec_ikes (
     if (!rst) begin
       assert (!(start && busy))
       else $error("tfec_ikes: word while busy");
+    end
+  end
+
+  // the root gate is open in every cycle that a register gate below it is open; no register of
+  // the unit is ungated
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(en_ctl || en_upd || en_dsc) || en_root)
+      else $error("tfec_ikes: register gate open under a closed root gate");
     end
   end
 

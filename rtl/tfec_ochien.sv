@@ -92,11 +92,29 @@ module tfec_ochien (
   logic [169:0] psi_q;
   logic [159:0] om_q;
   logic         srch_gclk;
+  logic         en_srch;
+
+  // root gate: open while a set is busy (from ok_valid until its last errata value is written),
+  // and for a set's release. Search, evaluation, root queue and divider work only for a busy set.
+  logic [1:0]   busy;
+  logic         en_root;
+  logic         gclk_root;
+
+  assign en_root = rst | ok_valid | (|busy) | (|el_free);
+
+  tfec_cg u_cg_root (
+    .clk  (clk),
+    .en   (en_root),
+    .te   (scan_en),
+    .gclk (gclk_root)
+  );
 
   // step is low in the last group, so a codeword given then is loaded
+  assign en_srch = rst | ok_valid | step;
+
   tfec_cg u_cg_srch (
-    .clk  (clk),
-    .en   (rst | ok_valid | step),
+    .clk  (gclk_root),
+    .en   (en_srch),
     .te   (scan_en),
     .gclk (srch_gclk)
   );
@@ -150,10 +168,13 @@ module tfec_ochien (
   logic [39:0] eodd;
   logic [39:0] eom;
   logic        e_gclk;
+  logic        en_e;
+
+  assign en_e = rst | srch;
 
   tfec_cg u_cg_e (
-    .clk  (clk),
-    .en   (rst | srch),
+    .clk  (gclk_root),
+    .en   (en_e),
     .te   (scan_en),
     .gclk (e_gclk)
   );
@@ -170,7 +191,6 @@ module tfec_ochien (
   end
 
   // per-set state
-  logic [1:0]  busy;
   logic [1:0]  done;
   logic [1:0]  vld;
   logic [1:0]  over;
@@ -236,6 +256,8 @@ module tfec_ochien (
     end
   end
 
+  logic [31:0] en_pos;
+
   for (genvar s = 0; s < 2; s++) begin : g_pos_set
     for (genvar i = 0; i < 16; i++) begin : g_pos
       logic       wen;
@@ -243,10 +265,11 @@ module tfec_ochien (
       logic [9:0] q;
 
       assign wen = (eset == 1'(s)) & pos_lane[i % 4][2] & (pos_row[i % 4] == 2'(i / 4));
+      assign en_pos[16*s + i] = rst | wen;
 
       tfec_cg u_cg (
-        .clk  (clk),
-        .en   (rst | wen),
+        .clk  (gclk_root),
+        .en   (en_pos[16*s + i]),
         .te   (scan_en),
         .gclk (gclk)
       );
@@ -286,14 +309,18 @@ module tfec_ochien (
     end
   end
 
+  logic [4*QROWS-1:0] en_qrow;
+
   for (genvar b = 0; b < 4; b++) begin : g_qbank
     for (genvar r = 0; r < QROWS; r++) begin : g_qrow
       logic        gclk;
       logic [20:0] q;
 
+      assign en_qrow[QROWS*b + r] = rst | (q_lane[b][2] & (q_row[b] == 3'(r)));
+
       tfec_cg u_cg (
-        .clk  (clk),
-        .en   (rst | (q_lane[b][2] & (q_row[b] == 3'(r)))),
+        .clk  (gclk_root),
+        .en   (en_qrow[QROWS*b + r]),
         .te   (scan_en),
         .gclk (gclk)
       );
@@ -332,24 +359,31 @@ module tfec_ochien (
   logic        a_gclk;
   logic        b_gclk;
   logic        c_gclk;
+  logic        en_a;
+  logic        en_b;
+  logic        en_c;
+
+  assign en_a = rst | pop;
+  assign en_b = rst | av;
+  assign en_c = rst | bv;
 
   tfec_cg u_cg_a (
-    .clk  (clk),
-    .en   (rst | pop),
+    .clk  (gclk_root),
+    .en   (en_a),
     .te   (scan_en),
     .gclk (a_gclk)
   );
 
   tfec_cg u_cg_b (
-    .clk  (clk),
-    .en   (rst | av),
+    .clk  (gclk_root),
+    .en   (en_b),
     .te   (scan_en),
     .gclk (b_gclk)
   );
 
   tfec_cg u_cg_c (
-    .clk  (clk),
-    .en   (rst | bv),
+    .clk  (gclk_root),
+    .en   (en_c),
     .te   (scan_en),
     .gclk (c_gclk)
   );
@@ -377,14 +411,18 @@ module tfec_ochien (
   assign yval = gf_mul(gf_sq(gf_sq(c255)), cnum);
 
   // errata values, written in order of the roots
+  logic [31:0] en_val;
+
   for (genvar s = 0; s < 2; s++) begin : g_val_set
     for (genvar i = 0; i < 16; i++) begin : g_val
       logic       gclk;
       logic [9:0] q;
 
+      assign en_val[16*s + i] = rst | (cv & (cset == 1'(s)) & (widx[s] == 5'(i)));
+
       tfec_cg u_cg (
-        .clk  (clk),
-        .en   (rst | (cv & (cset == 1'(s)) & (widx[s] == 5'(i)))),
+        .clk  (gclk_root),
+        .en   (en_val[16*s + i]),
         .te   (scan_en),
         .gclk (gclk)
       );
@@ -399,10 +437,13 @@ module tfec_ochien (
 
   // control
   logic ctl_gclk;
+  logic en_ctl;
+
+  assign en_ctl = rst | ok_valid | srch | ev | pop | av | bv | cv | (|busy) | (|el_free);
 
   tfec_cg u_cg_ctl (
-    .clk  (clk),
-    .en   (rst | ok_valid | srch | ev | pop | av | bv | cv | (|busy) | (|el_free)),
+    .clk  (gclk_root),
+    .en   (en_ctl),
     .te   (scan_en),
     .gclk (ctl_gclk)
   );
@@ -498,15 +539,19 @@ module tfec_ochien (
   end
 
   // codeword fields of each set
+  logic [1:0] en_info;
+
   for (genvar s = 0; s < 2; s++) begin : g_info
     logic       gclk;
     logic [4:0] deg_q;
     logic [3:0] cw_q;
     logic       blk_q;
 
+    assign en_info[s] = rst | (ok_valid & (ok_cw[0] == 1'(s)));
+
     tfec_cg u_cg (
-      .clk  (clk),
-      .en   (rst | (ok_valid & (ok_cw[0] == 1'(s)))),
+      .clk  (gclk_root),
+      .en   (en_info[s]),
       .te   (scan_en),
       .gclk (gclk)
     );
@@ -537,6 +582,16 @@ module tfec_ochien (
     end
     if (!rst) begin
       assert ((qcount + 5'(nallow) - 5'(pop)) <= 5'd24) else $error("ochien: root queue overflow");
+    end
+  end
+
+  // the root gate is open in every cycle that a register gate below it is open; no register of
+  // the unit is ungated
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(en_srch || en_e || (|en_pos) || (|en_qrow) || en_a || en_b || en_c || (|en_val) || en_ctl
+                || (|en_info)) || en_root)
+      else $error("ochien: register gate open under a closed root gate");
     end
   end
 

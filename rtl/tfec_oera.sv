@@ -60,6 +60,8 @@ module tfec_oera (
   assign done      = last_pair & (roots_left == 4'd0);
 
   // clock gates
+  logic en_root;
+  logic gclk_root;
   logic en_ctl;
   logic en_locator;
   logic en_gamma;
@@ -67,26 +69,35 @@ module tfec_oera (
   logic gclk_locator;
   logic gclk_gamma;
 
+  // root gate: open from the codeword's first beat to oe_valid
+  assign en_root    = rst | start | (state != HOLD) | oe_valid;
   assign en_ctl     = rst | start | (state != HOLD) | oe_valid;
   assign en_locator = rst | (state == DECIDE) | (state == POWER) | (state == ROOT);
   assign en_gamma   = rst | (state == ROOT);
 
-  tfec_cg u_cg_ctl (
+  tfec_cg u_cg_root (
     .clk  (clk),
+    .en   (en_root),
+    .te   (scan_en),
+    .gclk (gclk_root)
+  );
+
+  tfec_cg u_cg_ctl (
+    .clk  (gclk_root),
     .en   (en_ctl),
     .te   (scan_en),
     .gclk (gclk_ctl)
   );
 
   tfec_cg u_cg_locator (
-    .clk  (clk),
+    .clk  (gclk_root),
     .en   (en_locator),
     .te   (scan_en),
     .gclk (gclk_locator)
   );
 
   tfec_cg u_cg_gamma (
-    .clk  (clk),
+    .clk  (gclk_root),
     .en   (en_gamma),
     .te   (scan_en),
     .gclk (gclk_gamma)
@@ -269,5 +280,9 @@ module tfec_oera (
   // Gamma is due by the codeword's last beat, long before the next codeword starts
   a_no_overlap: assert property (@(posedge clk) disable iff (rst) !(start && state != HOLD));
   a_one_range: assert property (@(posedge clk) disable iff (rst) !(state == SCAN && word_flag && flagged == 2'd0 && (range_hi - range_lo) > 10'd15));
+
+  // the root gate is open in every cycle that a register gate below it is open; no register of
+  // the unit is ungated
+  a_root_open: assert property (@(posedge clk) disable iff (rst) !(en_ctl | en_locator | en_gamma) || en_root);
 
 endmodule

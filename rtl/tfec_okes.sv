@@ -86,6 +86,8 @@ module tfec_okes (
   assign start        = ~busy & syn_pending & locator_pending;
 
   // clock gates
+  logic en_root;
+  logic gclk_root;
   logic en_ctl;
   logic en_syn;
   logic en_locator;
@@ -97,6 +99,8 @@ module tfec_okes (
   logic gclk_array;
   logic gclk_theta;
 
+  // root gate: open for each valid in, from the start to ok_valid, and for the pulse's end
+  assign en_root    = rst | os_valid | oe_valid | busy | start | ok_valid;
   // a half that is pending only waits for the other valid, so the control holds meanwhile
   assign en_ctl     = rst | os_valid | oe_valid | busy | start | ok_valid;
   assign en_syn     = rst | take_syn | (state == PREP) | (state == OMEGA);
@@ -104,36 +108,43 @@ module tfec_okes (
   assign en_array   = rst | start | (state == HORNER) | (state == RIBM) | (state == PREP) | (state == OMEGA);
   assign en_theta   = rst | start | (state == HORNER) | (state == COPY) | (state == RIBM) | (state == PREP);
 
-  tfec_cg u_cg_ctl (
+  tfec_cg u_cg_root (
     .clk  (clk),
+    .en   (en_root),
+    .te   (scan_en),
+    .gclk (gclk_root)
+  );
+
+  tfec_cg u_cg_ctl (
+    .clk  (gclk_root),
     .en   (en_ctl),
     .te   (scan_en),
     .gclk (gclk_ctl)
   );
 
   tfec_cg u_cg_syn (
-    .clk  (clk),
+    .clk  (gclk_root),
     .en   (en_syn),
     .te   (scan_en),
     .gclk (gclk_syn)
   );
 
   tfec_cg u_cg_locator (
-    .clk  (clk),
+    .clk  (gclk_root),
     .en   (en_locator),
     .te   (scan_en),
     .gclk (gclk_locator)
   );
 
   tfec_cg u_cg_array (
-    .clk  (clk),
+    .clk  (gclk_root),
     .en   (en_array),
     .te   (scan_en),
     .gclk (gclk_array)
   );
 
   tfec_cg u_cg_theta (
-    .clk  (clk),
+    .clk  (gclk_root),
     .en   (en_theta),
     .te   (scan_en),
     .gclk (gclk_theta)
@@ -391,5 +402,9 @@ module tfec_okes (
   a_syn_free: assert property (@(posedge clk) disable iff (rst) !(take_syn && (syn_pending || busy)));
   a_locator_free: assert property (@(posedge clk) disable iff (rst) !(take_locator && (locator_pending || state == HORNER)));
   a_skip_single: assert property (@(posedge clk) disable iff (rst) !(skip && drop_locator && !oe_valid));
+
+  // the root gate is open in every cycle that a register gate below it is open; no register of
+  // the unit is ungated
+  a_root_open: assert property (@(posedge clk) disable iff (rst) !(en_ctl | en_syn | en_locator | en_array | en_theta) || en_root);
 
 endmodule
