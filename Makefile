@@ -62,6 +62,15 @@ SRAM_LEAD := 30 70
 # threshold voltages: SLVT share of the cells (%)
 SLVT_MAX := 28
 
+# leakage recovery after routing: order of the swaps to RVT (slack: most setup slack first; leakage:
+# most leakage first), and share of the paths with slack given to repair_timing -recover_power after
+# the swaps (%), 0 leaving that pass out: on the freeze layout it gained nothing after the swaps.
+# The swaps stop at 25 ps of setup slack at SS in the layout tool, since sign-off read between 3.7 ps
+# less and 8.9 ps more than the tool on such layouts: at least 20 ps stays at sign-off.
+LEAKAGE_ORDER := slack
+LEAKAGE_RECOVER_POWER := 0
+LEAKAGE_SETUP_MARGIN := 25
+
 .PHONY: all synth floorplan pins scan grid gpl stitch place picture reports early design clean FORCE
 .PHONY: cts clocks route final gds views layout
 all: place picture reports
@@ -187,12 +196,14 @@ $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha256
 
 # ECO on the routed layout, fill and the hand-off database, netlist and parasitics
 $(BUILD)/final/inputs.sha256: $(BUILD)/route/route.odb FORCE
-	@$(HASH) $@ flow/common.tcl flow/corners.tcl flow/final.tcl $(FUNC_SDC) $(BUILD)/route/route.def -- "$(DONT_USE)" \
-	  $(SETUP_MARGIN) $(ECO_HOLD_MARGIN)
+	@$(HASH) $@ flow/common.tcl flow/corners.tcl flow/leakage.tcl flow/final.tcl $(FUNC_SDC) $(BUILD)/route/route.def \
+	  -- "$(DONT_USE)" $(SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(LEAKAGE_ORDER) $(LEAKAGE_RECOVER_POWER) $(LEAKAGE_SETUP_MARGIN)
 
 $(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.sha256
 	FLOW_IN=$(BUILD)/route/route.odb FLOW_OUT=$(@D)/$(TOP) FLOW_SDC=$(FUNC_SDC) FLOW_DONT_USE="$(DONT_USE)" \
 	  FLOW_SETUP_MARGIN=$(SETUP_MARGIN) FLOW_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  FLOW_LEAKAGE_ORDER=$(LEAKAGE_ORDER) FLOW_LEAKAGE_RECOVER_POWER=$(LEAKAGE_RECOVER_POWER) \
+	  FLOW_LEAKAGE_SETUP_MARGIN=$(LEAKAGE_SETUP_MARGIN) \
 	  $(LAYOUT) flow/final.tcl > $(@D)/final.log 2>&1 || { tail -20 $(@D)/final.log; exit 1; }
 	@grep -E "worst slack|DRT-0199" $(@D)/final.log | tail -4
 

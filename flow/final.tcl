@@ -2,6 +2,7 @@
 # and fast corners, then fill in every row, supplies, and the hand-off files
 source flow/common.tcl
 source flow/corners.tcl
+source flow/leakage.tcl
 read_corner_views {SS FF}
 read_db $::env(FLOW_IN)
 set ::clock_tree_built 1
@@ -21,6 +22,12 @@ repair_routed_timing -setup_margin $::env(FLOW_SETUP_MARGIN) -hold_margin $::env
   -hold_args {-hold_missed_only} -extract_args [list -ext_model_file $rules] -route_args [list -verbose 0]
 report_worst_slack -max
 report_worst_slack -min
+
+# leakage: LVT and SLVT cells with slack go to their RVT twins, while setup keeps its own margin
+recover_leakage -setup_margin $::env(FLOW_LEAKAGE_SETUP_MARGIN) -hold_margin $::env(FLOW_ECO_HOLD_MARGIN) \
+  -dont_use $::env(FLOW_DONT_USE) -order $::env(FLOW_LEAKAGE_ORDER) \
+  -recover_power $::env(FLOW_LEAKAGE_RECOVER_POWER) -extract_args [list -ext_model_file $rules] \
+  -route_args [list -verbose 0]
 
 # fill: plain fillers, since decaps after routing can break spacing to the wires; taps stay
 set fillers {}
