@@ -77,6 +77,9 @@ Inputs: the ``fe_*`` beat stream. One accumulator: each word is first realigned 
 so no beat feeds two words; the word's last 7 code bits are added one cycle after its last beat.
 
 =================  ====  ======================================================================
+``is_step``        1     combinational, in the beat's cycle: ``is_win`` holds 40 bits of the word;
+                         ``fe_valid`` but for a word-end beat that holds only the word's last 8 bits
+``is_win``         40    combinational: the beat realigned to the word, word bits 40i to 40i+39
 ``is_valid``       1     a word's syndromes, at most 2 cycles after the beat that ended it
 ``is_syn``         88    S1 at [10:0], S3 at [21:11], ..., S15 at [87:77]; S_k = r(α^k) with
                          r(x) = sum of line bit n of the word times x^(2046-n), n = 0 to 2046
@@ -87,6 +90,10 @@ so no beat feeds two words; the word's last 7 code bits are added one cycle afte
 =================  ====  ======================================================================
 
 - ``fe_drop`` clears the word in progress; no ``is_valid`` is given for it.
+- The slice's only word realignment (32-bit ``prev``, shift code, 5:1 window) is here; ``u_ibuf``
+  takes ``is_win`` and ``is_step`` from it.
+- The closing multiplier sees ``acc`` only in the cycle after a word's last beat (operand
+  isolation), so it does not toggle between word ends.
 
 Inner key equation (``u_ikes``)
 ===============================
@@ -136,7 +143,9 @@ i = 0 to 27), six windows a row, in a circular buffer of 64 rows; each block sta
 boundary. Writes have priority over reads. Word-aligned rows of 256 bits would need a row
 assembler at a varying bit position (about 1,000 multiplexers) and an extra read a word.
 
-- Write side: realigns ``fe_*`` beats to the word and assembles windows into rows.
+- Write side: takes the word-aligned windows of ``u_isyn`` (``is_win`` with ``is_step``) and
+  assembles them into rows. Each held window sees ``is_win`` only while it captures, and the
+  window slice of the macro write data moves only at a row write (operand isolation).
 - Slot status: on ``is_valid & is_zero`` the slot's outcome is known (no correction, flag 0,
   count 0). Otherwise the outcome is the record in set ``slot[0]`` with ``rec_slot == slot``;
   at the start of the word's read-back the record is copied into the buffer's own registers and

@@ -43,6 +43,9 @@ module tfec_front (
   lock_state_t state;
   lock_state_t state_next;
   logic [12:0] count;
+  logic [3:0]  count_lo;
+  logic [12:4] count_hi;
+  logic [12:0] count_next;
   logic [1:0]  miss;
   logic [6:0]  gap;
 
@@ -65,7 +68,10 @@ module tfec_front (
   logic accept_start;
   logic accept_more;
   logic data_due;
+  logic count_en;
+  logic count_load;
 
+  assign count       = {count_hi, count_lo};
   assign at_expected = (count == 13'd0);
   assign count_last  = (count == LAST_BEAT);
   assign start       = in_valid & in_sob;
@@ -110,11 +116,26 @@ module tfec_front (
     endcase
   end
 
+  // valid-beat count since the last start, modulo 4301
+  assign count_en   = in_valid & ((state != HUNT) | in_sob);
+  assign count_load = start & ((state == HUNT) | ((state != LOCKED) & ~at_expected));
+
+  always_comb begin
+    if (count_load) begin
+      count_next = 13'd1;
+    end else if (count_last) begin
+      count_next = 13'd0;
+    end else begin
+      count_next = count + 13'd1;
+    end
+  end
+
   // line data is clocked only while a beat can be accepted
   assign data_due = port_en & ((state == PRE2) | (state == LOCKED)) & (at_expected | count_last);
 
   logic data_clk;
   logic count_clk;
+  logic count_hi_clk;
   logic gap_clk;
   logic block_clk;
   logic word_clk;
@@ -128,9 +149,17 @@ module tfec_front (
 
   tfec_cg u_cg_count (
     .clk  (clk),
-    .en   (rst | (in_valid & ((state != HUNT) | in_sob))),
+    .en   (rst | count_en),
     .te   (scan_en),
     .gclk (count_clk)
+  );
+
+  // count[12:4] moves on a carry out of count[3:0], a load or the wrap; miss at an expected start
+  tfec_cg u_cg_count_hi (
+    .clk  (clk),
+    .en   (rst | (count_en & ((count_lo == 4'hf) | count_load | count_last | at_expected))),
+    .te   (scan_en),
+    .gclk (count_hi_clk)
   );
 
   tfec_cg u_cg_gap (
@@ -183,19 +212,21 @@ module tfec_front (
     end
   end
 
-  // valid-beat count since the last start, modulo 4301
   always_ff @(posedge count_clk) begin
     if (rst) begin
-      count <= 13'd0;
-      miss  <= 2'd0;
+      count_lo <= 4'd0;
     end else begin
-      if (start & ((state == HUNT) | ((state != LOCKED) & ~at_expected))) begin
-        count <= 13'd1;
-      end else if (count_last) begin
-        count <= 13'd0;
-      end else begin
-        count <= count + 13'd1;
-      end
+      count_lo <= count_next[3:0];
+    end
+  end
+
+  // outside LOCKED, miss clears at the latest at the expected start that enters LOCKED
+  always_ff @(posedge count_hi_clk) begin
+    if (rst) begin
+      count_hi <= 9'd0;
+      miss     <= 2'd0;
+    end else begin
+      count_hi <= count_next[12:4];
       if ((state != LOCKED) | (at_expected & in_sob)) begin
         miss <= 2'd0;
       end else if (at_expected) begin

@@ -8,7 +8,6 @@ module tfec_ibuf (
   input  logic         scan_en,
   input  logic         scan_mode,
   input  logic         fe_valid,
-  input  logic [39:0]  fe_data,
   input  logic [6:0]   fe_word,
   input  logic [2:0]   fe_wslot,
   input  logic         fe_wend,
@@ -16,6 +15,8 @@ module tfec_ibuf (
   input  logic         fe_last,
   input  logic         fe_blk,
   input  logic         fe_drop,
+  input  logic         is_step,
+  input  logic [39:0]  is_win,
   input  logic         is_valid,
   input  logic         is_zero,
   input  logic [2:0]   is_slot,
@@ -44,7 +45,6 @@ module tfec_ibuf (
   // windows (word bits 40i to 40i+39, i = 0 to 48; word 83 of a block i = 0 to 27), six
   // windows a row, in a circular buffer of 64 rows. a block starts on a row boundary.
 
-  localparam logic [2:0] SHIFT_40   = 3'd4;
   localparam logic [5:0] LAST_WIN   = 6'd48;
   localparam logic [5:0] LAST_WIN83 = 6'd27;
   localparam logic [6:0] WORD_83    = 7'd83;
@@ -57,8 +57,6 @@ module tfec_ibuf (
 
   // write side: word-aligned windows
 
-  logic [31:0] prev;
-  logic [2:0]  wshift;
   logic [5:0]  wwin;
   logic        wstart0;
   logic        wblock0;
@@ -67,7 +65,6 @@ module tfec_ibuf (
   logic        flush_pend;
   logic [5:0]  block_row [2];
 
-  logic [71:0] pair;
   logic [39:0] window;
   logic        win;
   logic        store;
@@ -75,22 +72,13 @@ module tfec_ibuf (
   logic        row_write;
   logic        word_83;
 
-  assign pair    = {prev, fe_data};
+  // the beat realigned to the word by u_isyn
+  assign window  = is_win;
+  assign win     = is_step;
   assign word_83 = (fe_word == WORD_83);
-  assign win     = fe_valid & ~(fe_wend & (wshift == SHIFT_40));
   assign store   = win & (wwin <= LAST_WIN) & ~(word_83 & (wwin > LAST_WIN83));
   assign store_last = win & word_83 & (wwin == LAST_WIN83);
   assign row_write  = (store & (wk == 3'd5)) | flush_pend;
-
-  always_comb begin
-    case (wshift)
-      3'd0:    window = pair[71:32];
-      3'd1:    window = pair[63:24];
-      3'd2:    window = pair[55:16];
-      3'd3:    window = pair[47:8];
-      default: window = pair[39:0];
-    endcase
-  end
 
   // word starts, for the slot status
   logic       start_at0;
@@ -103,20 +91,12 @@ module tfec_ibuf (
   assign start_slot  = start_mid ? fe_wslot + 3'd1 : fe_wslot;
   assign start_first = start_at0 & wblock0;
 
-  logic prev_clk;
   logic wctl_clk;
   logic wrow_clk;
   logic wa_clk [5];
   logic block_open;
 
   assign block_open = store & (wwin == 6'd0) & (fe_word == 7'd0);
-
-  tfec_cg u_cg_prev (
-    .clk  (clk),
-    .en   (rst | fe_valid),
-    .te   (scan_en),
-    .gclk (prev_clk)
-  );
 
   tfec_cg u_cg_wctl (
     .clk  (clk),
@@ -134,48 +114,37 @@ module tfec_ibuf (
   );
 
   for (genvar p = 0; p < 5; p++) begin : g_wa
+    logic        take;
     logic [39:0] held;
+
+    assign take = store & (wk == 3'(p));
 
     tfec_cg u_cg_wa (
       .clk  (clk),
-      .en   (rst | (store & (wk == 3'(p)))),
+      .en   (rst | take),
       .te   (scan_en),
       .gclk (wa_clk[p])
     );
 
+    // the window reaches the held register only while it captures
     always_ff @(posedge wa_clk[p]) begin
-      held <= window;
+      held <= window & {40{take}};
     end
-  end
-
-  always_ff @(posedge prev_clk) begin
-    prev <= fe_data[31:0];
   end
 
   always_ff @(posedge wctl_clk) begin
     if (rst) begin
-      wshift       <= SHIFT_40;
       wwin         <= 6'd0;
-      wstart0      <= 1'b1;
-      wblock0      <= 1'b1;
       wk           <= 3'd0;
       flush_pend   <= 1'b0;
     end else begin
       if (fe_drop) begin
-        wshift  <= SHIFT_40;
-        wwin    <= 6'd0;
-        wstart0 <= 1'b1;
-        wblock0 <= 1'b1;
+        wwin <= 6'd0;
       end else if (fe_valid) begin
         if (fe_wend) begin
-          wshift  <= fe_last ? SHIFT_40 : fe_wend_n[5:3] - 3'd1;
-          wwin    <= 6'd0;
-          wstart0 <= fe_last | (fe_wend_n == 6'd40);
-          wblock0 <= fe_last;
+          wwin <= 6'd0;
         end else begin
-          wwin    <= wwin + {5'd0, win};
-          wstart0 <= 1'b0;
-          wblock0 <= 1'b0;
+          wwin <= wwin + {5'd0, win};
         end
       end
 
@@ -262,12 +231,29 @@ module tfec_ibuf (
 
   logic slot_clk;
 
+  // also clocks the word-start flags: at word ends, at a word's first beat and at a drop
   tfec_cg u_cg_slot (
     .clk  (clk),
-    .en   (rst | start_at0 | start_mid | fe_drop | is_valid | start | skip),
+    .en   (rst | start_at0 | (fe_valid & fe_wend) | fe_drop | is_valid | start | skip),
     .te   (scan_en),
     .gclk (slot_clk)
   );
+
+  always_ff @(posedge slot_clk) begin
+    if (rst) begin
+      wstart0 <= 1'b1;
+      wblock0 <= 1'b1;
+    end else if (fe_drop) begin
+      wstart0 <= 1'b1;
+      wblock0 <= 1'b1;
+    end else if (fe_valid & fe_wend) begin
+      wstart0 <= fe_last | (fe_wend_n == 6'd40);
+      wblock0 <= fe_last;
+    end else if (fe_valid) begin
+      wstart0 <= 1'b0;
+      wblock0 <= 1'b0;
+    end
+  end
 
   // eight words in flight at most; the line rate keeps it to about four
   always_ff @(posedge clk) begin
@@ -392,7 +378,8 @@ module tfec_ibuf (
     .ce        (row_write | ram_read),
     .we        (row_write),
     .addr      (row_write ? wrow : fetch_target),
-    .wd        ({g_wa[0].held, g_wa[1].held, g_wa[2].held, g_wa[3].held, g_wa[4].held, window, 16'd0}),
+    // the window slice of the write data moves only at a row write
+    .wd        ({g_wa[0].held, g_wa[1].held, g_wa[2].held, g_wa[3].held, g_wa[4].held, window & {40{row_write}}, 16'd0}),
     .rd        (ram_rd)
   );
 
@@ -409,6 +396,7 @@ module tfec_ibuf (
   assign next_word = slot_first[head] ? 7'd0 : read_word + 7'd1;
 
   logic read_clk;
+  logic rrow_clk;
   logic row_clk;
   logic fix_clk;
   logic w1_clk;
@@ -423,6 +411,14 @@ module tfec_ibuf (
     .en   (rst | reading | start | fetch_pend | w1_valid),
     .te   (scan_en),
     .gclk (read_clk)
+  );
+
+  // the read row moves once a row (while window 5 is read) and at a block's first word
+  tfec_cg u_cg_rrow (
+    .clk  (clk),
+    .en   (rst | start | (reading & (read_k == 3'd5))),
+    .te   (scan_en),
+    .gclk (rrow_clk)
   );
 
   tfec_cg u_cg_word (
@@ -462,7 +458,6 @@ module tfec_ibuf (
 
   always_ff @(posedge read_clk) begin
     if (rst) begin
-      read_row   <= 6'd0;
       read_k     <= 3'd0;
       read_win   <= 6'd0;
       read_byte  <= 8'd0;
@@ -476,8 +471,7 @@ module tfec_ibuf (
         read_win  <= read_win + 6'd1;
         read_byte <= read_byte + 8'd5;
         if (read_k == 3'd5) begin
-          read_k   <= 3'd0;
-          read_row <= read_row + 6'd1;
+          read_k <= 3'd0;
         end else begin
           read_k <= read_k + 3'd1;
         end
@@ -487,10 +481,19 @@ module tfec_ibuf (
         read_win  <= 6'd0;
         read_byte <= 8'd0;
         if (slot_first[head]) begin
-          read_row <= block_row[slot_blk[head]];
-          read_k   <= 3'd0;
+          read_k <= 3'd0;
         end
       end
+    end
+  end
+
+  always_ff @(posedge rrow_clk) begin
+    if (rst) begin
+      read_row <= 6'd0;
+    end else if (start & slot_first[head]) begin
+      read_row <= block_row[slot_blk[head]];
+    end else if (consume & (read_k == 3'd5)) begin
+      read_row <= read_row + 6'd1;
     end
   end
 

@@ -13,6 +13,8 @@ module tfec_isyn (
   input  logic        fe_last,
   input  logic        fe_blk,
   input  logic        fe_drop,
+  output logic        is_step,
+  output logic [39:0] is_win,
   output logic        is_valid,
   output logic        is_zero,
   output logic [2:0]  is_slot,
@@ -59,6 +61,7 @@ module tfec_isyn (
   logic [6:0]  tail_bits;
   logic        step;
   logic [87:0] acc_next;
+  logic [87:0] acc_close;
   logic [87:0] syn_final;
 
   assign pair = {prev, fe_data};
@@ -74,6 +77,13 @@ module tfec_isyn (
       default: window = pair[39:0];
     endcase
   end
+
+  // the window and its step also feed the inner buffer's write side
+  assign is_step = step;
+  assign is_win  = window;
+
+  // the closing multiplier sees acc only in the cycle that closes a word
+  assign acc_close = acc & {88{finish}};
 
   // word bits 2040 to 2046 in the ending beat
   always_comb begin
@@ -107,7 +117,9 @@ module tfec_isyn (
       for (int b = 0; b < 11; b++) begin
         if (acc[11*t+b]) begin
           carried = carried ^ CARRY_WEIGHT[11*b +: 11];
-          closed  = closed ^ CLOSE_WEIGHT[11*b +: 11];
+        end
+        if (acc_close[11*t+b]) begin
+          closed = closed ^ CLOSE_WEIGHT[11*b +: 11];
         end
       end
       for (int v = 0; v < 40; v++) begin
@@ -146,9 +158,11 @@ module tfec_isyn (
     .gclk (acc_clk)
   );
 
+  // shift and fresh move at a word's end, its first step and a drop; the pulses finish and
+  // is_valid are clocked again in the cycle after they rise
   tfec_cg u_cg_ctl (
     .clk  (clk),
-    .en   (rst | fe_valid | fe_drop | finish | is_valid),
+    .en   (rst | fe_drop | (fe_valid & fe_wend) | (step & fresh) | finish | is_valid),
     .te   (scan_en),
     .gclk (ctl_clk)
   );

@@ -102,6 +102,8 @@ module tfec_slice #(
 
   // ---------------------------------------------------------------------------
   // Inner syndromes -> inner key equation, inner buffer
+  logic        is_step;
+  logic [39:0] is_win;
   logic        is_valid;
   logic        is_zero;
   logic [2:0]  is_slot;
@@ -122,6 +124,8 @@ module tfec_slice #(
     .fe_last   (fe_last),
     .fe_blk    (fe_blk),
     .fe_drop   (fe_drop),
+    .is_step   (is_step),
+    .is_win    (is_win),
     .is_valid  (is_valid),
     .is_zero   (is_zero),
     .is_slot   (is_slot),
@@ -201,7 +205,6 @@ module tfec_slice #(
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
     .fe_valid      (fe_valid),
-    .fe_data       (fe_data),
     .fe_word       (fe_word),
     .fe_wslot      (fe_wslot),
     .fe_wend       (fe_wend),
@@ -209,6 +212,8 @@ module tfec_slice #(
     .fe_last       (fe_last),
     .fe_blk        (fe_blk),
     .fe_drop       (fe_drop),
+    .is_step       (is_step),
+    .is_win        (is_win),
     .is_valid      (is_valid),
     .is_zero       (is_zero),
     .is_slot       (is_slot),

@@ -36,6 +36,8 @@ module tfec_isyn_ibuf_tb;
   logic        locked;
   logic        lock_loss;
 
+  logic        is_step;
+  logic [39:0] is_win;
   logic        is_valid;
   logic        is_zero;
   logic [2:0]  is_slot;
@@ -98,6 +100,8 @@ module tfec_isyn_ibuf_tb;
     .fe_last   (fe_last),
     .fe_blk    (fe_blk),
     .fe_drop   (fe_drop),
+    .is_step   (is_step),
+    .is_win    (is_win),
     .is_valid  (is_valid),
     .is_zero   (is_zero),
     .is_slot   (is_slot),
@@ -112,7 +116,6 @@ module tfec_isyn_ibuf_tb;
     .scan_en       (1'b0),
     .scan_mode     (1'b0),
     .fe_valid      (fe_valid),
-    .fe_data       (fe_data),
     .fe_word       (fe_word),
     .fe_wslot      (fe_wslot),
     .fe_wend       (fe_wend),
@@ -120,6 +123,8 @@ module tfec_isyn_ibuf_tb;
     .fe_last       (fe_last),
     .fe_blk        (fe_blk),
     .fe_drop       (fe_drop),
+    .is_step       (is_step),
+    .is_win        (is_win),
     .is_valid      (is_valid),
     .is_zero       (is_zero),
     .is_slot       (is_slot),
