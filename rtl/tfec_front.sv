@@ -1,6 +1,3 @@
-// tfec_front: front end. Line input flops, block lock state machine (HUNT, PRE1, PRE2,
-// LOCKED), 64-beat gap rule, block-start prediction that opens the intake on the predicted
-// start, beat and word counters, and the word framing of each accepted beat.
 module tfec_front (
   input  logic        clk,
   input  logic        rst,

@@ -1,6 +1,6 @@
-// GF(2^10) product, x^10 + x^3 + 1. Each bit of a gates one multiple b * beta^k,
-// so a broadcast operand belongs on a and a local register on b.
 module tfec_gf10_mul (
+  // each bit of a gates one multiple b * beta^k: a broadcast operand belongs on a, a local
+  // register on b
   input  logic [9:0] a,
   input  logic [9:0] b,
   output logic [9:0] p
@@ -12,6 +12,7 @@ module tfec_gf10_mul (
     multiple[0] = b;
     for (int k = 1; k < 10; k++) begin
       multiple[k] = {multiple[k-1][8:0], 1'b0};
+      // reduction by x^10 + x^3 + 1
       multiple[k][0] = multiple[k-1][9];
       multiple[k][3] = multiple[k-1][2] ^ multiple[k-1][9];
     end

@@ -1,4 +1,3 @@
-// tfec_gf11_mul: GF(2^11) multiplier, field polynomial x^11 + x^2 + 1.
 module tfec_gf11_mul (
   input  logic [10:0] a,
   input  logic [10:0] b,

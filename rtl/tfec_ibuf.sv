@@ -1,7 +1,3 @@
-// tfec_ibuf: inner buffer. Writes the information part of each inner word into the 64x256
-// SRAM, keeps each slot's outcome (zero syndromes or an error record), reads the words back in
-// order, inverts the recorded bits, drops parity and fill, and streams the block's information
-// bits in 40-bit chunks with each word's flag.
 module tfec_ibuf (
   input  logic         clk,
   input  logic         rst,

@@ -1,6 +1,3 @@
-// tfec_ichien: inner Chien search. Evaluates the error locator at CHIEN_P positions a cycle over
-// the 2047 code positions, ranks and records up to 8 roots in four pipeline stages, and writes
-// the word's error record (positions, count, flag) into one of two sets by slot parity.
 module tfec_ichien #(
   parameter int CHIEN_P = 48
 ) (

@@ -1,5 +1,3 @@
-// tfec_ichien_eval: evaluation network of the inner Chien search: Lambda at CHIEN_P consecutive
-// positions from the locator registers, as XOR sums of constant GF(2^11) multiples.
 module tfec_ichien_eval #(
   parameter int CHIEN_P = 48
 ) (

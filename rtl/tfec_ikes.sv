@@ -1,5 +1,3 @@
-// tfec_ikes: inner key equation. Simplified inversionless Berlekamp-Massey for binary BCH,
-// t = 8: eight iterations of two cycles each, fixed latency of 17 cycles.
 module tfec_ikes (
   input  logic        clk,
   input  logic        rst,
@@ -256,6 +254,7 @@ module tfec_ikes (
     end
   end
 
+  // ik_valid comes a fixed 17 cycles after is_valid
   assign ik_valid = done;
   assign ik_fail = (len > 4'd8);
   assign ik_slot = slot;

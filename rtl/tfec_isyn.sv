@@ -1,5 +1,3 @@
-// tfec_isyn: inner syndromes S1, S3, ..., S15 of each BCH(2047,1959) word over GF(2^11),
-// 40 line bits a cycle, the word realigned to start at bit 0.
 module tfec_isyn (
   input  logic        clk,
   input  logic        rst,

@@ -1,6 +1,3 @@
-// tfec_ochien: outer Chien search and Forney. Finds the errata locator's roots at four
-// positions a cycle, computes the errata values with a pipelined GF(2^10) inverse, and writes
-// the codeword's errata list and decision into one of two sets by codeword parity.
 module tfec_ochien (
   input  logic         clk,
   input  logic         rst,

@@ -1,15 +1,3 @@
-// Outer erasures: erased positions of one codeword from the block's inner-word flags, and
-// the erasure locator Gamma(x) = product of (1 + beta^(1022 - j) x) over the erased j.
-//
-// The scan visits the 84 words, one a cycle. Word w holds information bits 1959w to
-// 1959w + 1958, so stream symbols s_lo = floor(1959w / 10) to s_hi = floor((1959w + 1958) / 10),
-// kept as a running quotient and remainder. Codeword c then loses positions
-// ceil((s_lo - c) / 16) to floor((s_hi - c) / 16), at most 1022.
-// One flagged word erases 6 to 13 positions of every codeword and any two flagged words erase
-// at least 18, so two or more flagged words always mean more than 16 erasures.
-// Gamma is built from the one flagged word's range: beta^(1022 - j_lo) by 10 square-and-multiply
-// steps, then one root each 8 cycles, two coefficients a cycle with two multipliers.
-// oe_valid comes at most 1 + 84 + 1 + 10 + 8 x 13 = 200 cycles after the codeword's first beat.
 module tfec_oera (
   input  logic         clk,
   input  logic         rst,
@@ -103,7 +91,11 @@ module tfec_oera (
     .gclk (gclk_gamma)
   );
 
-  // erased range of the scanned word in this codeword
+  // erased range of the scanned word in this codeword: the scan visits the 84 words, one a
+  // cycle; word w holds information bits 1959w to 1959w + 1958, so stream symbols
+  // s_lo = floor(1959w / 10) to s_hi = floor((1959w + 1958) / 10), with s_lo kept as a running
+  // quotient (sym_lo) and remainder; codeword c loses positions ceil((s_lo - c) / 16) to
+  // floor((s_hi - c) / 16), at most 1022
   logic [14:0] sym_hi;
   logic [14:0] lo_sum;
   logic [14:0] hi_diff;
@@ -120,7 +112,8 @@ module tfec_oera (
   assign flags_wide = {44'd0, dr_flags};
   assign word_flag  = flags_wide[step];
 
-  // square-and-multiply for beta^(1022 - j_lo), exponent bits from the top
+  // Gamma from the one flagged word's range: square-and-multiply for beta^(1022 - j_lo) in 10
+  // steps, exponent bits from the top
   logic [9:0] square;
   logic [9:0] square_power;
   logic [9:0] power_next;
@@ -147,7 +140,8 @@ module tfec_oera (
 
   assign locator_down = locator[0] ? ({1'b1, locator[9:1]} ^ 10'h004) : {1'b0, locator[9:1]};
 
-  // Gamma * (1 + X x), two coefficients a cycle while the register turns by two.
+  // Gamma * (1 + X x), one root each 8 cycles: two coefficients a cycle with two multipliers
+  // while the register turns by two.
   // The first turn reads the old coefficients as zero, which clears the previous codeword's Gamma;
   // a codeword without a root gets one such turn with X = 0.
   logic [9:0] head_low;
@@ -201,10 +195,14 @@ module tfec_oera (
       flagged  <= '0;
       oe_valid <= 1'b0;
     end else begin
+      // oe_valid comes at most 1 + 84 + 1 + 10 + 8 x 13 = 200 cycles after the codeword's
+      // first beat
       oe_valid <= done;
       case (state)
         SCAN: begin
           step <= step + 7'd1;
+          // one flagged word erases 6 to 13 positions of every codeword and any two erase at least
+          // 18, so a count of two means more than 16 erasures
           if (word_flag && flagged != 2'd2) begin
             flagged <= flagged + 2'd1;
           end

@@ -1,21 +1,3 @@
-// Outer key equation: errata locator Psi and evaluator Omega of RS(1023,1007) with erasures.
-//
-// One array of 17 processing elements does all three phases with the same step,
-// delta_i <= gamma * delta_(i+1) + disc * theta_i, where gamma and disc are registers
-// broadcast to the array. There is no other arithmetic on the per-cycle path.
-// 1. Erasures: delta and theta start as S(x) + x^16. Each of e Horner steps broadcasts
-//    disc = Gamma_j with gamma = 1, which leaves delta_i = [Gamma(x) (S(x) + x^16)]_(i+e),
-//    the array state of the reformulated Berlekamp-Massey algorithm after e iterations.
-//    This form is taken because u_oera delivers Gamma(x), not the erased positions, and a
-//    Horner step costs the same path as an iteration.
-// 2. Errors: 16 - e reformulated inversionless iterations, disc = delta_0 from a register.
-//    The product is kept truncated: a theta term that would move from x^15 to x^16 is
-//    cleared, so only 17 elements hold both the discrepancies and Psi.
-// 3. Evaluator: theta takes Psi reversed, and 16 Horner steps broadcast S_15 down to S_0,
-//    which leaves Omega = S(x) Psi(x) mod x^16 reversed in delta.
-// disc and gamma are copied once per group of four elements to bound their fan-out to about
-// 40 loads; synthesis must keep these equal registers.
-// ok_valid comes 35 or 36 cycles after the later of os_valid and oe_valid.
 module tfec_okes (
   input  logic         clk,
   input  logic         rst,
@@ -67,6 +49,8 @@ module tfec_okes (
 
   logic [9:0]   delta [PES];
   logic [9:0]   theta [PES];
+  // disc and gamma: one copy per group of four elements, about 40 loads each; synthesis must
+  // keep these equal registers
   logic [9:0]   disc  [GROUPS];
   logic [9:0]   gamma [GROUPS];
 
@@ -150,7 +134,17 @@ module tfec_okes (
     .gclk (gclk_theta)
   );
 
-  // processing elements
+  // processing elements: all three phases use one step, delta_i <= gamma * delta_(i+1) +
+  // disc * theta_i, with gamma and disc broadcast from registers and no other arithmetic on
+  // the per-cycle path
+  // 1. erasures: delta and theta start as S(x) + x^16; e horner steps broadcast disc = Gamma_j
+  //    with gamma = 1 and leave delta_i = [Gamma(x) (S(x) + x^16)]_(i+e), the state of the
+  //    reformulated berlekamp-massey array after e iterations; this form suits u_oera, which
+  //    gives Gamma(x) and not the erased positions, and a horner step costs the same path as an
+  //    iteration
+  // 2. errors: 16 - e reformulated inversionless iterations, disc = delta_0 from a register
+  // 3. evaluator: 16 horner steps broadcast S_15 down to S_0 against Psi in theta and leave
+  //    Omega = S(x) Psi(x) mod x^16 in delta
   logic [9:0] initial_value [PES];
   logic [9:0] upper [PES];
   logic [9:0] mac [PES];
@@ -187,7 +181,8 @@ module tfec_okes (
     assign mac[i] = prod_gamma[i] ^ prod_disc[i];
   end
 
-  // a theta term at x^15 would reach x^16 in the next step: it is stored as zero
+  // a theta term at x^15 would reach x^16 in the next step: it is stored as zero, so the
+  // product stays truncated and 17 elements hold both the discrepancies and Psi
   logic [4:0]     next_offset;
   logic [PES-1:0] theta_clear;
 
@@ -363,6 +358,7 @@ module tfec_okes (
         end
         default: begin
           step <= step + 5'd1;
+          // ok_valid comes 35 or 36 cycles after the later of os_valid and oe_valid
           if (step == 5'd15) begin
             state    <= IDLE;
             ok_valid <= 1'b1;
