@@ -176,6 +176,8 @@ group B (3 to 5) parity 1.
   eight codewords (240 of 256 bits).
 - Row R of a group (R = 341h + t, h the codeword half, t = 0 to 340) lies in macro R mod 3 at
   address R div 3.
+- Each of the 12 staging slots takes ``ib_data`` ANDed with its own capture enable, so the
+  D pins of the 11 slots that do not capture stay at zero.
 - Flags: 84 a block, two sets by parity, in flops. ``ib_abort`` clears the staging, the write
   pointer and the flags of the block being written.
 - Read side: a block is read once all its 4092 chunks are written; codewords 0 to 15 in order,
@@ -280,6 +282,10 @@ first and last flags); a codeword takes 43 rows. Rows of 25 symbols would let a 
 rows and need a symbol rotator on each side (about 750 cells). Stores every ``dr`` beat of every
 codeword and gives them back in order.
 
+- Each of the six beat slots takes ``dr_sym`` ANDed with its own capture enable.
+- The read mux selects the macro that the last read addressed, from a flop set at the read. The
+  250-bit read row therefore changes once a read, not again when the read pointer moves at load.
+
 =================  ====  ======================================================================
 ``ob_valid``       1     a beat is offered (same format as ``dr_sym``)
 ``ob_ready``       1     input: ``u_out`` takes the beat
@@ -302,6 +308,9 @@ Output (``u_out``)
   information symbols (j = 0 to 1006) four a client beat, continuous over the block.
 - ``client_sob`` on the first beat of codeword 0; ``client_uncorr`` on each beat holding a symbol
   of a flagged codeword.
+- Up to three symbols wait for the next client beat, one in each ``acc`` slot. Slot i is loaded
+  only when more than i symbols wait after the beat, since only those slots are read;
+  ``client_data`` is loaded only on a client beat.
 
 =====================  ====  ==================================================================
 ``out_stat_valid``     1     a codeword's decision, for the counters

@@ -40,17 +40,21 @@ module tfec_dintl (
 
   for (genvar m = 0; m < 12; m++) begin : g_stage
     logic        stage_clk;
+    logic        stage_take;
     logic [39:0] chunk;
+
+    assign stage_take = chunk_take & (slot_in == m);
 
     tfec_cg u_cg (
       .clk  (clk),
-      .en   (rst | (chunk_take & (slot_in == m))),
+      .en   (rst | stage_take),
       .te   (scan_en),
       .gclk (stage_clk)
     );
 
+    // the slot's D pins see ib_data only while the slot captures
     always_ff @(posedge stage_clk) begin
-      chunk <= ib_data;
+      chunk <= ib_data & {40{stage_take}};
     end
 
     assign staged[m] = chunk;
@@ -247,8 +251,10 @@ module tfec_dintl (
   logic [2:0] read_lo;
   logic [2:0] read_hi;
   logic [7:0] rd_addr_inc;
+  logic       addr_step;
   logic       next_upper;
   logic       rctl_clk;
+  logic       addr_clk;
 
   assign rd_start    = ~rd_busy & (full[0] | full[1]);
   assign start_grp   = full[rd_pref] ? rd_pref : ~rd_pref;
@@ -260,18 +266,28 @@ module tfec_dintl (
   assign read_hi     = read_two ? macro_up : rd_macro;
   assign read_lo     = beat_zero ? 3'b000 : (read_two ? rd_macro : macro_down);
   assign rd_addr_inc = rd_addr + 8'd1;
+  assign addr_step   = read_two ? ~rd_macro[0] : rd_macro[2];
   assign next_upper  = rd_cw[3] | (rd_cw[2:0] == 3'd7);
 
-  // the beat counters move every cycle of a read, the codeword state once a codeword;
-  // sel_load opens the read-select registers in the cycle after rd_cw or rd_busy moves
+  // the beat counters move every cycle of a read, the address on 114 of a codeword's 256
+  // beats, the codeword state once a codeword; sel_load opens the read-select registers in
+  // the cycle after rd_cw or rd_busy moves, sel_load_q in the cycle after that
   logic rblk_clk;
   logic sel_load;
+  logic sel_load_q;
 
   tfec_cg u_cg_rctl (
     .clk  (clk),
     .en   (rst | rd_busy | full[0] | full[1]),
     .te   (scan_en),
     .gclk (rctl_clk)
+  );
+
+  tfec_cg u_cg_addr (
+    .clk  (clk),
+    .en   (rst | rd_start | (rd_busy & (beat_end | addr_step))),
+    .te   (scan_en),
+    .gclk (addr_clk)
   );
 
   tfec_cg u_cg_rblk (
@@ -317,32 +333,33 @@ module tfec_dintl (
       rd_beat  <= '0;
       rd_phase <= 3'b100;
       rd_macro <= 3'b001;
-      rd_addr  <= '0;
     end else begin
       if (rd_start) begin
         rd_beat  <= '0;
         rd_phase <= 3'b100;
         rd_macro <= 3'b001;
-        rd_addr  <= '0;
       end else if (rd_busy & beat_end) begin
         rd_beat  <= '0;
         rd_phase <= 3'b100;
         rd_macro <= next_upper ? 3'b100 : 3'b001;
-        rd_addr  <= next_upper ? 8'd113 : 8'd0;
       end else if (rd_busy) begin
         rd_beat  <= rd_beat + 8'd1;
         rd_phase <= {rd_phase[1:0], rd_phase[2]};
-        if (read_two) begin
-          rd_macro <= macro_down;
-          if (~rd_macro[0]) begin
-            rd_addr <= rd_addr_inc;
-          end
-        end else begin
-          rd_macro <= macro_up;
-          if (rd_macro[2]) begin
-            rd_addr <= rd_addr_inc;
-          end
-        end
+        rd_macro <= read_two ? macro_down : macro_up;
+      end
+    end
+  end
+
+  always_ff @(posedge addr_clk) begin
+    if (rst) begin
+      rd_addr <= '0;
+    end else begin
+      if (rd_start) begin
+        rd_addr <= '0;
+      end else if (rd_busy & beat_end) begin
+        rd_addr <= next_upper ? 8'd113 : 8'd0;
+      end else if (rd_busy & addr_step) begin
+        rd_addr <= rd_addr_inc;
       end
     end
   end
@@ -378,13 +395,29 @@ module tfec_dintl (
     .gclk (dstage_clk)
   );
 
-  // the select registers beside the six macros change once a codeword
+  // the select registers beside the six macros change once a codeword; the codeword and
+  // group fields of the data and output stages follow one and two cycles after rd_cw
   tfec_cg u_cg_sel (
     .clk  (clk),
-    .en   (rst | sel_load),
+    .en   (rst | sel_load | sel_load_q),
     .te   (scan_en),
     .gclk (sel_clk)
   );
+
+  always_ff @(posedge sel_clk) begin
+    if (rst) begin
+      sel_load_q <= 1'b0;
+    end else begin
+      sel_load_q <= sel_load;
+    end
+  end
+
+  always_ff @(posedge sel_clk) begin
+    d_cw   <= rd_cw;
+    d_grp  <= rd_grp;
+    dr_cw  <= d_cw;
+    dr_blk <= d_grp;
+  end
 
   // the lower row goes to macro t mod 3 and the upper row to macro (t + 2) mod 3, that is i
   // when t mod 3 = i + 1; a pair's write data is held at zero outside its write
@@ -453,8 +486,6 @@ module tfec_dintl (
   always_ff @(posedge dstage_clk) begin
     d_first <= beat_zero;
     d_last  <= beat_end;
-    d_cw    <= rd_cw;
-    d_grp   <= rd_grp;
     d_phase <= rd_phase;
     d_lo    <= read_lo;
     d_hi    <= read_hi;
@@ -502,8 +533,6 @@ module tfec_dintl (
     dr_sym   <= beat;
     dr_first <= d_first;
     dr_last  <= d_last;
-    dr_cw    <= d_cw;
-    dr_blk   <= d_grp;
   end
 
   assign dr_flags = dr_blk ? flags[1] : flags[0];

@@ -39,17 +39,21 @@ module tfec_obuf (
 
   for (genvar i = 0; i < 6; i++) begin : g_slot
     logic        gclk;
+    logic        take_here;
     logic [39:0] q;
+
+    assign take_here = dr_valid & (wslot == 3'(i));
 
     tfec_cg u_cg (
       .clk  (clk),
-      .en   (rst | (dr_valid & (wslot == 3'(i)))),
+      .en   (rst | take_here),
       .te   (scan_en),
       .gclk (gclk)
     );
 
+    // the slot's D pins see dr_sym only while the slot captures
     always_ff @(posedge gclk) begin
-      q <= dr_sym;
+      q <= dr_sym & {40{take_here}};
     end
 
     assign beat_q[i] = q;
@@ -83,6 +87,8 @@ module tfec_obuf (
   logic         take;
   logic [2:0]   rcnt;
   logic [2:0]   rb;
+  logic         rsel;
+  logic         rd_sel;
   logic [255:0] rd0;
   logic [255:0] rd1;
   logic [249:0] rd_row;
@@ -93,7 +99,10 @@ module tfec_obuf (
   assign clobber = wreq & (wrow[0] == rrow[0]);
   assign issue = ~rdv & (used != 8'd0) & (rcnt <= 3'd2) & ~clobber;
   assign load = rdv & ((rcnt == 3'd0) | ((rcnt == 3'd1) & take));
-  assign rd_row = rrow[0] ? rd1[249:0] : rd0[249:0];
+  // the select follows the macro read, so rd_row changes once a read and not again at load;
+  // in reset rrow[0] selects, so row_q takes the same row whatever the last read was
+  assign rd_sel = rst ? rrow[0] : rsel;
+  assign rd_row = rd_sel ? rd1[249:0] : rd0[249:0];
 
   tfec_cg u_cg_row (
     .clk  (clk),
@@ -146,6 +155,9 @@ module tfec_obuf (
 
   // control
   logic ctl_gclk;
+  logic row_end;
+
+  assign row_end = dr_valid & ((wslot == 3'd5) | dr_last);
 
   tfec_cg u_cg_ctl (
     .clk  (clk),
@@ -154,7 +166,7 @@ module tfec_obuf (
     .gclk (ctl_gclk)
   );
 
-  // the row pointers move once a row
+  // the row pointers and the row count move once a row
   logic ptr_gclk;
 
   tfec_cg u_cg_ptr (
@@ -168,6 +180,7 @@ module tfec_obuf (
     if (rst) begin
       wrow <= '0;
       rrow <= '0;
+      used <= '0;
     end else begin
       if (wreq) begin
         wrow <= wrow + 7'd1;
@@ -175,6 +188,7 @@ module tfec_obuf (
       if (load) begin
         rrow <= rrow + 7'd1;
       end
+      used <= used + 8'(wreq) - 8'(load);
     end
   end
 
@@ -182,17 +196,19 @@ module tfec_obuf (
     if (rst) begin
       wslot <= '0;
       wreq <= 1'b0;
-      used <= '0;
       rdv <= 1'b0;
+      rsel <= 1'b0;
       rcnt <= '0;
       rb <= '0;
     end else begin
-      wreq <= dr_valid & ((wslot == 3'd5) | dr_last);
+      wreq <= row_end;
       if (dr_valid) begin
         wslot <= ((wslot == 3'd5) | dr_last) ? 3'd0 : wslot + 3'd1;
       end
-      used <= used + 8'(wreq) - 8'(load);
       rdv <= issue | (rdv & ~load & ~clobber);
+      if (issue) begin
+        rsel <= rrow[0];
+      end
       if (load) begin
         rcnt <= rd_row[249:247] + 3'd1;
         rb <= '0;
@@ -203,8 +219,18 @@ module tfec_obuf (
     end
   end
 
-  always_ff @(posedge ctl_gclk) begin
-    if (dr_valid) begin
+  // the row's beat count and last flag, taken with its last beat
+  logic wend_gclk;
+
+  tfec_cg u_cg_wend (
+    .clk  (clk),
+    .en   (rst | row_end),
+    .te   (scan_en),
+    .gclk (wend_gclk)
+  );
+
+  always_ff @(posedge wend_gclk) begin
+    if (row_end) begin
       wlast <= dr_last;
       wnb <= wslot;
     end
@@ -217,6 +243,10 @@ module tfec_obuf (
     end
     if (!rst && dr_valid) begin
       assert (!dr_first || (wslot == 3'd0)) else $error("obuf: codeword start inside a row");
+    end
+    // rrow does not move between the read and the load, so rsel addresses the loaded row
+    if (!rst && load) begin
+      assert (rsel == rrow[0]) else $error("obuf: row loaded from the macro that rrow does not address");
     end
   end
 

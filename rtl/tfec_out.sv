@@ -183,7 +183,9 @@ module tfec_out (
   logic       blk_flag;
   logic [4:0] fixed_cnt;
   logic [2:0] beat_fixed;
+  logic       start_q;
   logic       ctl_gclk;
+  logic       dec_gclk;
 
   always_comb begin
     beat_fixed = '0;
@@ -198,6 +200,52 @@ module tfec_out (
     .te   (scan_en),
     .gclk (ctl_gclk)
   );
+
+  // the queue pointers and the codeword's decision move at os_valid, at start and in the cycle
+  // after start (out_blk_uncorr)
+  tfec_cg u_cg_dec (
+    .clk  (clk),
+    .en   (rst | os_valid | start | start_q),
+    .te   (scan_en),
+    .gclk (dec_gclk)
+  );
+
+  always_ff @(posedge dec_gclk) begin
+    if (rst) begin
+      dq_wp <= '0;
+      dq_rp <= '0;
+      dq_n <= '0;
+      start_q <= 1'b0;
+      cur_flag <= 1'b0;
+      blk_flag <= 1'b0;
+      out_blk_uncorr <= 1'b0;
+    end else begin
+      if (os_valid) begin
+        dq_wp <= dq_wp + 2'd1;
+      end
+      if (start) begin
+        dq_rp <= dq_rp + 2'd1;
+      end
+      dq_n <= dq_n + 3'(os_valid) - 3'(start);
+      start_q <= start;
+      if (start) begin
+        cur_flag <= ~hzero & el_flag[hset];
+        if (hcw == 4'd0) begin
+          blk_flag <= ~hzero & el_flag[hset];
+        end else begin
+          blk_flag <= blk_flag | (~hzero & el_flag[hset]);
+        end
+      end
+      out_blk_uncorr <= blk_flag;
+    end
+  end
+
+  always_ff @(posedge dec_gclk) begin
+    if (start) begin
+      cur_cw <= hcw;
+      cur_blk <= hblk;
+    end
+  end
 
   // errata pointers and counts move only while a list is applied, the decision once a codeword
   logic fix_gclk;
@@ -243,44 +291,25 @@ module tfec_out (
 
   always_ff @(posedge ctl_gclk) begin
     if (rst) begin
-      dq_wp <= '0;
-      dq_rp <= '0;
-      dq_n <= '0;
       run <= 1'b0;
       bidx <= '0;
       lcount <= '0;
       accflag <= 1'b0;
-      cur_flag <= 1'b0;
       sob_pend <= 1'b0;
-      blk_flag <= 1'b0;
       el_free <= '0;
       client_valid <= 1'b0;
       client_sob <= 1'b0;
       client_uncorr <= 1'b0;
       out_stat_valid <= 1'b0;
       out_blk_done <= 1'b0;
-      out_blk_uncorr <= 1'b0;
     end else begin
-      // decision queue
-      if (os_valid) begin
-        dq_wp <= dq_wp + 2'd1;
-      end
-      if (start) begin
-        dq_rp <= dq_rp + 2'd1;
-      end
-      dq_n <= dq_n + 3'(os_valid) - 3'(start);
-
       // codeword start and end
       el_free <= '0;
       if (start) begin
         run <= 1'b1;
         bidx <= '0;
-        cur_flag <= ~hzero & el_flag[hset];
         if (hcw == 4'd0) begin
           sob_pend <= 1'b1;
-          blk_flag <= ~hzero & el_flag[hset];
-        end else begin
-          blk_flag <= blk_flag | (~hzero & el_flag[hset]);
         end
         if (!hzero) begin
           el_free[hset] <= 1'b1;
@@ -307,39 +336,47 @@ module tfec_out (
       // counters and block end
       out_stat_valid <= take & ob_last;
       out_blk_done <= emit & (cur_cw == 4'd15) & (bidx == 8'd251);
-      out_blk_uncorr <= blk_flag;
     end
   end
 
-  // data registers
+  // data registers: client_data on emit; acc slot i only when the new lcount exceeds i, since
+  // seq reads acc[t] only for t below lcount
   logic data_gclk;
 
   tfec_cg u_cg_data (
     .clk  (clk),
-    .en   (rst | start | take),
+    .en   (rst | emit),
     .te   (scan_en),
     .gclk (data_gclk)
   );
 
   always_ff @(posedge data_gclk) begin
-    if (start) begin
-      cur_cw <= hcw;
-      cur_blk <= hblk;
-    end
-    if (take && (ncount != 3'd0)) begin
-      if (emit) begin
-        acc[0] <= seq[4];
-        acc[1] <= seq[5];
-        acc[2] <= seq[6];
-      end else begin
-        acc[0] <= seq[0];
-        acc[1] <= seq[1];
-        acc[2] <= seq[2];
-      end
-    end
     if (emit) begin
       client_data <= {seq[0], seq[1], seq[2], seq[3]};
     end
+  end
+
+  for (genvar i = 0; i < 3; i++) begin : g_acc
+    logic       gclk;
+    logic       acc_take;
+    logic [9:0] q;
+
+    assign acc_take = take & (ncount != 3'd0) & (2'(total) > 2'(i));
+
+    tfec_cg u_cg (
+      .clk  (clk),
+      .en   (rst | acc_take),
+      .te   (scan_en),
+      .gclk (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      if (acc_take) begin
+        q <= emit ? seq[4 + i] : seq[i];
+      end
+    end
+
+    assign acc[i] = q;
   end
 
   // the stream keeps its codeword order; the queue holds at most four decisions
