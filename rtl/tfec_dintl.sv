@@ -1,8 +1,3 @@
-// tfec_dintl: deinterleaver. Stages the inner buffer's symbol stream three rounds of 16
-// codewords at a time and writes two 240-bit rows (codewords 0 to 7 and 8 to 15) into the
-// block's group of three 256x256 macros (group A for block parity 0, group B for parity 1).
-// Reads a complete block back by codeword, four symbols a cycle, and keeps the 84 inner-word
-// flags of each block for the erasure unit.
 module tfec_dintl (
   input  logic        clk,
   input  logic        rst,

@@ -1,5 +1,3 @@
-// tfec_dintl_rdsel: first read-mux level of one deinterleaver macro: selects the 30 bits of
-// one codeword (three symbols) from the macro's 240-bit row, in the macro pair's channel.
 module tfec_dintl_rdsel (
   input  logic         clk,
   input  logic [7:0]   sel_next,

@@ -1,5 +1,3 @@
-// tfec_dintl_wdata: write-data branch of one deinterleaver macro pair: selects the staged
-// row for the pair's two macros, held at zero outside the pair's writes.
 module tfec_dintl_wdata (
   input  logic         clk,
   input  logic         lower_next,

@@ -1,5 +1,3 @@
-// tfec_obuf: outer buffer. Circular buffer of 128 rows over two 64x256 macros holding every
-// deinterleaver beat of the codewords in flight, read back in order by the output unit.
 module tfec_obuf (
   input  logic        clk,
   input  logic        rst,

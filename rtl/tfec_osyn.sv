@@ -1,5 +1,3 @@
-// tfec_osyn: outer syndromes S0 to S15 of each RS(1023,1007) codeword over GF(2^10),
-// four symbols a cycle.
 module tfec_osyn (
   input  logic         clk,
   input  logic         rst,

@@ -1,6 +1,3 @@
-// tfec_out: output unit. Takes each codeword's decision in order, reads the codeword from the
-// outer buffer, adds the errata values, and packs the information symbols four a client beat,
-// continuous over the block, with block start and uncorrectable flags.
 module tfec_out (
   input  logic         clk,
   input  logic         rst,
