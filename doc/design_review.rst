@@ -147,6 +147,83 @@ Project reviews
      - run: ``make power`` on the routed netlist
      - miss
 
+Power plan review
+=================
+
+The power plan after RTL freeze ("Trochus-FEC slice: specification and plan", section "Power plan
+after RTL freeze") was reviewed from the specification, the plan and the power attribution only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 6 27 29 6
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - state
+   * - PF-1
+     - A root clock gate opened only by the unit's work loses the record and errata-set free pulses that arrive while the unit is idle: the set stays in use, and a later word or codeword takes a stale record and flips the wrong bits.
+     - high
+     - Each root enable is reset OR every enable of the gates below it, ``rec_free`` and ``el_free`` among them.
+     - assertion in each unit that every register-gate enable implies the root enable; fault ``root_free`` (root enables without the free pulses) caught by bench ``records``
+     - open
+   * - PF-2
+     - A one-cycle valid flag (``ik_valid``, ``oe_valid``, ``ok_valid``, the recorder stage valids) gets no edge to fall when the work term ends with it; the next stage restarts every cycle.
+     - high
+     - The root enable holds each pulse flop's own output (``done``, ``v0`` to ``v3``, ``ok_valid``, ``oe_valid``).
+     - the same assertions; bench ``workload`` and ``erasures``
+     - shown
+   * - PF-3
+     - ``u_okes`` and ``u_oera`` must take the erasure result and the syndrome strobe of every codeword, decoded or not; a gate opened only for nonzero syndromes loses ``oe_valid`` and pairs the wrong erasure set.
+     - high
+     - ``u_okes`` root enable holds ``os_valid``, ``oe_valid`` and its pending state; ``u_oera`` holds its scan start and every state but HOLD.
+     - the same assertions; bench ``erasures`` and ``limits``
+     - shown
+   * - PF-4
+     - A root enable without reset leaves an idle unit's decision or record valid through a reset; the first block after it takes corrections from before the reset.
+     - high
+     - Reset is ORed into every root enable, as into every clock-gate enable.
+     - bench ``reset`` and ``drain``; four-state reset simulation (``make reset-sim``)
+     - shown
+   * - PF-5
+     - A field moved to an event gate loses the writes of its other events: ``u_ibuf`` ``wshift`` without ``fe_drop`` misaligns word 0 of the next block after a disable in mid-word by 8 bits.
+     - medium
+     - Each new enable holds the condition of every assignment to the field in the frozen RTL (reset, drop, abort, lock loss).
+     - every port of ``u_front``, ``u_isyn``, ``u_ibuf``, ``u_dintl``, ``u_obuf`` and ``u_out`` traced each cycle in all twelve bench runs, equal to the freeze RTLs (``wshift`` left with the shared realignment); bench ``drain``, ``lock`` and ``gaps``
+     - shown
+   * - PF-6
+     - The bank isolation's saving left out the toggles of the slot enables on the new gates: 0.11 mW, not 0.13.
+     - low
+     - Plan corrected.
+     - ``make power`` on commit e7c7192 (runs, "Clean-line power, attempt 3")
+     - shown
+   * - PF-7
+     - The plan stated no cell cost; bank isolation and closing isolation add about 1,200 cells a slice.
+     - low
+     - Plan states the cells; the synthesis report gives the count.
+     - placed cells 55,171 to 56,809 on commit e7c7192 (layout report)
+     - shown
+   * - PF-8
+     - Threshold recovery cannot save 0.02 mW: standard-cell leakage at TT is 0.035 mW, most of it on critical paths.
+     - low
+     - Plan corrected to at most 0.01 mW.
+     - ``make power`` on the ECO layout: standard-cell leakage at TT 0.035 to 0.022 mW (runs, "Clean-line power, attempt 1")
+     - shown
+   * - PF-9
+     - An SRAM clock gate enabled by the chip enable alone breaks the rule that reset is in every clock-gate enable.
+     - low
+     - Enable = reset OR chip enable.
+     - bench ``reset``; synthesis netlist read
+     - open
+   * - PF-10
+     - Budget arithmetic: a field counted in two measures; 0.03 mW assigned to no unit; the root gates raise the error-dependent increment to about 4.5 mW; the floor is about 4.0 mW (47%), not 4.3 mW (50%).
+     - low
+     - Plan corrected.
+     - ``make power`` on commit e7c7192: clean 6.369, full 10.973 mW
+     - shown
+
 Surviving mutants
 =================
 

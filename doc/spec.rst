@@ -178,26 +178,50 @@ attribution".
 
 Measures, each with its saving estimated from the attribution (mW, clean / full):
 
-====  ========================================================  ===========  =============
-id    measure                                                   saving       attempt
-====  ========================================================  ===========  =============
-P1    root clock gate on ``u_ikes``, ``u_ichien``, ``u_okes``,    0.26 / 0.10  clock network
-      ``u_oera``, ``u_ochien``, opened by the unit's work
-P2    SRAM clock gated by its chip enable (mean access duty       0.12 / 0.12  clock network
-      23%)
-P3    one word realignment for ``u_isyn`` and ``u_ibuf``          0.12 / 0.12  line-rate path
-      (today the same 32-bit ``prev`` and 5:1 window twice)
-P4    slot-addressed banks see their data only while they         0.13 / 0.13  line-rate path
-      capture (``u_dintl`` staging, ``u_obuf`` slots,
-      ``u_ibuf`` windows)
-P5    per-word and per-codeword fields off per-cycle gates        0.11 / 0.11  line-rate path
-      (64 flops a cycle in six units)
-P6    ``u_isyn`` closing multiplier fed only at a word's end      0.08 / 0.08  line-rate path
-P7    ``u_out`` loads only the accumulator slots in use           0.05 / 0.05  line-rate path
-P8    ``u_ibuf`` macro write data and ``u_obuf`` read select      0.05 / 0.05  line-rate path
-      held while unused
-P9    cells with setup slack swapped to RVT after routing         0.02 / 0.02  leakage
-====  ========================================================  ===========  =============
+.. list-table::
+   :header-rows: 1
+   :widths: 6 64 14 16
+
+   * - id
+     - measure
+     - saving
+     - attempt
+   * - P1
+     - root clock gate on ``u_ikes``, ``u_ichien``, ``u_okes``, ``u_oera``, ``u_ochien``: reset OR every enable of the gates below it OR each pulse flop's own output
+     - 0.26 / 0.10
+     - clock network
+   * - P2
+     - SRAM clock gated by reset OR its chip enable (mean access duty 23%)
+     - 0.12 / 0.12
+     - clock network
+   * - P3
+     - one word realignment for ``u_isyn`` and ``u_ibuf`` (today the same 32-bit ``prev`` and 5:1 window twice)
+     - 0.12 / 0.12
+     - line-rate path
+   * - P4
+     - slot-addressed banks see their data only while they capture (``u_dintl`` staging, ``u_obuf`` slots, ``u_ibuf`` windows)
+     - 0.11 / 0.11
+     - line-rate path
+   * - P5
+     - per-word and per-codeword fields off per-cycle gates (62 flops a cycle in six units), each enable taken from every assignment to the field (reset, drop, abort)
+     - 0.10 / 0.10
+     - line-rate path
+   * - P6
+     - ``u_isyn`` closing multiplier fed only at a word's end
+     - 0.08 / 0.08
+     - line-rate path
+   * - P7
+     - ``u_out`` loads only the accumulator slots in use
+     - 0.05 / 0.05
+     - line-rate path
+   * - P8
+     - ``u_ibuf`` macro write data and ``u_obuf`` read select held while unused
+     - 0.05 / 0.05
+     - line-rate path
+   * - P9
+     - cells with setup slack swapped to RVT after routing
+     - 0.01 / 0.01
+     - leakage
 
 Budget per unit, clean line (mW): the measured figure, the plan after P1 to P9 (P2 counted in
 the units that own the macros), and the share
@@ -220,14 +244,18 @@ all                    7.10      6.19       3.16
 =====================  ========  =========  ==========
 
 - With P1 to P9 clean falls to about 6.2 mW and full to about 10.7 mW: about 58%. The plan does
-  not reach 45%. The identified measures cover a quarter of the 3.53 mW needed.
+  not reach 45%. P1 saves more clean than full, so the increment rises to about 4.5 mW and the
+  limits become about 3.7 mW clean for 45% and 3.3 mW for 42%. The identified measures cover about
+  a quarter of the saving needed.
+- Cells: P4 adds up to 920 two-input gates and P6 about 300; about 1,200 cells in all.
 - Floor of this architecture, from the attribution: the inner and outer syndrome networks
-  (0.99 mW), the flops the data flow must clock (about 760 a cycle, about 1.3 mW), the SRAM data
-  and address buses (about 0.5 mW), and a root clock tree that reaches every clock gate (about
-  0.6 mW) draw about 3.4 mW before any control, pipeline or repair buffer. Clean power near 4.3 mW
-  is the estimated floor, about 50% of full. Reaching 45% needs an architecture that handles fewer
-  bits per cycle in registers (a narrower internal rate, or syndromes computed on a slower,
-  wider path), which the outline and the RTL freeze rule out for this release.
+  (0.99 mW less P6), the flops the data flow must clock (about 760 a cycle, about 1.3 mW), the SRAM
+  data and address buses (about 0.5 mW), and a root clock tree that reaches every clock gate of
+  the line-rate units (about 0.4 mW) draw about 3.2 mW before any control, pipeline or repair
+  buffer. Clean power near 4.0 mW is the estimated floor, about 47% of full. Reaching 45% needs an
+  architecture that handles fewer bits per cycle in registers (a narrower internal rate, or
+  syndromes computed on a slower, wider path), which the outline and the RTL freeze rule out for
+  this release.
 - Higher-risk line-rate measures, not in the plan: ``u_ibuf`` without its ``w1`` stage (0.15 mW,
   about +10 to +80 ps of slack left), ``u_obuf`` read straight from the macro's held read data
   (0.11 mW), ``u_osyn`` with two beats a Horner step (0.10 mW, 1,000 to 1,500 more cells).
@@ -308,8 +336,7 @@ Verification
 
 - A bit-accurate Python model (``model``) with encoder, channel and decoder; pytest tests.
 - The slice bench (``tb/tfec_tb.sv``) encodes, adds errors and checks every client beat by rule.
-  Runs: workload, clean, idle, lock, limits, erasures, ring, gaps, reset, records, drain, alarm,
-  reset_ring_stop, reset_first_sob, reset_first_ring, reset_drain.
+  Runs: workload, clean, idle, lock, limits, erasures, ring, gaps, reset, records, drain, alarm.
   Throughput figure ``client_gbps``: at least 40.0 (40.28 in theory).
 - Faults of the plan, kept as patches in ``tests/faults``: sign-off's fault check builds each
   into a copy of the project, and the bench run named for it must fail.

@@ -578,6 +578,65 @@ can move the ratio by at most that. The plan ("Trochus-FEC slice: specification 
 section "Power plan after RTL freeze") lists the measures and their estimated savings: about
 0.9 mW, which leaves clean near 58% of full.
 
+Clean-line power, attempt 1: leakage recovery
+----------------------------------------------
+
+Cause. The attribution puts standard-cell leakage at 0.035 mW at TT, most of it in SLVT and LVT
+cells that synthesis and repair chose on paths that now have +61 ps of setup slack in the layout
+tool (+70 ps at sign-off).
+
+Fix. The ECO stage swaps LVT and SLVT cells to RVT, most slack first, and keeps a swap only while
+SS setup stays at 25 ps and FF hold at its value (``flow/leakage.tcl``, commit 482cb7d). The
+freeze's routed layout went through the stage in a private build ``/var/cache/tfec/b_leak``.
+
+Result. 6,728 of 8,718 candidate cells moved to RVT; 684 clock-tree cells and gates stayed. Flow
+setup +61.07 to +25.07 ps at SS, hold +2.26 ps at FF unchanged. Standard-cell leakage at SS 0.204 to
+0.140 mW, at TT 0.035 to 0.022 mW. Power (``runs/power-attempts.txt``): clean 7.104 to 7.042 mW,
+full 11.470 to 11.371 mW, clean/full 61.94% to 61.93%. The RVT cells also switch with less internal
+power, so the whole slice gained 0.06 mW clean, but the ratio does not move: leakage is 0.5% of
+clean power at TT. ``repair_timing -recover_power`` after the swaps gained nothing and stays out.
+Adopted for its leakage at SS.
+
+Clean-line power, attempt 2: clock network
+------------------------------------------
+
+Cause. On a clean line ``u_ochien``, ``u_ichien``, ``u_okes``, ``u_oera`` and ``u_ikes`` are idle,
+yet the tree toggled down to their 130 register clock gates: 0.32 mW of clock class, 0.235 mW of it
+in ``u_ochien``.
+
+Fix. A root clock gate per unit, above its register gates (commit d2399f8): reset OR every enable
+of the gates below OR the unit's pulse flops and free inputs (design review PF-1 to PF-4).
+Assertions in each unit check that every register-gate enable implies the root enable; each fired
+on a root enable with one term removed.
+
+Result, commit 482cb7d (private build ``/var/cache/tfec/wt_p1``): clock class clean 1.650 to
+1.444 mW (``u_ochien`` 0.235 to 0.001, ``u_ichien`` 0.044 to 0.007, trunk 0.358 to 0.290 mW).
+Clean 7.042 to 6.856 mW, full 11.371 to 11.434 mW, clean/full 61.93% to 59.96%, idle 9.25% to
+7.07%. Full load rose by 0.06 mW: the busy units pay the extra gate level, and the netlist was
+synthesised again. Adopted. The SRAM clock gates (P2) are recorded with the final layout.
+
+Clean-line power, attempt 3: line-rate data path
+------------------------------------------------
+
+Cause. The seven line-rate units clocked 984 flops a cycle against about 758 that the data flow
+needs, and several wide buses toggled into registers that did not take them.
+
+Fix. Commits e2771dd (front end, inner syndromes, inner buffer) and 5bdc451 (deinterleaver, outer
+buffer, output): one word realignment shared by ``u_isyn`` and ``u_ibuf``; the closing multiplier
+fed only at a word's end; per-word and per-codeword fields on gates of their own events; staging,
+beat-slot and window registers see their data only when they take it; the output loads only the
+accumulator slots in use; the outer buffer's read select held from the read issue. Every port of
+the changed units was traced each cycle in all twelve bench runs and equals the freeze's.
+
+Result, commit e7c7192 (private build ``/var/cache/tfec/wt_p3``): flops clocked in an average
+clean cycle 1,034 to 926; placed cells 55,379 to 56,809. Clean 6.856 to 6.369 mW, full 11.434 to
+10.973 mW, clean/full 59.96% to 58.04%, idle 8.26%. Flow setup +25.01 ps at SS, hold +2.08 ps at
+FF; no overflow. Not done: ``u_ibuf`` without its ``w1`` stage (paths 164 to 197 ps short at
+synthesis), ``u_obuf`` read from the held macro output (its write deferral has no bound without
+changing the ports' timing), ``u_osyn`` two beats a step (not tried).
+
+Unchecked. The three builds are private; their sign-off is the final layout's.
+
 Figures not recorded
 ====================
 
