@@ -214,9 +214,9 @@ after RTL freeze") was reviewed from the specification, the plan and the power a
    * - PF-9
      - An SRAM clock gate enabled by the chip enable alone breaks the rule that reset is in every clock-gate enable.
      - low
-     - Enable = reset OR chip enable.
-     - bench ``reset``; synthesis netlist read
-     - open
+     - The SRAM clock gates were not adopted, so no gate in the design lacks the reset. A gate built later takes enable = reset OR chip enable.
+     - the routed netlist has no clock gate on an SRAM clock (runs, "Clean-line power, attempt 2")
+     - shown
    * - PF-10
      - Budget arithmetic: a field counted in two measures; 0.03 mW assigned to no unit; the root gates raise the error-dependent increment to about 4.5 mW; the floor is about 4.0 mW (47%), not 4.3 mW (50%).
      - low

@@ -162,6 +162,33 @@ recorded.
      - not recorded
      - not recorded
      - commit 92b6397, design review PR-4
+   * - ``/var/cache/tfec/b_leak``
+     - The freeze's routed layout through the leakage-recovery ECO stage.
+     - detailed route, ECO and fill, layout report, power
+     - +25.07 / 0.000 (lt)
+     - +2.26 (lt)
+     - 0
+     - 0
+     - 55,171 placed, 7,070 um2
+     - ``final/final.log``, ``layout/layout.rpt``, ``/var/cache/tfec/power_leak/power.rpt``, commit 482cb7d
+   * - ``/var/cache/tfec/wt_p1``
+     - Root clock gates on the five units that idle on a clean line.
+     - detailed route, ECO and fill, layout report, power
+     - +25.05 / 0.000 (lt)
+     - +2.83 (lt)
+     - 0
+     - 0
+     - 55,379 placed, 7,104 um2
+     - ``build/flow/final/final.log``, ``build/flow/layout/layout.rpt``, ``/var/cache/tfec/power_p1/power.rpt``, commit 482cb7d
+   * - ``/var/cache/tfec/wt_p3``
+     - Line-rate data path: shared realignment, isolation, event gates, accumulator slots.
+     - detailed route, ECO and fill, layout report, power
+     - +25.01 / 0.000 (lt)
+     - +2.08 (lt)
+     - 0
+     - 0
+     - 56,809 placed, 7,168 um2
+     - ``build/flow/final/final.log``, ``build/flow/layout/layout.rpt``, ``/var/cache/tfec/power_p3/power.rpt``, commit e7c7192
 
 Records
 =======
@@ -613,7 +640,17 @@ Result, commit 482cb7d (private build ``/var/cache/tfec/wt_p1``): clock class cl
 1.444 mW (``u_ochien`` 0.235 to 0.001, ``u_ichien`` 0.044 to 0.007, trunk 0.358 to 0.290 mW).
 Clean 7.042 to 6.856 mW, full 11.371 to 11.434 mW, clean/full 61.93% to 59.96%, idle 9.25% to
 7.07%. Full load rose by 0.06 mW: the busy units pay the extra gate level, and the netlist was
-synthesised again. Adopted. The SRAM clock gates (P2) are recorded with the final layout.
+synthesised again. Adopted.
+
+SRAM clock gates (P2), on the freeze RTL in a private build (``/var/cache/tfec/wt_sram``, not
+committed): a clock gate per macro enabled by its chip enable, hung on the tree where the macro pin
+stays 45 to 65 ps ahead of the registers' mean at SS. The nine SRAM branches fell from 0.171 to
+0.057 mW clean (access shares 0.16 to 0.32). The tree builder then built 597 buffers instead of 477
+on the new placement (+0.30 mW), hold buffers rose from 55 to 114, and standard-cell power came to
+1.194 / 7.364 / 11.905 mW (idle / clean / full), clean/full 61.85%. Sign-off timing passed (setup
++79.3 ps at SS, hold +2.0 ps at FF). Not adopted: the branch saving (0.11 mW) is smaller than the
+tree's spread between placements, and the gate needs ``scan_mode`` as its test enable and no reset
+in its enable, two exceptions to the clock-gate rules of the specification.
 
 Clean-line power, attempt 3: line-rate data path
 ------------------------------------------------
