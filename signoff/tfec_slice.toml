@@ -80,3 +80,7 @@ fails = "bench:run/test=drain"
 [[fault]]
 patch = "tests/faults/alarm_pulse.diff"
 fails = "bench:run/test=alarm"
+
+[[fault]]
+patch = "tests/faults/root_free.diff"
+fails = "bench:run/test=records"
