@@ -75,6 +75,18 @@ set core_to_ring [get_pins [list u_ring${unit}u_sync_done.meta*/D u_ring${unit}g
 set_max_delay 930 -ignore_clock_latency -from [get_clocks core_clk] -to $core_to_ring
 set_false_path -hold -from [get_clocks core_clk] -to $core_to_ring
 
+# reset handshake, core to ring: rg_core_up, low from the core reset until the ring acknowledges it, into
+# a two-flop synchroniser; the ring clears CTRL and SNAP while it reads low. Bounded as above.
+set core_up_to_ring [get_pins u_ring${unit}u_sync_core_up.meta*/D]
+set_max_delay 930 -ignore_clock_latency -from [get_clocks core_clk] -to $core_up_to_ring
+set_false_path -hold -from [get_clocks core_clk] -to $core_up_to_ring
+
+# reset handshake, ring to core: rg_ring_ack, the ring's echo of rg_core_up, into a two-flop synchroniser;
+# the core acts on port enable and snapshot toggle only once it has read low. Bounded as above.
+set ring_ack_to_core [get_pins u_regs${unit}u_sync_ring_ack.meta*/D]
+set_max_delay 930 -ignore_clock_latency -from [get_clocks ring_clk] -to $ring_ack_to_core
+set_false_path -hold -from [get_clocks ring_clk] -to $ring_ack_to_core
+
 # core to ring: counter shadows, stable while the ring reads them; bounded as in the functional mode.
 set shadows [get_cells u_regs${unit}rg_shadow*]
 set_max_delay 3200 -ignore_clock_latency -from $shadows -to [get_clocks ring_clk]

@@ -45,7 +45,7 @@ are low in every cycle without a beat; ``client_data`` is then undefined.
 Reset
 =====
 
-- ``rst_n`` low for at least 4 cycles of each clock resets the slice. Each clock domain
+- ``rst_n`` low for at least 4 cycles of each running clock resets the slice. Each clock domain
   synchronises it with two flip-flops; the reset then acts synchronously.
 - Reset latency: a domain's outputs are low from the third edge of its clock after ``rst_n``
   falls. After ``rst_n`` rises, the domain stays in reset for two more edges of its clock: the
@@ -54,6 +54,94 @@ Reset
 - After reset: the port is disabled, the lock state is HUNT, the counters are zero,
   all outputs are low, and ``client_valid`` stays low until the first complete block is delivered.
 - In scan mode (``scan_mode`` = 1) the reset pin drives the internal resets directly.
+
+One domain in reset
+-------------------
+
+The two domains enter and leave reset at different times. After ``rst_n`` falls, the core domain
+is in reset within 2 ``core_clk`` edges (1.86 ns) and the ring domain within 2 ``ring_clk`` edges
+(12.8 ns). After ``rst_n`` rises, the core domain leaves reset first and the ring domain up to
+12.8 ns later. In these windows one domain runs while the other is in reset.
+
+- The synchronisers between the domains take no reset: port enable, snapshot request toggle,
+  snapshot done toggle, the four status bits, core up and the ring's acknowledgement. Each passes
+  its source's level while either domain is in reset.
+- Port enable: the ring reset clears CTRL, and the core sees the port disabled 2 ``core_clk``
+  edges later. While the ring domain is in reset, the core domain runs with the port disabled:
+  the intake stays closed, the lock state counts starts and the counters count.
+- The core reset clears core up. While the ring sees core up low, it holds CTRL and SNAP cleared
+  as its own reset does, and a write to either has no effect. A port enable written before or
+  during the core reset is lost: after a reset only a new write of CTRL enables the port.
+- Snapshot: the ring reset and core up low clear the request toggle, busy and done in the ring;
+  the core reset clears the done toggle. A snapshot request pending when the core reset begins is
+  dropped, and busy falls when the ring sees core up low.
+- Status bits: the core reset clears them, and STATUS reads 0 two ``ring_clk`` edges later. The
+  ring's status synchronisers keep sampling through the ring reset, so STATUS shows the core from
+  the first ring cycle after it.
+- Counter shadows: the core reset clears them, so a counter snapshot read while the core domain is
+  in reset returns 0.
+
+Reset handshake
+---------------
+
+The core reset reaches CTRL and SNAP through a handshake, so that it acts on them whether or not
+``ring_clk`` runs during the reset. Both flags cross in a two-flop synchroniser.
+
+- Core up: a core-domain flag, low in the core reset. It rises in the ``core_clk`` cycle after
+  the core's synchroniser shows the ring's acknowledgement low; the extra cycle covers the skew
+  between the synchronisers.
+- The ring's acknowledgement: a ring-domain flag, low in the ring reset and in each ``ring_clk``
+  cycle in which the ring sees core up low, high otherwise. It is low only in cycles that clear
+  CTRL and SNAP.
+- While core up is low, the core domain runs with the port disabled (intake closed,
+  ``alarm_lol`` and ``alarm_uncorr`` low) and ignores the snapshot request toggle. The lock state
+  and the counters run.
+- The ring sees core up high at most 3 ``ring_clk`` edges after it rises.
+- A write of CTRL or SNAP lands with byte 5 of its packet, 5 ``ring_clk`` cycles after byte 0.
+  When the ring leaves reset, or when ``ring_clk`` starts, it sees core up high by then, so a
+  write in the first packet served takes effect.
+
+Cases
+-----
+
+``ring_clk`` may stop while ``rst_n`` is low, also from before ``rst_n`` falls, and start again at
+any time after the core domain has left reset.
+
+- Both clocks run through the reset: the ring reset clears CTRL and SNAP and sets the
+  acknowledgement low. The core domain leaves reset first, sees the acknowledgement low and sets
+  core up in its first cycle after reset. The port stays disabled, since CTRL holds 0.
+- ``ring_clk`` stops after the ring domain has entered reset (its third edge with ``rst_n`` low):
+  the ring domain stays in reset with CTRL and SNAP cleared and the acknowledgement low. The core
+  domain leaves reset, sets core up and runs with the port disabled, since CTRL holds 0. When
+  ``ring_clk`` starts, the ring domain leaves reset at its second edge, as after ``rst_n`` rises.
+- ``ring_clk`` stops before ``rst_n`` falls and starts after the core domain has left reset: the
+  ring domain takes no reset, and its acknowledgement stays high. The core domain leaves reset
+  with core up low and keeps it low while ``ring_clk`` is stopped. When ``ring_clk`` starts, the ring sees core up low at the second edge and clears CTRL and SNAP
+  at the third, as its reset would; a snapshot request pending at the stop is dropped. The ring
+  node passes bytes from the first edge; its packet state takes no reset, and the packet whose
+  byte 0 is the first byte after the start is served. A read of CTRL, SNAP or STATUS in a packet
+  whose byte 0 arrives at the first or second edge may return the value from before the stop.
+- ``ring_clk`` runs and only the core domain is reset: this cannot happen. ``rst_n`` is the one
+  reset pin, and it is low for at least 4 cycles of each running clock.
+- After ``ring_clk`` starts, in the packet whose byte 0 is sampled at the third edge and in every
+  later one, CTRL, SNAP and the counter snapshots read 0 and STATUS shows the core's state. A port
+  enable written then takes effect as after any reset: the intake opens at the next predicted
+  block start.
+
+No transfer in reset
+--------------------
+
+No port accepts a transfer while the logic behind it is in reset.
+
+- Line intake: the front end's input flops hold "no beat" while the core domain is in reset, so no
+  beat or start sampled then counts. The beat sampled at the third ``core_clk`` edge after
+  ``rst_n`` rises is the first that the lock state sees; a start there is the first start (HUNT
+  to PRE1).
+- Ring input: the node serves no byte sampled while the ring domain is in reset. A packet cut by
+  the reset is abandoned; its later bytes pass unchanged. A packet whose byte 0 is the first byte
+  to pass after the reset is served.
+- Client output: blocks in flight at the reset, whether being received, decoded or delivered, are
+  lost. No client beat or ``client_sob`` of them follows the reset.
 
 Line format
 ===========

@@ -103,17 +103,21 @@ Resets
 Crossings
 =========
 
-===================  =============  ============================================================
-signal               direction      scheme
-===================  =============  ============================================================
-port enable          ring to core   level, ``tfec_sync2``
-snapshot request     ring to core   toggle, ``tfec_sync2``, edge detected in the core
-snapshot done        core to ring   toggle, ``tfec_sync2``, edge detected in the ring node
-status (4 bits)      core to ring   levels, ``tfec_sync2`` each
-counter shadows      core to ring   held stable between snapshots; read only while no snapshot is
-                                    busy (qualified by the synchronised done toggle)
-``rst_n``            pin            ``tfec_rstsync`` per domain
-===================  =============  ============================================================
+========================  =============  ============================================================
+signal                    direction      scheme
+========================  =============  ============================================================
+port enable               ring to core   level, ``tfec_sync2``
+snapshot request          ring to core   toggle, ``tfec_sync2``, edge detected in the core
+snapshot done             core to ring   toggle, ``tfec_sync2``, edge detected in the ring node
+status (4 bits)           core to ring   levels, ``tfec_sync2`` each
+core up                   core to ring   level, ``tfec_sync2``; low from the core reset until the ring
+                                         acknowledges it; the ring clears CTRL and SNAP while it is low
+ring's acknowledgement    ring to core   level, ``tfec_sync2``; the ring's echo of core up; the core
+                                         sets core up once it reads low
+counter shadows           core to ring   held stable between snapshots; read only while no snapshot is
+                                         busy (qualified by the synchronised done toggle)
+``rst_n``                 pin            ``tfec_rstsync`` per domain
+========================  =============  ============================================================
 
 - Each crossing is bounded in the constraints by ``set_max_delay -ignore_clock_latency`` with
   ``set_false_path -hold``.
@@ -308,8 +312,10 @@ Verification
 
 - A bit-accurate Python model (``model``) with encoder, channel and decoder; pytest tests.
 - The slice bench (``tb/tfec_tb.sv``) encodes, adds errors and checks every client beat by rule.
-  Runs: workload, clean, idle, lock, limits, erasures, ring, gaps, reset, records, drain, alarm,
-  reset_ring_stop, reset_first_sob, reset_first_ring, reset_drain.
+  Runs: workload, clean, idle, lock, limits, erasures, ring, gaps, reset, records, drain, alarm.
+  The reset run takes its cases one after another: a reset in mid-traffic, a block start and a
+  ring packet in the first cycle after reset, a reset while blocks drain, and ``ring_clk``
+  stopped through a reset.
   Throughput figure ``client_gbps``: at least 40.0 (40.28 in theory).
 - Faults of the plan, kept as patches in ``tests/faults``: sign-off's fault check builds each
   into a copy of the project, and the bench run named for it must fail.

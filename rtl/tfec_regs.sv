@@ -9,6 +9,8 @@ module tfec_regs (
   // Ring domain
   input  logic         rg_port_en,
   input  logic         rg_snap_tgl,
+  input  logic         rg_ring_ack,
+  output logic         rg_core_up,
   output logic         rg_snap_done_tgl,
   output logic [3:0]   rg_status,
   output logic [191:0] rg_shadow,
@@ -33,14 +35,16 @@ module tfec_regs (
 
   // ---------------------------------------------------------------------------
   // Crossings from the ring domain
+  logic port_en_sync;
   logic snap_sync;
   logic snap_seen;
   logic snap_req;
+  logic ack_sync;
 
   tfec_sync2 u_sync_port_en (
     .clk (clk),
     .d   (rg_port_en),
-    .q   (port_en)
+    .q   (port_en_sync)
   );
 
   tfec_sync2 u_sync_snap (
@@ -49,7 +53,27 @@ module tfec_regs (
     .q   (snap_sync)
   );
 
-  assign snap_req = snap_sync ^ snap_seen;
+  tfec_sync2 u_sync_ring_ack (
+    .clk (clk),
+    .d   (rg_ring_ack),
+    .q   (ack_sync)
+  );
+
+  // ---------------------------------------------------------------------------
+  // reset handshake: rg_core_up is low in reset and rises in the cycle after the
+  // ring's acknowledgement is seen low, that is once the ring has cleared CTRL and
+  // SNAP; that extra cycle covers the skew between the synchronisers. port enable
+  // and snapshot toggle act only while rg_core_up is high.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rg_core_up <= 1'b0;
+    end else if (!ack_sync) begin
+      rg_core_up <= 1'b1;
+    end
+  end
+
+  assign port_en  = port_en_sync & rg_core_up;
+  assign snap_req = (snap_sync ^ snap_seen) & rg_core_up;
 
   // ---------------------------------------------------------------------------
   // Counted events, registered first: one increment per counter per cycle.

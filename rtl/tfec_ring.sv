@@ -15,6 +15,8 @@ module tfec_ring (
   // Registers shared with the core domain
   output logic         rg_port_en,
   output logic         rg_snap_tgl,
+  output logic         rg_ring_ack,
+  input  logic         rg_core_up,
   input  logic         rg_snap_done_tgl,
   input  logic [3:0]   rg_status,
   input  logic [191:0] rg_shadow
@@ -31,11 +33,18 @@ module tfec_ring (
   // Crossings from the core domain
   logic       done_sync;
   logic [3:0] status_sync;
+  logic       core_up_sync;
 
   tfec_sync2 u_sync_done (
     .clk (clk),
     .d   (rg_snap_done_tgl),
     .q   (done_sync)
+  );
+
+  tfec_sync2 u_sync_core_up (
+    .clk (clk),
+    .d   (rg_core_up),
+    .q   (core_up_sync)
   );
 
   for (genvar i = 0; i < 4; i++) begin : g_status
@@ -104,8 +113,12 @@ module tfec_ring (
   logic        gclk_addr;
   logic        gclk_wdata;
   logic        gclk_rdata;
+  logic        ctrl_clr;
 
   assign rg_port_en = port_en_q;
+  // CTRL and SNAP clear in the ring reset and while the core domain is in reset, as
+  // core_up_sync shows it; rg_ring_ack is low in each cycle that clears them
+  assign ctrl_clr   = rst | ~core_up_sync;
   assign done_new   = done_sync ^ done_seen;
   assign take_addr  = serve & (pos == 3'd1);
   assign take_wdata = serve & write & (pos >= 3'd2) & (pos <= 3'd4);
@@ -165,12 +178,14 @@ module tfec_ring (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (ctrl_clr) begin
       port_en_q   <= 1'b0;
       snap_busy   <= 1'b0;
       done_seen   <= 1'b0;
       rg_snap_tgl <= 1'b0;
+      rg_ring_ack <= 1'b0;
     end else begin
+      rg_ring_ack <= 1'b1;
       if (do_write && (addr == A_CTRL)) begin
         port_en_q <= wvalue[0];
       end

@@ -451,6 +451,8 @@ module tfec_slice #(
   // Registers (core_clk) and ring node (ring_clk)
   logic         rg_port_en;
   logic         rg_snap_tgl;
+  logic         rg_ring_ack;
+  logic         rg_core_up;
   logic         rg_snap_done_tgl;
   logic [3:0]   rg_status;
   logic [191:0] rg_shadow;
@@ -461,6 +463,8 @@ module tfec_slice #(
     .scan_en          (scan_en),
     .rg_port_en       (rg_port_en),
     .rg_snap_tgl      (rg_snap_tgl),
+    .rg_ring_ack      (rg_ring_ack),
+    .rg_core_up       (rg_core_up),
     .rg_snap_done_tgl (rg_snap_done_tgl),
     .rg_status        (rg_status),
     .rg_shadow        (rg_shadow),
@@ -490,6 +494,8 @@ module tfec_slice #(
     .ring_out_frame   (ring_out_frame),
     .rg_port_en       (rg_port_en),
     .rg_snap_tgl      (rg_snap_tgl),
+    .rg_ring_ack      (rg_ring_ack),
+    .rg_core_up       (rg_core_up),
     .rg_snap_done_tgl (rg_snap_done_tgl),
     .rg_status        (rg_status),
     .rg_shadow        (rg_shadow)

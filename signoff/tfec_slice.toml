@@ -41,6 +41,16 @@ from = ["u_regs.rg_snap_done_tgl*", "u_regs.rg_status*"]
 reason = "core to ring: snapshot done (a toggle) and the four status bits, each through a two-flop synchroniser in u_ring"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.rg_core_up*"]
+reason = "core to ring: the core's reset state (a level, low from the core reset until the ring acknowledges it) through a two-flop synchroniser in u_ring"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.rg_ring_ack*"]
+reason = "ring to core: the ring's acknowledgement (a level, the echo of the core's reset state) through a two-flop synchroniser in u_regs"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_regs.rg_shadow*"]
 reason = "counter shadows, loaded at a snapshot and then held until the next request; the ring reads them only once the done toggle has passed its synchroniser"
@@ -80,3 +90,19 @@ fails = "bench:run/test=drain"
 [[fault]]
 patch = "tests/faults/alarm_pulse.diff"
 fails = "bench:run/test=alarm"
+
+[[fault]]
+patch = "tests/faults/reset_ring_stop.diff"
+fails = "bench:run/test=reset"
+
+[[fault]]
+patch = "tests/faults/reset_first_sob.diff"
+fails = "bench:run/test=reset"
+
+[[fault]]
+patch = "tests/faults/reset_first_ring.diff"
+fails = "bench:run/test=reset"
+
+[[fault]]
+patch = "tests/faults/reset_drain.diff"
+fails = "bench:run/test=reset"

@@ -99,8 +99,12 @@ module tfec_tb;
   int lat_max;
   int lat_blocks;
 
+  // the case of a run with several, named in each failure
+  string run_case;
+
   function automatic void fail(string text);
     errors++;
+    if (run_case.len() > 0) text = {run_case, ": ", text};
     if (errors <= 40) $display("BENCH FAIL at %0.1f ns: %s", $realtime, text);
   endfunction
 
@@ -116,10 +120,17 @@ module tfec_tb;
     forever #(period_ns / 2.0) core_clk = ~core_clk;
   end
 
+  // ring_stop holds ring_clk low from its next falling edge; cleared, the clock starts again
+  // on its 3.2 ns grid
+  bit ring_stop;
+
   initial begin
     ring_clk = 1'b0;
     #(1.37);
-    forever #(3.2) ring_clk = ~ring_clk;
+    forever begin
+      #(3.2);
+      if (ring_clk || !ring_stop) ring_clk = ~ring_clk;
+    end
   end
 
   initial begin
@@ -150,6 +161,19 @@ module tfec_tb;
     else if (ring_released < 1000) ring_released <= ring_released + 1;
   end
 
+  // what each domain samples in its first cycle after reset: the line beat at the third
+  // core_clk edge after rst_n rises, the ring byte at the third ring_clk edge
+  bit first_line_sob;
+  bit first_ring_frame;
+
+  always @(posedge core_clk) begin
+    if (rst_n && core_released == 2) first_line_sob = line_valid && line_sob;
+  end
+
+  always @(posedge ring_clk) begin
+    if (rst_n && ring_released == 2) first_ring_frame = ring_in_frame;
+  end
+
   // line driver
   line_item line_q [$];
   line_item line_cur;
@@ -173,10 +197,12 @@ module tfec_tb;
 
   always @(posedge core_clk) begin
     if (!rst_n || core_released < 1) begin
-      // stale plan is void; the line keeps toggling while the core is in reset
+      // stale plan is void, and its items count as passed; the line keeps toggling while
+      // the core is in reset
       if (!rst_n) begin
         line_q.delete();
         line_cur = null;
+        line_cur_seq = line_seq;
       end
       line_valid <= 1'b1;
       line_data <= noise.beat();
@@ -587,6 +613,14 @@ module tfec_tb;
   // reset in mid-traffic; the packet and the block start that follow it land in the
   // first cycle after each domain's synchronised reset ends
   task automatic do_reset(int core_cycles);
+    reset_pulse(core_cycles);
+    fork
+      ring_expect(A_ID, ID_VALUE, "ID in the first cycle after reset");
+    join_none
+  endtask
+
+  // rst_n low for core_cycles; returns right after it rises, with no ring packet queued
+  task automatic reset_pulse(int core_cycles);
     rst_n = 1'b0;
     out_chk = 1'b0;
     ring_live = 1'b0;
@@ -606,9 +640,6 @@ module tfec_tb;
     #(0.2);
     rst_n = 1'b1;
     ring_live = 1'b1;
-    fork
-      ring_expect(A_ID, ID_VALUE, "ID in the first cycle after reset");
-    join_none
   endtask
 
   // stimulus helpers
@@ -1083,7 +1114,9 @@ module tfec_tb;
     end_run(1'b1);
   endtask
 
-  task automatic run_reset();
+  // a reset while one block leaves and the next arrives: both are lost, and the port is
+  // disabled after it
+  task automatic reset_mid_traffic();
     tfec_block blk;
     int seq;
     port_enable(1'b1);
@@ -1326,6 +1359,244 @@ module tfec_tb;
     end_run(1'b1);
   endtask
 
+  // ring_clk stopped through a reset in mid-traffic and started again long after the core
+  // domain has left reset (interface, Reset). before_reset = 0: it stops at its fifth edge
+  // with rst_n low, so the ring domain is in reset while stopped; before_reset = 1: it stops
+  // before rst_n falls, right after a snapshot request and before the done toggle returns,
+  // and sees none of the reset; the core then counts a lock loss while ring_clk is stopped.
+  // Returns in the middle of the second block delivered after the port enable.
+  // ring_clk stays stopped 9000 core cycles after the core reset, or after the lock loss:
+  // past the third start (8602 valid beats), so the block there meets the disabled port.
+  localparam int RING_STOP_CYCLES = 9000;
+  // acquire, one block and a gap of 100 beats: locked at the third start, lost in the gap
+  localparam int LOCK_LOSS_CYCLES = 3 * BEATS + 100;
+
+  task automatic ring_stop_phase(bit before_reset, string phase);
+    tfec_block blk;
+    int acq;
+    int seq;
+    longint released;
+    if (sb_cur == null) fail($sformatf("stimulus: %s: no block in delivery at the reset", phase));
+    if (before_reset) begin
+      ring_write(A_SNAP, 32'h1);
+      ring_stop = 1'b1;
+      repeat (8) @(posedge core_clk);
+    end else begin
+      fork
+        begin
+          repeat (5) @(posedge ring_clk);
+          ring_stop = 1'b1;
+        end
+      join_none
+    end
+    reset_pulse(64);
+    released = cycle;
+
+    // a lock loss while ring_clk is stopped counts once: the core takes no snapshot before
+    // the ring has seen its reset, so the stale request toggle clears no counter
+    if (before_reset) begin
+      void'(acquire());
+      blk = ber_block(1e-4);
+      blk.deliver = 1'b0;
+      void'(send(blk));
+      void'(send_gap(100));
+      exp_min[C_LOCK_LOSS] += 1;
+      exp_max[C_LOCK_LOSS] += 1;
+      released += LOCK_LOSS_CYCLES;
+    end
+
+    // the core domain runs with the port disabled while ring_clk is stopped; the lock state
+    // reaches LOCKED at the third start, and the block there is not taken
+    acq = acquire();
+    blk = ber_block(1e-4);
+    blk.deliver = 1'b0;
+    void'(send(blk));
+    blk = ber_block(1e-4);
+    seq = send(blk);
+    blk = ber_block(1e-4);
+    void'(send(blk));
+    repeat (100) @(posedge core_clk);
+    check_lol(1'b0, $sformatf("%s: core out of reset, ring_clk stopped", phase));
+    wait_item(acq, BEATS + 100);
+    check_lol(1'b0, $sformatf("%s: PRE2, ring_clk stopped", phase));
+    while (cycle < released + RING_STOP_CYCLES) @(posedge core_clk);
+
+    // ring_clk starts; the first packet's byte 0 is the byte sampled at its third edge
+    ring_released = 0;
+    first_ring_frame = 1'b0;
+    ring_stop = 1'b0;
+    ring_expect(A_ID, ID_VALUE, $sformatf("%s: ID in the first ring cycle after ring_clk starts", phase));
+    if (!first_ring_frame) fail($sformatf("stimulus: %s: no packet in the first ring cycle after ring_clk starts", phase));
+    ring_expect(A_CTRL, 32'h0, $sformatf("%s: CTRL after ring_clk starts", phase));
+    ring_expect(A_SNAP, 32'h0, $sformatf("%s: SNAP (busy, done) after ring_clk starts", phase));
+    check_status(1'b1, 1'b0, 1'b0, $sformatf("%s: locked, port disabled", phase));
+    for (int i = 0; i < 6; i++) ring_expect(A_COUNT + 8'(i), 32'h0, $sformatf("%s: counter after ring_clk starts", phase));
+
+    // the port enable by the ring takes effect at the next start
+    port_enable(1'b1);
+    wait_item(seq, 200);
+    check_status(1'b1, 1'b0, 1'b1, $sformatf("%s: port enabled after ring_clk starts", phase));
+    wait_item(seq + 1, 2000);
+  endtask
+
+  task automatic reset_ring_stop();
+    tfec_block blk;
+    int seq;
+    port_enable(1'b1);
+    void'(acquire());
+    blk = ber_block(1e-4);
+    void'(send(blk));
+    blk = ber_block(1e-4);
+    seq = send(blk);
+    blk = ber_block(1e-4);
+    blk.deliver = 1'b0;
+    void'(send(blk));
+    wait_item(seq, 2000);
+    ring_stop_phase(1'b0, "ring_clk stopped in reset");
+    blk = ber_block(1e-4);
+    blk.deliver = 1'b0;
+    void'(send(blk));
+    ring_stop_phase(1'b1, "ring_clk stopped before reset");
+    end_run(1'b1);
+  endtask
+
+  // a block start in the first core cycle after the core reset ends counts as the first start
+  // (HUNT to PRE1): the third start locks and opens the intake
+  task automatic reset_first_sob();
+    tfec_block blk;
+    int seq;
+    int acq;
+    port_enable(1'b1);
+    void'(acquire());
+    blk = ber_block(1e-4);
+    void'(send(blk));
+    blk = ber_block(1e-4);
+    blk.deliver = 1'b0;
+    seq = send(blk);
+    wait_item(seq, 1000);
+    first_line_sob = 1'b0;
+    do_reset(48);
+    acq = acquire();
+    blk = ber_block(1e-4);
+    void'(send(blk));
+    blk = ber_block(1e-4);
+    void'(send(blk));
+    port_enable(1'b1);
+    if (!first_line_sob) fail("stimulus: no block start in the first core cycle after reset");
+    wait_item(acq, 2000);
+    check_lol(1'b1, "PRE1 after the first start");
+    check_status(1'b0, 1'b1, 1'b0, "PRE1 after the first start");
+    wait_item(acq, BEATS + 2000);
+    check_lol(1'b1, "PRE2 after the second start");
+    wait_item(acq + 1, 200);
+    check_lol(1'b0, "LOCKED at the third start after reset");
+    check_status(1'b1, 1'b0, 1'b1, "LOCKED at the third start after reset");
+    end_run(1'b1);
+  endtask
+
+  // a packet whose first byte arrives in the first ring cycle after the ring reset ends is
+  // served: a write of CTRL, then after a second reset a read of CTRL
+  task automatic reset_first_ring();
+    tfec_block blk;
+    bit [31:0] data;
+    int seq;
+    port_enable(1'b1);
+    void'(acquire());
+    blk = ber_block(1e-4);
+    void'(send(blk));
+    blk = ber_block(1e-4);
+    blk.deliver = 1'b0;
+    seq = send(blk);
+    wait_item(seq, 1000);
+
+    first_ring_frame = 1'b0;
+    reset_pulse(48);
+    port_enable(1'b1);
+    if (!first_ring_frame) fail("stimulus: no packet in the first ring cycle after reset");
+    ring_expect(A_CTRL, 32'h1, "CTRL written by the first packet after reset");
+    check_lol(1'b1, "port enabled by the first packet after reset");
+    void'(acquire());
+    blk = ber_block(1e-4);
+    void'(send(blk));
+    blk = ber_block(1e-4);
+    blk.deliver = 1'b0;
+    seq = send(blk);
+    wait_item(seq, 1000);
+
+    first_ring_frame = 1'b0;
+    reset_pulse(48);
+    ring_read(A_CTRL, data);
+    if (!first_ring_frame) fail("stimulus: no packet in the first ring cycle after reset");
+    if (data != 32'h0) fail($sformatf("CTRL read by the first packet after reset: %h, expected 0", data));
+    ring_expect(A_ID, ID_VALUE, "ID after the first packet after reset");
+    port_enable(1'b1);
+    void'(acquire());
+    blk = ber_block(1e-4);
+    void'(send(blk));
+    end_run(1'b1);
+  endtask
+
+  // a reset while blocks drain (intake closed by a port disable, one block in delivery and
+  // one in the decoder): no client beat after it, counters zero, later blocks decode
+  task automatic reset_drain();
+    tfec_block blk;
+    int seq;
+    string names [6];
+    names = '{"IN_CORR", "IN_UNCORR", "OUT_CORR", "OUT_UNCORR", "BLOCKS", "LOCK_LOSS"};
+    port_enable(1'b1);
+    void'(acquire());
+    blk = ber_block(1e-4);
+    void'(send(blk));
+    blk = tail_block();
+    seq = send(blk);
+    blk = ber_block(1e-4);
+    blk.deliver = 1'b0;
+    blk.partial = 1'b1;
+    void'(send(blk));
+    wait_item(seq, BEATS - 1);
+    port_enable(1'b0);
+    check_status(1'b1, 1'b0, 1'b0, "intake closed, blocks draining");
+    if (sb_cur == null || sb_q.size() == 0)
+      fail("stimulus: no block in delivery and none in the decoder at the reset");
+    do_reset(48);
+
+    // longer than the held blocks would take to leave
+    repeat (2 * BEATS) @(posedge core_clk);
+    snapshot();
+    for (int i = 0; i < 6; i++) begin
+      if (snap_sum[i] != 0) fail($sformatf("counter %s: %0d after the reset, expected 0", names[i], snap_sum[i]));
+    end
+
+    port_enable(1'b1);
+    void'(acquire());
+    blk = ber_block(1e-4);
+    void'(send(blk));
+    blk = canary_block();
+    void'(send(blk));
+    end_run(1'b1);
+  endtask
+
+  // reset (interface, Reset): the cases one after another; each enables the port, locks,
+  // resets and ends with end_run and its counter check. ring_clk stops in the last.
+  task automatic reset_case(string name);
+    run_case = name;
+    note($sformatf("case %s", name));
+  endtask
+
+  task automatic run_reset();
+    reset_case("mid-traffic");
+    reset_mid_traffic();
+    reset_case("first start");
+    reset_first_sob();
+    reset_case("first ring packet");
+    reset_first_ring();
+    reset_case("drain");
+    reset_drain();
+    reset_case("ring_clk stopped");
+    reset_ring_stop();
+    run_case = "";
+  endtask
+
   task automatic finish_run();
     if (print_rate) begin
       if (sb_sobs >= 2)
@@ -1426,7 +1697,7 @@ module tfec_tb;
         run_gaps();
       end
       "reset": begin
-        watchdog_cycles = 60000;
+        watchdog_cycles = 360000;
         run_reset();
       end
       "records": begin

@@ -1,7 +1,7 @@
 // Unit bench of the ring node and the core registers (tfec_ring with tfec_regs).
 // Checks the one-cycle pass-through, hop-count forwarding, the done bit, register
 // reads and writes, snapshot-and-clear of the counters, saturation-free counting,
-// and a request while busy. Prints "UNIT PASS" or "UNIT FAIL".
+// a request while busy, and a core reset alone. Prints "UNIT PASS" or "UNIT FAIL".
 `timescale 1ns/1ps
 module tfec_ring_tb;
 
@@ -15,6 +15,8 @@ module tfec_ring_tb;
   logic         rout_frame;
   logic         rg_port_en;
   logic         rg_snap_tgl;
+  logic         rg_ring_ack;
+  logic         rg_core_up;
   logic         rg_snap_done_tgl;
   logic [3:0]   rg_status;
   logic [191:0] rg_shadow;
@@ -47,6 +49,8 @@ module tfec_ring_tb;
     .ring_out_frame   (rout_frame),
     .rg_port_en       (rg_port_en),
     .rg_snap_tgl      (rg_snap_tgl),
+    .rg_ring_ack      (rg_ring_ack),
+    .rg_core_up       (rg_core_up),
     .rg_snap_done_tgl (rg_snap_done_tgl),
     .rg_status        (rg_status),
     .rg_shadow        (rg_shadow)
@@ -58,6 +62,8 @@ module tfec_ring_tb;
     .scan_en          (1'b0),
     .rg_port_en       (rg_port_en),
     .rg_snap_tgl      (rg_snap_tgl),
+    .rg_ring_ack      (rg_ring_ack),
+    .rg_core_up       (rg_core_up),
     .rg_snap_done_tgl (rg_snap_done_tgl),
     .rg_status        (rg_status),
     .rg_shadow        (rg_shadow),
@@ -262,6 +268,36 @@ module tfec_ring_tb;
       $display("ERROR: alarms high with the port disabled");
       errors++;
     end
+
+    // a core reset alone, with ring_clk running: the ring clears CTRL and SNAP, and the port
+    // stays disabled after the core reset until the port is enabled again
+    reg_write(8'h01, 32'h1);
+    locked = 1'b0;
+    repeat (8) @(posedge core_clk);
+    if (!port_en) begin
+      $display("ERROR: port_en low before the core reset");
+      errors++;
+    end
+    @(negedge core_clk);
+    core_rst = 1'b1;
+    repeat (4) @(posedge core_clk);
+    @(negedge core_clk);
+    core_rst = 1'b0;
+    repeat (4) @(posedge ring_clk);
+    expect_read(8'h01, 32'h0);
+    expect_read(8'h02, 32'h0);
+    if (port_en || alarm_lol) begin
+      $display("ERROR: port enabled after a core reset alone");
+      errors++;
+    end
+    reg_write(8'h01, 32'h1);
+    repeat (4) @(posedge core_clk);
+    if (!port_en) begin
+      $display("ERROR: port_en not synchronised to the core after a core reset");
+      errors++;
+    end
+    snapshot();
+    expect_read(8'h10, 32'd0);
     if (errors == 0) begin
       $display("UNIT PASS");
     end else begin
