@@ -114,8 +114,12 @@ at SS, would miss the alarm outputs' setup by about 37 ps.
 Reset
 =====
 
-- ``rst_n``: active low, asynchronous at the pin, at least 4 cycles of each clock. Each domain
-  synchronises it with two flip-flops; the slice leaves reset two edges after ``rst_n`` rises.
+- ``rst_n``: active low, asynchronous at the pin, at least 4 cycles of each running clock. Each
+  domain synchronises it with two flip-flops; a domain leaves reset two edges of its clock after
+  ``rst_n`` rises.
+- ``ring_clk`` may stop while ``rst_n`` is low and start late. The core keeps the port disabled
+  until the ring domain has run and acknowledged the core's reset ("Trochus-FEC slice:
+  interface", section "Reset").
 - In scan mode the pin drives the internal resets directly.
 
 Scan

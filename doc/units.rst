@@ -363,9 +363,15 @@ Registers (``u_regs``) and ring node (``u_ring``)
 ``rg_shadow``            192   core domain, stable between snapshots: IN_CORR [31:0],
                                IN_UNCORR [63:32], OUT_CORR [95:64], OUT_UNCORR [127:96],
                                BLOCKS [159:128], LOCK_LOSS [191:160]
+``rg_core_up``           1     core domain, level: low from the core reset until the ring's
+                               acknowledgement reads low, then high
+``rg_ring_ack``          1     ring domain, level: low in each cycle that clears CTRL's port
+                               enable and the snapshot state, high otherwise
 =======================  ====  =============================================================
 
-- ``u_regs`` synchronises ``rg_port_en`` and ``rg_snap_tgl`` (``tfec_sync2``), keeps the counters
-  and shadows, and drives ``alarm_lol`` and ``alarm_uncorr`` from flops.
-- ``u_ring`` synchronises ``rg_snap_done_tgl`` and each ``rg_status`` bit (``tfec_sync2``) and
-  reads ``rg_shadow`` only while no snapshot is busy.
+- ``u_regs`` synchronises ``rg_port_en``, ``rg_snap_tgl`` and ``rg_ring_ack`` (``tfec_sync2``),
+  keeps the counters and shadows, takes the port enable and snapshot requests only while
+  ``rg_core_up`` is high, and drives ``alarm_lol`` and ``alarm_uncorr`` from flops.
+- ``u_ring`` synchronises ``rg_snap_done_tgl``, each ``rg_status`` bit and ``rg_core_up``
+  (``tfec_sync2``), clears CTRL's port enable and the snapshot state while ``rg_core_up`` reads
+  low, and reads ``rg_shadow`` only while no snapshot is busy.
