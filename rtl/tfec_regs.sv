@@ -1,7 +1,3 @@
-// tfec_regs: core-domain registers of the slice.
-// Synchronises the port enable and the snapshot request from the ring domain,
-// keeps six 32-bit saturating counters with snapshot-and-clear, and drives the
-// alarm pins and the status bits from flops.
 module tfec_regs (
   input  logic         clk,
   input  logic         rst,

@@ -1,9 +1,3 @@
-// tfec_ring: ring node on the framer's daisy-chained register ring (ring_clk).
-// Every byte passes with a fixed delay of one cycle. A 6-byte packet (byte 0 with the
-// frame bit: done, write, hop count; byte 1: address; bytes 2 to 5: data, MSB first)
-// is served by the node that receives it with done = 0 and hop count 0; other nodes
-// forward it with the hop count less one. Registers: ID, CTRL, SNAP, STATUS and the
-// six counter snapshots.
 module tfec_ring (
   input  logic         clk,
   input  logic         rst,
@@ -56,6 +50,10 @@ module tfec_ring (
   end
 
   // ---------------------------------------------------------------------------
+  // a 6-byte packet: byte 0 with the frame bit (done, write, hop count), byte 1 the address,
+  // bytes 2 to 5 the data, msb first. the node that receives it with done = 0 and hop count 0
+  // serves it; the others forward it with the hop count less one. every byte passes with a
+  // fixed delay of one cycle.
   // Packet state: byte position (0 to 5 inside a packet, 6 outside), whether this
   // node serves the packet, and whether it is a write.
   logic [2:0] pos;

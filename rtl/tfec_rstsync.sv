@@ -1,7 +1,3 @@
-// tfec_rstsync: reset synchroniser for one clock domain.
-// rst_n_i is asynchronous at the pin; two flops bring it into the domain, where
-// the reset acts synchronously (active high). In scan mode the pin drives the
-// reset directly, so the reset is controllable from the tester.
 module tfec_rstsync (
   input  logic clk,
   input  logic rst_n_i,
@@ -17,6 +13,8 @@ module tfec_rstsync (
     .q   (rst_n_sync)
   );
 
+  // the reset acts synchronously, active high; in scan mode the pin drives it directly, so the
+  // tester controls it
   assign rst_o = scan_mode ? ~rst_n_i : ~rst_n_sync;
 
 endmodule

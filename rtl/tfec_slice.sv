@@ -1,7 +1,3 @@
-// tfec_slice: one RS-BCH super-FEC decoder slice.
-// BCH(2047,1959) inner decoder, 16-way deinterleaver, RS(1023,1007) outer decoder
-// with erasures, ring node and registers. Core clock 930 ps, ring clock 6.4 ns.
-// Unit interfaces are specified in the specification, section "Unit interfaces".
 module tfec_slice #(
   parameter int CHIEN_P = 42
 ) (

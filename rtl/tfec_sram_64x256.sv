@@ -1,10 +1,8 @@
-// tfec_sram_64x256: wrapper of the kit macro fakeram7_64x256 (64 words of 256 bits,
-// single port). ce high starts an access: a write when we is high, else a read whose
-// data is on rd in the next cycle and held until the next access.
-// scan_mode holds the chip enable low, so scan shift never writes the array.
 module tfec_sram_64x256 (
   input  logic         clk,
   input  logic         scan_mode,
+  // ce high starts an access: a write when we is high, else a read whose data is on rd in the
+  // next cycle and held until the next access
   input  logic         ce,
   input  logic         we,
   input  logic [5:0]   addr,
@@ -14,6 +12,7 @@ module tfec_sram_64x256 (
 
   fakeram7_64x256 u_mem (
     .clk     (clk),
+    // scan_mode holds the chip enable low, so scan shift never writes the array
     .ce_in   (ce & ~scan_mode),
     .we_in   (we),
     .addr_in (addr),
