@@ -133,6 +133,50 @@ proc hang_srams {block buffers offset} {
   estimate_parasitics -placement
 }
 
+# A tree buffer that drives register clock pins alone and leaves one of them over the tree's slew
+# bound at SS moves to the centre of its registers, so that its parent drives the long wire: the tree
+# builder can leave a leaf midway along that wire, and one such leaf of the channel registers gave
+# 71 ps of clock slew at TT against the sign-off's 60 ps.
+proc centre_slow_leaves {block} {
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    set worst 0.0
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set pin [get_pins -quiet "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+      if {$pin eq "" || ![get_property $pin is_register_clock]} {
+        set xs {}
+        break
+      }
+      lassign [$load getAvgXY] ok x y
+      lappend xs $x
+      lappend ys $y
+      set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+    }
+    if {[llength $xs] == 0 || $worst <= $::env(FLOW_CTS_MAX_SLEW)} {
+      continue
+    }
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $inst setLocation $x $y
+    estimate_parasitics -placement
+    set after 0.0
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        set after [expr {max($after, [get_property [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"] slew_max_rise])}]
+      }
+    }
+    puts [format "cts: %s moved to the centre of its %d registers, clock slew at SS %.1f ps before, %.1f after" \
+      [$inst getName] [llength $xs] $worst $after]
+  }
+}
+
 # Clock network by odb: each clock net with the clock gates between it and its port (its gating), and
 # each cell of the tree with the register clock pins below it. Buffers pass the clock; a clock gate
 # (a cell with a GCLK pin) passes it under its own gating; registers and macros end it.
@@ -364,6 +408,7 @@ proc balance_branches {block clock window} {
   puts [format "cts: %d branches moved; %s registers' mean %.1f ps before, %.1f after" $moved $clock $mean [register_mean $clock]]
 }
 
+centre_slow_leaves $block
 hang_srams $block $buffers $offset
 hang_srams $block $buffers $offset
 # after the SRAM buffers, whose wires load the nets they hang on and slow the branches there
