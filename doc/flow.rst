@@ -204,6 +204,10 @@ Clock tree
 - The stage reads the kit's extraction rules, so that its estimates foretell the extracted wires:
   register arrivals at SS within 3.3 ps of the extracted ones, where ``set_wire_rc`` alone was 18 ps
   late on average and up to 36 ps late behind long leaf wires, which the router takes to M7.
+- A leaf buffer that drives register clock pins alone and leaves one of them over the 55 ps bound
+  at SS moves to the centre of its registers, so that its parent drives the long wire. The tree
+  builder had left the leaf of 17 read-select registers in a macro channel far from them: 84.7 ps
+  at SS, 74.2 ps at TT against sign-off's 60 ps; 44.0 ps at SS after the move.
 - The SRAM clock pins are taken off the clock net before the tree is built, since the tree builder
   would put the macros on a tree of their own. Afterwards each macro gets its own ``BUFx6f``, fed from
   the net of the ungated ``core_clk`` tree that puts the pin about 50 ps ahead of the registers' mean
