@@ -207,7 +207,10 @@ Clock tree
 - A leaf buffer that drives register clock pins alone and leaves one of them over the 55 ps bound
   at SS moves to the centre of its registers, so that its parent drives the long wire. The tree
   builder had left the leaf of 17 read-select registers in a macro channel far from them: 84.7 ps
-  at SS, 74.2 ps at TT against sign-off's 60 ps; 44.0 ps at SS after the move.
+  at SS, 74.2 ps at TT against sign-off's 60 ps. Where most of its registers lie in a placement
+  region (a channel), the buffer goes inside the region and joins its group, since the legaliser
+  keeps other cells out of the region: moved to the centroid alone, it was legalised back to the
+  channel's top, 78 um away. After the move the worst register clock pin has 45.4 ps of slew at TT.
 - The SRAM clock pins are taken off the clock net before the tree is built, since the tree builder
   would put the macros on a tree of their own. Afterwards each macro gets its own ``BUFx6f``, fed from
   the net of the ungated ``core_clk`` tree that puts the pin about 50 ps ahead of the registers' mean

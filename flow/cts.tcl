@@ -165,6 +165,32 @@ proc centre_slow_leaves {block} {
     set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
     set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
     $inst setLocation $x $y
+    # where most of its registers lie in a placement region, the buffer goes inside that region and
+    # joins its group, or the legaliser would take it out of the region, away from its registers
+    set inside {}
+    foreach region [$block getRegions] {
+      set box [lindex [$region getBoundaries] 0]
+      set count 0
+      foreach rx $xs ry $ys {
+        if {$rx >= [$box xMin] && $rx <= [$box xMax] && $ry >= [$box yMin] && $ry <= [$box yMax]} {
+          incr count
+        }
+      }
+      if {2 * $count > [llength $xs]} {
+        set inside [list $region $box]
+      }
+    }
+    if {$inside ne {}} {
+      lassign $inside region box
+      set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+      set x [expr {min(max($x, [$box xMin] + $margin), [$box xMax] - $margin)}]
+      set y [expr {min(max($y, [$box yMin] + $margin), [$box yMax] - $margin)}]
+      $inst setLocation $x $y
+      foreach group [$region getGroups] {
+        $group addInst $inst
+      }
+      puts "cts: [$inst getName] stays inside placement region [$region getName]"
+    }
     estimate_parasitics -placement
     set after 0.0
     foreach load [[[$inst findITerm Y] getNet] getITerms] {
