@@ -284,6 +284,11 @@ $(BUILD)/layout/layout.png: $(BUILD)/final/$(TOP).odb flow/layout_picture.tcl
 	FLOW_IN=$(BUILD)/final/$(TOP).def FLOW_OUT=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -threads 8 -no_splash -exit flow/layout_picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
 
+# the README's picture: the routed layout's picture, 800 pixels wide
+.PHONY: doc-picture
+doc-picture: $(BUILD)/layout/layout.png
+	convert $< -resize 800x doc/img/layout.png
+
 # pictures of the placed layout
 $(BUILD)/picture/inputs.sha256: $(BUILD)/place/place.def FORCE
 	@$(HASH) $@ flow/common.tcl flow/picture.tcl $<

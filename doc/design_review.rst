@@ -143,9 +143,22 @@ Project reviews
    * - PR-4
      - Clean-line power is above 45% of full load: the data path handles every bit at the same cost clean as at full load.
      - medium
-     - Three attempts: (1) register-group gating in the data-path units, 64.3% to 61.9%, adopted; (2) clock-tree skew bound 20 to 25 ps, tree buffers 477 to 275, 61.4% on a private routed build, not adopted because one register clock pin then breaks the 60 ps clock-slew limit at TT; (3) timing-driven global placement without its own repair, no gain (placement repair adds the same 2,300 buffers back). Limit: the clock tree, the syndromes of every bit and the line-rate data registers draw about 52% of full load at any error rate, and the cells outside the units are 2.4 mW of the 7.1 mW clean, so no layout change reaches 45%. The target needs fewer line-rate register stages in the RTL.
-     - run: ``make power`` on the routed netlist
+     - Before freeze, three attempts: (1) register-group gating in the data-path units, 64.3% to 61.9%, adopted; (2) clock-tree skew bound 20 to 25 ps, 61.4% on a private build, not adopted (one clock pin breaks the 60 ps clock-slew limit at TT); (3) placement without its own repair, no gain. After freeze, from the attribution and the reviewed power plan: (4) leakage recovery after routing, 61.94% to 61.93% (leakage is 0.5% of clean power at TT), adopted; (5) root clock gates on the five idle units, to 59.96%, adopted, and SRAM clock gates, not adopted; (6) the line-rate data path (shared realignment, isolation, event gates), to 58.04%. Final layout of commit acae0d6: 58.1%. The attribution puts the floor of this architecture near 4.0 mW clean, about 47% of full; 45% needs an architecture with fewer bits per cycle in registers.
+     - run: ``make power`` on the routed netlist; runs, "Clean-line power, attempt 1" to "attempt 3"
      - miss
+   * - PR-5
+     - Sign-off's RTL check proves 24,888 of 24,891 compare points of the routed netlist and leaves ``u_ichien.flag0[26]``, ``[27]`` and ``[41]`` to 20,000 random cycles (one point, ``[27]``, at the freeze).
+     - low
+     - None in the design. Each of these flags is the zero test of the error locator's value at one position: an XOR network over the 88 locator bits with a constant multiple per coefficient, which synthesis restructures and the check's proof does not settle within its budget. ``make equivalence`` (eqcheck) proves the synthesised and the routed netlist equal to the RTL at every output and macro pin with a checked certificate, and the bench checks every decoded word.
+     - ``make equivalence`` on commit f9df269: synth and routed EQUIVALENT, the inverted-buffer copy NOT-EQUIVALENT; sign-off ``rtl`` passes with the note
+     - shown
+   * - PR-6
+     - With ``ring_clk`` stopped before ``rst_n`` falls and started after the core has left reset, the ring domain is never reset (its synchroniser needs clock edges): CTRL keeps the port enabled, the core opens the intake after its own reset and delivers a block while the ring is stopped.
+     - high
+     - The core propagates its reset to the ring's control state through a synchronised level (``rg_core_up``) and keeps the port disabled and snapshots off until the ring's echo (``rg_ring_ack``) shows the ring has cleared CTRL and its snapshot state. No flop takes an asynchronous reset.
+     - bench ``reset``, case ``ring_clk`` stopped (both orders); fault ``reset_ring_stop`` caught by it; sign-off ``crossings`` with the two new synchronisers
+     - shown
+
 
 Power plan review
 =================

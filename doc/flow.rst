@@ -147,11 +147,12 @@ Both modes time ``core_clk`` and ``ring_clk`` as the specification's limits stat
 ``constraints/tfec_slice.func.sdc`` and ``constraints/tfec_slice.shift.sdc`` (ps and fF). Port
 delays count from the mean clock arrival at the registers. The ``ring_clk`` domain's scan ports
 are chain 15's. Every crossing between the clocks is bounded by ``set_max_delay
--ignore_clock_latency`` with its hold check removed. Each row is a ``set_max_delay -ignore_clock_latency`` and its ``set_false_path -hold`` on the
-same points, so it counts as two of sign-off's 28 exceptions; the other four are the case analysis
-of ``scan_en`` and ``scan_mode`` in each mode. The endpoints are those that sign-off's exception
-audit lists for each line (2,792 in all, on the routed layout; each endpoint counted once for the
-bound and once for the removed hold check):
+-ignore_clock_latency`` with its hold check removed. Each row is a ``set_max_delay
+-ignore_clock_latency`` and its ``set_false_path -hold`` on the same points, so it counts as two of
+sign-off's 28 exceptions; the other four are the case analysis of ``scan_en`` and ``scan_mode`` in
+each mode. The endpoints are those that sign-off's exception audit lists for each line (3,304 in
+all on the routed layout of commit d56c43c; each endpoint counted once for the bound and once for
+the removed hold check):
 
 ================================  =======================================  ========  ====  =====
 crossing                          endpoints                                bound ps  func  shift
@@ -163,13 +164,12 @@ snapshot done, status bits        ``u_ring.u_sync_done.meta`` and the      930  
 reset handshake: core up          ``u_ring.u_sync_core_up.meta``           930       1     1
 reset handshake: acknowledgement  ``u_regs.u_sync_ring_ack.meta``          930       1     1
 counter shadows                   ``u_ring.rdata[31:0]``                   3200      32    32
-``rst_n`` (functional mode)       the two reset synchronisers' first       930       4     -
-                                  stages, and the scan-mode bypass inputs
-                                  of the two reset selects, where the
-                                  case analysis of ``scan_mode`` stops
-                                  them
-``rst_n`` (shift mode)            the D pins of the 1,099 reset flops and  5000      -     1310
-                                  the enables of the 211 clock gates,
+``rst_n`` (functional mode)       the two reset synchronisers' first       930       3     -
+                                  stages, and the scan-mode bypass input
+                                  of the reset select, where the case
+                                  analysis of ``scan_mode`` stops it
+``rst_n`` (shift mode)            the D pins of the 1,349 reset flops and  5000      -     1567
+                                  the enables of the 218 clock gates,
                                   through the bypass
 ================================  =======================================  ========  ====  =====
 

@@ -332,8 +332,12 @@ clock gates,      3,000   3,000      4,984   placed cells beyond the synthesised
 scan, repair                                 hold and port buffers
 ================  ======  =========  ======  ===============================================================
 
-Total: 50,187 synthesised and 55,171 placed, against about 50,000 planned. ``CHIEN_P`` is at the
-lowest accepted setting; the rest is the corrected lines above.
+Total at RTL freeze: 50,187 synthesised and 55,171 placed, against about 50,000 planned. The
+planned size is corrected to about 55,000 placed cells. After the power work (commit acae0d6):
+50,968 synthesised and 56,477 placed; the isolation gates, event gates and root clock gates add
+about 800 cells, and placement, the tree and hold repair the rest. ``CHIEN_P`` stays at 42, the
+lowest accepted setting: the attribution gives no reason to change it, since the inner Chien
+search draws power only at full load. The rest is the corrected lines above.
 
 Verification
 ============

@@ -189,6 +189,24 @@ recorded.
      - 0
      - 56,809 placed, 7,168 um2
      - ``build/flow/final/final.log``, ``build/flow/layout/layout.rpt``, ``/var/cache/tfec/power_p3/power.rpt``, commit e7c7192
+   * - ``build/flow`` (f9df269)
+     - Integration of the power work, the reset handshake and the leakage stage.
+     - detailed route, ECO and fill, views, clock reports, power, whole sign-off
+     - +30.4 / 0.000 (so)
+     - +2.8 (so, FF)
+     - 0
+     - 0
+     - 56,288 placed, 7,144 um2
+     - ``/var/cache/tfec/report_f9df269.json`` (whole sign-off: FAIL on clock slew at TT), commit f9df269
+   * - ``build/flow`` (acae0d6)
+     - Slow leaf buffers moved among their registers, inside their placement region.
+     - detailed route, ECO and fill, views, clock reports, power, sign-off timing, clocks, placement, routing, power, exceptions
+     - +27.7 / 0.000 (so)
+     - +3.1 (so, FF)
+     - 0
+     - 0
+     - 56,477 placed, 7,151 um2
+     - ``runs/signoff-timing-acae0d6.txt``, ``runs/layout-summary.txt``, ``runs/checks-summary.txt``, commit acae0d6
 
 Records
 =======
@@ -673,6 +691,25 @@ synthesis), ``u_obuf`` read from the held macro output (its write deferral has n
 changing the ports' timing), ``u_osyn`` two beats a step (not tried).
 
 Unchecked. The three builds are private; their sign-off is the final layout's.
+
+Clock slew at the channel registers
+-----------------------------------
+
+Cause. The whole sign-off on commit f9df269 (layout of the power work) failed one check: clock
+slew at TT, 74.2 ps against 60 ps at ``u_dintl.g_macro[1].u_rdsel.sel[0]``, 16 pins over. The
+gate of the read-select and per-codeword fields (``u_dintl`` ``u_cg_sel``) now clocks registers in
+two channels; the tree builder put their leaf at the top of channel 0, 78 um from most of them.
+Every other check passed (28 of 29 judged, faults 9 of 9; ``build/signoff/tfec_slice`` of that
+run, copied to ``/var/cache/tfec/report_f9df269.json``).
+
+Fix 1 (commit d56c43c). A leaf whose register clock pins exceed the tree's 55 ps bound at SS moves
+to the centre of its registers. Sign-off still read 73.9 ps: the centre lay in the channel, a
+placement region, and the legaliser put the buffer back at the channel's top (``cts.def``).
+
+Fix 2 (commit acae0d6). Where most of the leaf's registers lie in a placement region, the buffer
+goes inside it and joins its group. The leaf now stands at (59.3, 8.6) um among its registers; the
+worst register clock pin has 45.4 ps of slew at TT (layout tool, extracted). Register skew at SS is
+32.3 ps (limit 40), mean insertion 271.8 ps, 663 hold buffers.
 
 Figures not recorded
 ====================
