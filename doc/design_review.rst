@@ -147,10 +147,10 @@ Project reviews
      - run: ``make power`` on the routed netlist; runs, "Clean-line power, attempt 1" to "attempt 3"
      - miss
    * - PR-5
-     - Sign-off's RTL check proves 24,888 of 24,891 compare points of the routed netlist and leaves ``u_ichien.flag0[26]``, ``[27]`` and ``[41]`` to 20,000 random cycles (one point, ``[27]``, at the freeze).
+     - Sign-off's RTL check proves all but 3 of 24,891 compare points of the routed netlist and leaves 3 to 20,000 random cycles; which 3 varies between runs (``u_ichien.flag0[26]``, ``[27]``, ``[41]`` on commit f9df269; ``u_ichien.flag0[27]``, ``[41]`` and ``u_isyn.acc[55]`` on the release commit; ``flag0[27]`` alone at the freeze).
      - low
-     - None in the design. Each of these flags is the zero test of the error locator's value at one position: an XOR network over the 88 locator bits with a constant multiple per coefficient, which synthesis restructures and the check's proof does not settle within its budget. ``make equivalence`` (eqcheck) proves the synthesised and the routed netlist equal to the RTL at every output and macro pin with a checked certificate, and the bench checks every decoded word.
-     - ``make equivalence`` on commit f9df269: synth and routed EQUIVALENT, the inverted-buffer copy NOT-EQUIVALENT; sign-off ``rtl`` passes with the note
+     - None in the design. Each such point ends a wide XOR network with constant multiples (the zero test of the error locator at one position over its 88 bits, or one bit of a syndrome's Horner step over 40 line bits), which synthesis restructures and the check's proof does not settle within its budget. ``make equivalence`` (eqcheck) proves the synthesised and the routed netlist equal to the RTL at every output and macro pin with a checked certificate, and the bench checks every decoded word.
+     - ``make equivalence`` on commit acae0d6: synth and routed EQUIVALENT, the inverted-buffer copy NOT-EQUIVALENT; sign-off ``rtl`` passes with the note
      - shown
    * - PR-6
      - With ``ring_clk`` stopped before ``rst_n`` falls and started after the core has left reset, the ring domain is never reset (its synchroniser needs clock edges): CTRL keeps the port enabled, the core opens the intake after its own reset and delivers a block while the ring is stopped.

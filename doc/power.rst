@@ -12,7 +12,8 @@ Method
 ======
 
 - Layout: the routed netlist of commit acae0d6 (``build/flow/final``), with the parasitics that
-  the final stage extracts (``tfec_slice.spef``).
+  the final stage extracts (``tfec_slice.spef``). The release run of commit 55c8a42 rebuilt the same
+  layout from a clean clone and gave the same figures.
 - Corner: TT (0.7 V, 25 C), the kit's NLDM Liberty for every threshold voltage; SRAM macros from
   their typical-only Liberty.
 - Activity: the slice bench (``tests/power/tfec_power_tb.sv`` around ``tb/tfec_tb.sv``) runs on

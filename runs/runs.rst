@@ -711,6 +711,36 @@ goes inside it and joins its group. The leaf now stands at (59.3, 8.6) um among 
 worst register clock pin has 45.4 ps of slew at TT (layout tool, extracted). Register skew at SS is
 32.3 ps (limit 40), mean insertion 271.8 ps, 663 hold buffers.
 
+Release 1.0 run
+---------------
+
+Purpose. The release run of commit 55c8a42. A clean clone in ``/var/cache/tfec/release`` ran
+``make signoff`` (71 minutes), then ``signoff run signoff/tfec_slice.toml --release --out
+build/signoff/release`` on the same build.
+
+Result.
+
+- ``make signoff`` rebuilt synthesis to GDS, the views (each read back, the unmatched-SDC case
+  failing as it must) and the clock reports. Its DEF, SPEF and netlist equal those of
+  ``build/flow`` at commit acae0d6 byte for byte.
+- Whole sign-off: **SIGNOFF PASS**, 29 checks passed; lock, frozen, antenna, rebuilt and levels not
+  applicable (the clone has no locked copy beside it to compare, the configuration freezes nothing,
+  the kit has no antenna rules, no view is listed, no hardened block). Excerpt:
+  ``runs/signoff-summary.txt``.
+- The project's own checks: floorplan and scan targets 8 of 8, reset simulation (RTL and routed
+  netlist, 0 unknown; the fault caught), scan flush 16 of 16 chains, gated flops 99.3%. Power:
+  idle 7.67%, clean 58.11% of full: the clean-line ratio fails its 45% limit, so ``make signoff``
+  ended non-zero, as it must while that row stands in ``signoff/pending``.
+- Release run: **SIGNOFF PASS**, 29 checks passed, record 20 of 20 figures within 2% of
+  ``runs/signoff.csv``; the same checks not applicable. Excerpt:
+  ``runs/signoff-release-55c8a42.txt``.
+
+Figures (release run): setup +27.7 ps (func, SS), hold +3.1 ps (FF), clock slew 49.3 ps at TT,
+56,477 placed cells, wire 444,027 um, 0 router markers, IR drop within its limit, faults 9 of 9,
+mutants and coverage at their bars.
+
+Unchecked. The clean-line power target is not met; the slice is not signed off at that target.
+
 Figures not recorded
 ====================
 

@@ -9,13 +9,12 @@ with erasures, and a ring node with correction counters. It is hardened flat in 
 
 ## Targets and results
 
-Figures are from the layout of commit `acae0d6` in `build/flow` (the power work and the clock-slew
-fix): sign-off's timing, clock, placement, routing, power and exception checks on that layout
-(`runs/signoff.csv`), `make power`, `make gated` and the layout and clock reports. The checks
-that this run left out (function, logic, DRC, LVS, IR) are from the whole sign-off of commit
-`f9df269`, the same RTL, whose layout differs only by the leaf-buffer fix: 28 of 29 judged checks
-passed there, and the one that failed (clock slew at TT) passes on `acae0d6`. Records of every run
-are in `runs/runs.rst`. The release run on a clean clone is recorded under "Release 1.0".
+All figures are from the release run of commit `55c8a42` (the layout of `acae0d6`, rebuilt byte
+for byte from a clean clone): `make signoff`, then `signoff run --release` on the same build, both
+**SIGNOFF PASS** (29 checks; `runs/signoff-summary.txt`, `runs/signoff-release-55c8a42.txt`,
+`runs/signoff.csv`). Power, gated flops, scan flush and reset simulation are the project's own
+checks of that run; layout and clock figures are in `runs/layout-summary.txt`. Records of every
+run are in `runs/runs.rst`.
 
 | target | requirement | result |
 |---|---|---|
@@ -31,13 +30,13 @@ are in `runs/runs.rst`. The release run on a clean clone is recorded under "Rele
 | flops behind clock gates | at least 90% | 99.3% (7,426 of 7,480) |
 | idle power (no lock) | at most 15% of full load | 7.7% (0.836 of 10.904 mW) |
 | clean-line power (BER 1e-6) | at most 45% of full load | **58.1% (6.336 of 10.904 mW): missed** |
-| static IR drop | 2% per rail | 1.64% (f9df269) |
+| static IR drop | 2% per rail | 1.64% |
 | throughput | at least 40.0 Gb/s | 40.281 Gb/s (bench workload) |
-| DRC, LVS, routing | clean | 0 router markers; DRC and LVS pass (f9df269) |
+| DRC, LVS, routing | clean | pass; 0 router markers |
 | equivalence | netlists equal to the RTL | synthesised and routed proved (`make equivalence`, scan held off) |
-| coverage | 90% lines and branches | 99.7% lines, 97.4% branches (f9df269) |
-| mutants | 85% of 30, 70% of 20 control | 96.7%, 95.0% (f9df269) |
-| faults of the plan and reviews | each caught by its bench run | 9 of 9 (f9df269) |
+| coverage | 90% lines and branches | 99.7% lines, 97.4% branches |
+| mutants | 85% of 30, 70% of 20 control | 96.7%, 95.0% |
+| faults of the plan and reviews | each caught by its bench run | 9 of 9 |
 | control outputs after reset | none unknown | 0 unknown samples, RTL and routed netlist (`make reset-sim`) |
 | scan chains | 16, flushed | 16 of 16 flush (`make scan-flush`) |
 
@@ -52,7 +51,7 @@ are in `runs/runs.rst`. The release run on a clean clone is recorded under "Rele
   - Reset of one domain: with `ring_clk` stopped through a reset, the core keeps the port disabled
     until the ring has acknowledged (design review PR-6).
   - Hand-off views built and read back (`make views`), the power report (`doc/power.rst`).
-  - Sign-off in both modes at every corner on the layout of `acae0d6` for the checks listed above.
+  - Sign-off: SIGNOFF PASS in both modes at every corner, in the release run of `55c8a42`.
 - Open:
   - **Clean-line power is 58.1% of full load against the 45% limit: the slice is not signed off
     at that target.** It stands in `signoff/pending`. The attribution puts the floor of this
@@ -67,11 +66,15 @@ are in `runs/runs.rst`. The release run on a clean clone is recorded under "Rele
 
 ## Release 1.0
 
-The release commit is the commit that adds this section. Its release run (a clean clone,
-`make signoff`, then `signoff run signoff/tfec_slice.toml --release` on the same build) is recorded
-in `runs/runs.rst`, record "Release 1.0 run", with the commit's hash. Listed miss:
-clean-line power 58.1% of full load against 45% (`signoff/pending`), so the release is not signed
-off at that target.
+- Release commit: `55c8a42`.
+- Release run: a clean clone, `make signoff` (71 minutes: synthesis to GDS, views read back, whole
+  sign-off **SIGNOFF PASS**, own checks), then `signoff run signoff/tfec_slice.toml --release` on the
+  same build: **SIGNOFF PASS**, 29 checks, record 20 of 20 (`runs/runs.rst`, record "Release 1.0
+  run").
+- Listed miss: clean-line power is 58.1% of full load against the 45% limit (`signoff/pending`).
+  **The slice is not signed off at that target**; its best figure is 58.1% and its cause is the
+  architecture's floor near 47% (syndromes of every bit, the flops the data flow must clock, the
+  SRAM buses). `make signoff` ends non-zero on it.
 
 ## Use
 
