@@ -336,7 +336,7 @@ ci-units:
 	for bench in tests/unit/run_*.sh; do echo "== $$bench"; bash $$bench > build/unit_$$(basename $$bench .sh).log 2>&1 || { tail -30 build/unit_$$(basename $$bench .sh).log; exit 1; }; tail -1 build/unit_$$(basename $$bench .sh).log; done
 
 ci-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants,faults --out build/ci/function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
 ci-early: $(BUILD)/place/place.def
 	signoff run signoff/$(TOP).toml --early $< --out build/ci/early

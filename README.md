@@ -80,7 +80,7 @@ run are in `runs/runs.rst`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model and scan tests, unit benches, sign-off function checks (design, bench, coverage, mutants, faults), placement with the early sign-off checks, floorplan and scan targets, reset simulation, equivalence of the placed netlist |
+| `make ci` | the test command: model and scan tests, unit benches, sign-off function checks (design, bench, coverage, mutants; the nine faults run in `make signoff`), placement with the early sign-off checks, floorplan and scan targets, reset simulation, equivalence of the placed netlist |
 | `make signoff` | from a clean checkout: the layout to GDS and the views (each read back), the whole sign-off, then the project's own checks (floorplan and scan targets, reset simulation, scan flush, gated flops, power ratios); ends non-zero while clean-line power misses |
 | `make results` | the same results without the sign-off run, and equivalence |
 | `make power`, `make power-attribution` | idle, clean and full-load power from gate-level bench runs; power by unit and class |
