@@ -11,7 +11,10 @@ MISSING = $(shell python3 scripts/flow_design_json.py --missing)
 # setting changes: its stamp is rewritten only then, whatever the files' dates
 HASH := python3 scripts/flow_hash.py
 include tools/tools.mk
-OPENROAD_PY := openroad -threads 8 -python -exit -no_splash
+# threads of each layout and equivalence run; runs side by side take a share of the cores
+THREADS ?= 8
+export FLOW_THREADS := $(THREADS)
+OPENROAD_PY := openroad -threads $(THREADS) -python -exit -no_splash
 
 # cells that no stage may use: the smallest drives (pin access), flops and latches without a scan
 # twin, the scan flops themselves until the swap, and the clock gates with a duty-cycle corrector
@@ -282,7 +285,7 @@ $(BUILD)/layout/layout.rpt: $(BUILD)/final/$(TOP).odb scripts/flow_layout_report
 $(BUILD)/layout/layout.png: $(BUILD)/final/$(TOP).odb flow/layout_picture.tcl
 	@mkdir -p $(@D)
 	FLOW_IN=$(BUILD)/final/$(TOP).def FLOW_OUT=$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -threads 8 -no_splash -exit flow/layout_picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
+	  openroad -threads $(THREADS) -no_splash -exit flow/layout_picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
 
 # the README's picture: the routed layout's picture, 800 pixels wide
 .PHONY: doc-picture
@@ -295,7 +298,7 @@ $(BUILD)/picture/inputs.sha256: $(BUILD)/place/place.def FORCE
 
 $(BUILD)/picture/place.png: $(BUILD)/picture/inputs.sha256
 	FLOW_IN=$(BUILD)/place/place.def FLOW_OUT=$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -threads 8 -no_splash -exit flow/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
+	  openroad -threads $(THREADS) -no_splash -exit flow/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
 
 # reports: worst setup paths at the slow corner, congestion, spread of the units, cells per unit
 $(BUILD)/reports/inputs.sha256: $(BUILD)/place/place.def $(BUILD)/synth/$(TOP).v FORCE
@@ -354,7 +357,7 @@ ci-reset: $(BUILD)/place/place.def
 
 # the placed netlist equal to the RTL, and a copy with one output buffer inverted found unequal
 ci-equivalence: $(BUILD)/place/place.def
-	$(EQUIVALENCE) --routed $(BUILD)/place/place.v --jobs routed,fault --out build/ci/equivalence --threads 8
+	$(EQUIVALENCE) --routed $(BUILD)/place/place.v --jobs routed,fault --out build/ci/equivalence --threads $(THREADS)
 
 # power of the bench's idle, clean and full-load runs on a layout, at the typical corner; parasitics
 # from POWER_SPEF when given, else estimated from the placement
@@ -382,7 +385,7 @@ gated: $(GATED_NETLIST)
 .PHONY: equivalence
 equivalence: $(BUILD)/synth/$(TOP).v $(BUILD)/final/$(TOP).odb
 	$(EQUIVALENCE) --synth $(BUILD)/synth/$(TOP).v --stages $(BUILD)/synth/stages \
-	  --routed $(BUILD)/final/$(TOP).v --out build/eq --threads 8
+	  --routed $(BUILD)/final/$(TOP).v --out build/eq --threads $(THREADS)
 
 # control outputs known after reset in a four-state simulation of the RTL and the routed netlist;
 # the second call runs the RTL with a reset taken out and must see it fail

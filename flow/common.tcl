@@ -1,6 +1,7 @@
 # kit views and settings shared by the layout stages
 set platform $::env(FLOW_HOME)/platforms/asap7
-set_thread_count 8
+# threads: FLOW_THREADS from make's THREADS (8 unless given); a run repeats exactly at one count
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 proc read_views {corner} {
   global platform
