@@ -68,11 +68,13 @@ SLVT_MAX := 28
 # leakage recovery after routing: order of the swaps to RVT (slack: most setup slack first; leakage:
 # most leakage first), and share of the paths with slack given to repair_timing -recover_power after
 # the swaps (%), 0 leaving that pass out: on the freeze layout it gained nothing after the swaps.
-# The swaps stop at 25 ps of setup slack at SS in the layout tool, since sign-off read between 3.7 ps
-# less and 8.9 ps more than the tool on such layouts: at least 20 ps stays at sign-off.
+# The swaps stop at 70 ps of setup slack at SS in the layout tool. On the layout of release 1.0
+# (worst slack 72.9 ps before the swaps) the swaps down to 70 ps saved 0.036 of the 0.050 mW of
+# standard-cell leakage that a 25 ps stop saved at SS; the other 0.014 mW at SS (0.002 mW at TT)
+# cost 45 ps of setup margin, which timing needs more.
 LEAKAGE_ORDER := slack
 LEAKAGE_RECOVER_POWER := 0
-LEAKAGE_SETUP_MARGIN := 25
+LEAKAGE_SETUP_MARGIN := 70
 
 .PHONY: all synth floorplan pins scan grid gpl stitch place picture reports early design clean FORCE
 .PHONY: cts clocks route final gds views layout
@@ -209,6 +211,17 @@ $(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.sha256
 	  FLOW_LEAKAGE_SETUP_MARGIN=$(LEAKAGE_SETUP_MARGIN) \
 	  $(LAYOUT) flow/final.tcl > $(@D)/final.log 2>&1 || { tail -20 $(@D)/final.log; exit 1; }
 	@grep -E "worst slack|DRT-0199" $(@D)/final.log | tail -4
+
+# standard-cell leakage at SS, TT and FF before the leakage swaps (routed) and after them (final)
+.PHONY: leakage
+leakage: $(BUILD)/final/$(TOP).odb
+	for stage in route final; do \
+	  db=$(BUILD)/route/route.odb; [ $$stage = route ] || db=$(BUILD)/final/$(TOP).odb; \
+	  FLOW_IN=$$db FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$(BUILD)/final/leakage_$$stage.rpt \
+	    $(LAYOUT) flow/leakage_report.tcl > $(BUILD)/final/leakage_$$stage.log 2>&1 \
+	    || { tail -20 $(BUILD)/final/leakage_$$stage.log; exit 1; }; \
+	  cat $(BUILD)/final/leakage_$$stage.rpt; \
+	done
 
 # GDS: the final DEF streamed with the platform's layer map, standard cells as instances of the kit's
 # layouts; the kit has no layout of the SRAM macros, which stay black boxes

@@ -149,7 +149,7 @@ Project reviews
    * - PR-5
      - Sign-off's RTL check proves all but 3 of 24,891 compare points of the routed netlist and leaves 3 to 20,000 random cycles; which 3 varies between runs (``u_ichien.flag0[26]``, ``[27]``, ``[41]`` on commit f9df269; ``u_ichien.flag0[27]``, ``[41]`` and ``u_isyn.acc[55]`` on the release commit; ``flag0[27]`` alone at the freeze).
      - low
-     - None in the design. Each such point ends a wide XOR network with constant multiples (the zero test of the error locator at one position over its 88 bits, or one bit of a syndrome's Horner step over 40 line bits), which synthesis restructures and the check's proof does not settle within its budget. ``make equivalence`` (eqcheck) proves the synthesised and the routed netlist equal to the RTL at every output and macro pin with a checked certificate, and the bench checks every decoded word.
+     - None in the design. Each such point ends a wide XOR network with constant multiples (the zero test of the error locator at one position over its 88 bits, or one bit of a syndrome's Horner step over 40 line bits), which synthesis restructures and the check's proof does not settle within its budget. ``make equivalence`` (the equivalence checker) proves the synthesised and the routed netlist equal to the RTL at every output and macro pin with a checked certificate, and the bench checks every decoded word.
      - ``make equivalence`` on commit acae0d6: synth and routed EQUIVALENT, the inverted-buffer copy NOT-EQUIVALENT; sign-off ``rtl`` passes with the note
      - shown
    * - PR-6
