@@ -346,7 +346,7 @@ scan-flush:
 ci: ci-tests ci-units ci-function ci-early ci-floorplan ci-reset ci-equivalence
 
 ci-tests:
-	python3 -m pytest -q tests/test_model.py tests/scan
+	python3 -m pytest -q tests/test_model.py tests/scan tests/test_power_causes.py
 
 ci-units:
 	for bench in tests/unit/run_*.sh; do echo "== $$bench"; bash $$bench > build/unit_$$(basename $$bench .sh).log 2>&1 || { tail -30 build/unit_$$(basename $$bench .sh).log; exit 1; }; tail -1 build/unit_$$(basename $$bench .sh).log; done
@@ -386,6 +386,15 @@ power: $(POWER_DEF)
 power-attribution:
 	python3 scripts/power_attribution.py build/power/final > build/power/final/attribution.rpt
 	@cat build/power/final/attribution.rpt
+
+# power down to causes (hold, repair and clock-tree buffers, clock gates, registers clocked per cycle,
+# SRAM accesses) from the routed layout's power runs with their dumps and the flow's databases
+CAUSES_LABEL ?= routed layout of the build
+.PHONY: power-causes
+power-causes:
+	python3 scripts/power_causes.py build/power/final $(BUILD) --layout-tool "$(LAYOUT)" --threads $(THREADS) \
+	  -o build/power/final/causes.rpt --excerpt build/power/final/causes.txt --label "$(CAUSES_LABEL)"
+	@cat build/power/final/causes.txt
 
 # flip-flops behind a clock gate, on the placed netlist or GATED_NETLIST=PATH
 GATED_NETLIST ?= $(BUILD)/place/place.v
