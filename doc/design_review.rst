@@ -237,6 +237,102 @@ after RTL freeze") was reviewed from the specification, the plan and the power a
      - ``make power`` on commit e7c7192: clean 6.369, full 10.973 mW
      - shown
 
+Power plan review of release 1.1
+================================
+
+The power plan of release 1.1 ("Trochus-FEC slice: specification and plan", section "Power plan
+of release 1.1") was reviewed from the requirements, the specification and the power attribution
+of release 1.0 only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 6 27 29 6
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - state
+   * - RV-1
+     - R4's pair register takes the odd beat from the input of ``u_dintl``'s output register, the end of the macro read path, and that path then crosses the bus to ``u_osyn`` within one 930 ps cycle.
+     - high
+     - Take the pair from the output register if placement timing fails; otherwise keep it, since a pair register loaded once in two cycles halves the toggling of the eight-symbol network.
+     - placement timing of the paths from the ``u_dintl`` macros to ``u_osyn``; bench runs ``workload`` and ``clean`` (back-to-back codewords), the ``u_osyn`` assertions on consecutive beats
+     - open
+   * - RV-2
+     - The floor counts the nine macro clocks as toggling every cycle (0.196 mW), though macros are accessed in 23% of cycles; with the macro clocks gated by chip enable the floor falls to 3.70 mW, 44.8%.
+     - medium
+     - The floor is stated with and without macro clock gating. Macro clock gating was built and measured in release 1.0 (61.85% against 61.94%, tree and hold buffers grew, two clock-gate exceptions) and is not repeated.
+     - the floor in the specification, section "Power plan of release 1.1"
+     - shown
+   * - RV-3
+     - R2 can remove at most the 24.1% of the ungated clock wire that serves seldom-enabled gates, about 0.17 mW, not 0.25.
+     - medium
+     - R2 is budgeted at 0.17 mW.
+     - clock power of the routed layout before and after
+     - open
+   * - RV-4
+     - R1's 40-bit stream along the row toggles on every chunk (7.4 to 11.2 mm of wire, 0.11 to 0.17 mW), which R1's saving left out.
+     - medium
+     - Each pair's branch of the stream is isolated at its source; R1 is budgeted at 0.23 mW net.
+     - power of the stream and write-data net groups at placement and after routing
+     - open
+   * - RV-5
+     - R1's chunk registers drive macro write data directly; the macro's 55 ps hold needed one hold cell a bit on the same structure in ``u_obuf``: 720 to 1,440 cells not counted.
+     - medium
+     - Hold cells counted in R1's cells and power.
+     - hold buffers on chunk-register-to-macro paths and FF hold after routing
+     - open
+   * - RV-6
+     - R3's parts add to at most 0.25 mW; about 195 flops a cycle stay in ``u_ibuf``, not 87.
+     - medium
+     - R3 is budgeted at 0.25 mW.
+     - ``u_ibuf`` register groups in the routed power
+     - open
+   * - RV-7
+     - R3 adds the choice of window 5 between two row-parity registers on the read path that had +10 to +80 ps of slack without ``w1``.
+     - medium
+     - R3 is adopted only with its timing at placement.
+     - placement timing of ``u_ibuf`` read paths at SS
+     - open
+   * - RV-8
+     - R5 is counted though it is conditional: the ``u_obuf`` slots allow no write delay, so a write during a held-row read-out destroys the held data.
+     - medium
+     - R5 leaves the budget.
+     - the budget
+     - shown
+   * - RV-9
+     - Clock gates moved towards the trunk lose one or two leaf-buffer delays of enable setup and gain enable wire.
+     - medium
+     - Enable paths are read after the tree.
+     - setup slack of every clock-gate enable after the tree and at sign-off
+     - open
+   * - RV-10
+     - R1 and R4 add about 2,200 to 3,400 cells with no utilisation figure inside the frozen outline.
+     - medium
+     - Cells and utilisation are given per measure and checked against the floorplan's bound.
+     - placement utilisation and global-route overflow; the floorplan check
+     - open
+   * - RV-11
+     - R1 does not say which macro of a pair takes a row, nor how the write cycle avoids a read of the same single-port macro.
+     - medium
+     - The write takes the macro of the block being written; the read-out reads the other block's macro, and ``a_row_overrun`` stops a write into a group still being read.
+     - ``u_dintl`` assertion ``a_row_overrun``; bench runs ``gaps`` and ``workload``
+     - shown
+   * - RV-12
+     - Figures: 719 nets, not 720; 0.139 mW includes 0.032 mW of register-only leaves; the class column summed to 5.21; the 0.85 mW syndrome figure had no derivation.
+     - low
+     - Corrected in the plan.
+     - the plan
+     - shown
+   * - RV-13
+     - R2 saves less at full load than clean (40 against 44 seldom-enabled gates), so the increment moves.
+     - low
+     - The ratio is taken from the measured runs.
+     - routed power
+     - shown
+
 Surviving mutants
 =================
 

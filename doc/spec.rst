@@ -264,6 +264,113 @@ all                    7.10      6.19       3.16
   about +10 to +80 ps of slack left), ``u_obuf`` read straight from the macro's held read data
   (0.11 mW), ``u_osyn`` with two beats a Horner step (0.10 mW, 1,000 to 1,500 more cells).
 
+Power plan of release 1.1
+-------------------------
+
+Release 1.0 (routed layout of commit acae0d6) draws 6.336 mW clean and 10.904 mW at full load,
+58.1% (TT, extracted parasitics, bench activity). The error-dependent increment is 4.568 mW and
+no measure here changes it, so 45% needs clean power of at most 3.74 mW and 42% at most 3.31 mW.
+The causes are in "Trochus-FEC slice: layout runs", record "Power down to causes".
+
+Bits the function must register in a clean cycle, per unit. A bit counts where the data flow must
+hold it across a cycle edge; a word carries 1,959 information bits of 2,047, so an information
+stream is 38.3 bits a cycle.
+
+=============  ========  ===========  ==================================================================
+unit           clocked   must         what must be registered
+=============  ========  ===========  ==================================================================
+``u_front``    59.9      53           the 40-bit line word, the 13-bit beat count
+``u_isyn``     122.0     88           eight 11-bit syndrome accumulators
+``u_ibuf``     249.9     87           one write-assembly slice (38.3), one read slice (38.3), pointers
+``u_dintl``    119.3     87           one staging slice (38.3), the 40-bit read beat, beat counters
+``u_osyn``     153.7     100          16 10-bit accumulators every second beat (80), a held beat (20)
+``u_obuf``     98.9      86           one write-assembly slice, one read slice, pointers
+``u_out``      72.2      50           the 40-bit client word, the beat count
+others         53.6      20           ring, register file and alarm counters
+all            929.5     571
+=============  ========  ===========  ==================================================================
+
+Floor of this architecture, clean (mW): the flops that must be clocked (571 a cycle at 2.26 uW
+and 0.68 uW for their gated clock leaves, 1.68), the syndrome networks (0.85), the SRAM clock
+pins and a trunk to the clock gates (0.45), the remaining data-path logic (0.50), the 40-bit
+streams between units and into the macros (0.35) and leakage (0.02): 3.85 mW, 45.7% of full.
+45% therefore lies below the floor. Reaching it needs fewer bits handled per cycle in the
+syndrome and buffer paths, which the function does not allow at the line rate.
+
+Measures of release 1.1, each derived from the attribution (saving clean = saving full, mW):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 60 12 22
+
+   * - id
+     - measure
+     - saving
+     - cause removed
+   * - R1
+     - ``u_dintl`` write assembly in the pair channels: the 40-bit stream runs along the row, and each pair holds six 40-bit chunk registers beside its macros that drive their write data directly. Chunk 4p + r of staging t goes to pair t mod 3 (r = 0, 1: lower row) or pair (t + 2) mod 3 (r = 2, 3: upper row), into register 2p + (r mod 2). Both rows are written in the cycle after chunk 11; chunk 0 of the next staging may arrive in that cycle and goes to another register set. The stream's branch to each pair is held at a constant outside that pair's takes, so it toggles only for that pair's chunks
+     - 0.33
+     - 0.296 mW of repair buffers on 720 write-data nets (83 mm) of macros 3 to 5, the zero masking that toggles each written one twice, 0.056 mW of staging broadcast
+   * - R2
+     - clock network: clock gates at the branch points near the trunk, so that a seldom-enabled gate's leaf wiring hangs below it; the trunk sized to its load
+     - 0.25
+     - 0.733 mW toggled every cycle: 48 trunk buffers 0.353, SRAM clock buffers 0.196, gate-driving leaves 0.139, gate clock pins 0.044; 24% of the ungated wire serves gates open in under 10% of cycles
+   * - R3
+     - ``u_ibuf`` without its excess line-rate registers: the read window goes from the row register through the correction to the packing without the ``w1`` copy; window 5 of each row is held in one of two registers by row parity instead of a spare copy of the row's tail; per-window fields (window byte, size, first) are clocked only when they change
+     - 0.35
+     - 250 flops clocked a cycle against 87 needed
+   * - R4
+     - ``u_osyn`` two beats a Horner step: in the cycle of an even beat (a codeword's beats 2p, p = 0 to 127) the pair register takes that beat and the next one from ``u_dintl``'s output stage input; in the odd beat's cycle the accumulators take an eight-symbol step, so ``os_valid`` and ``os_syn`` keep their cycle. The two beats of a pair are consecutive (the read-out does not stall inside a codeword)
+     - 0.09
+     - 160 accumulator flops clocked every cycle
+   * - R5
+     - ``u_obuf`` read slice from the macro's held read data, if the write deferral can be bounded without a change at the ports
+     - 0.10
+     - ``row_q``, 240 flops, 0.092 mW
+   * - R6
+     - leakage swaps stop at 70 ps of setup slack (was 25 ps)
+     - -0.002
+     - setup margin at SS
+
+Budget by class, clean (mW): the 1.0 figure, the plan after R1 to R6, and the floor.
+
+===================================  =======  ========  =======
+class                                1.0      plan      floor
+===================================  =======  ========  =======
+flops                                2.104    1.71      1.29
+logic                                1.822    1.75      1.35
+repair, hold and tree-side buffers   1.032    0.73      0.35
+clock tree and clock gates           1.359    1.00      0.84
+leakage                              0.020    0.02      0.02
+all                                  6.336    5.22      3.85
+clean / full                         58.1%    53.3%     45.7%
+===================================  =======  ========  =======
+
+Budget by unit, clean (mW): the 1.0 figure, the plan, and the share that 45% of full would leave
+if every unit gave up the same fraction of its clean power.
+
+=====================  =======  ======  ==========
+unit                   1.0      plan    45% share
+=====================  =======  ======  ==========
+``u_dintl``            1.388    1.01    0.82
+``u_ibuf``             1.137    0.79    0.67
+``u_isyn``             0.979    0.98    0.58
+``u_osyn``             0.950    0.86    0.56
+``u_obuf``             0.661    0.56    0.39
+``u_out``              0.399    0.40    0.24
+clock trunk            0.273    0.07    0.16
+``u_front``            0.217    0.22    0.13
+others                 0.333    0.33    0.20
+all                    6.336    5.22    3.74
+=====================  =======  ======  ==========
+
+- R1 to R6 leave about 53% of full. The gap to 45% (1.48 mW) has no identified measure and lies
+  partly below the floor.
+- If a measure fails, its saving stays in its unit's line: without R2 the plan gives 54.5%, without
+  R1 54.9%, without R3 54.9%.
+- R1 adds 240 flops (three pair staging sets of 240 against 480 central), R4 80 flops; no measure
+  adds SRAM accesses.
+
 Floorplan
 =========
 
