@@ -161,6 +161,12 @@ assembler at a varying bit position (about 1,000 multiplexers) and an extra read
   ``rec_free`` is pulsed. A record for a void slot (dropped block) is freed at once.
 - Read-back in word order: reads the 8 rows, inverts the recorded bits (none when flagged),
   drops parity and fill bits, and streams the information bits.
+- Read-back registers: windows 0 to 4 of the row held (200 bits), and window 5 in one of two
+  registers by row parity, so that window 5 of the row before stays when the next row loads
+  before it is taken. Two 40-bit window registers take the windows in turn; a chunk is the
+  left-over bits of the window before and the head of the window taken last, in one 80-to-40
+  shift. A window writes one register and a chunk one ``ib_data``; the window size, fill and
+  output flags are clocked only when they change.
 
 =================  ====  ======================================================================
 ``ib_valid``       1     a chunk of the block's information stream

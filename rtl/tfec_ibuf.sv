@@ -295,19 +295,19 @@ module tfec_ibuf (
   logic [87:0] fix_pos;
   logic [7:0]  fix_en;
 
-  logic [239:0] row_reg;
-  logic [39:0]  spare;
+  logic [239:40] row_reg;
+  logic [39:0]  win5 [2];
   logic [5:0]   row_tag;
   logic         row_ok;
   logic         spare_ok;
   logic         fetch_pend;
   logic [5:0]   fetch_row;
 
-  logic [39:0]  w1;
   logic         w1_valid;
   logic [1:0]   w1_size;
   logic         w1_first;
   logic         w1_blk;
+  logic         wsel;
 
   logic [255:0] ram_rd;
   logic         in_row;
@@ -323,18 +323,16 @@ module tfec_ibuf (
   assign consume      = reading & (in_row | in_spare) & ~abort;
   assign last_consume = consume & (read_win == read_last);
 
+  // window 5 of a row is in win5[row bit 0], of the row held and of the row before it
   always_comb begin
-    current = spare;
-    if (in_row) begin
-      case (read_k)
-        3'd0:    current = row_reg[239:200];
-        3'd1:    current = row_reg[199:160];
-        3'd2:    current = row_reg[159:120];
-        3'd3:    current = row_reg[119:80];
-        3'd4:    current = row_reg[79:40];
-        default: current = row_reg[39:0];
-      endcase
-    end
+    case (read_k)
+      3'd0:    current = row_reg[239:200];
+      3'd1:    current = row_reg[199:160];
+      3'd2:    current = row_reg[159:120];
+      3'd3:    current = row_reg[119:80];
+      3'd4:    current = row_reg[79:40];
+      default: current = win5[read_row[0]];
+    endcase
   end
 
   // recorded positions inside window read_win: word byte - 5 read_win in 0 to 4.
@@ -354,8 +352,9 @@ module tfec_ibuf (
     end
   end
 
-  // row fetch: the next row is read while windows 3 to 5 are taken; the spare register
-  // keeps window 5 when the load comes before it (the next word may still wait)
+  // row fetch: the next row is read while windows 3 to 5 are taken; window 5 of the row
+  // before stays in its own register when the load comes before it (the next word may
+  // still wait). spare_ok: window 5 of the row before row_tag is held.
   logic       demand;
   logic       prefetch;
   logic [5:0] fetch_target;
@@ -395,7 +394,7 @@ module tfec_ibuf (
   logic rrow_clk;
   logic row_clk;
   logic fix_clk;
-  logic w1_clk;
+  logic wf_clk;
 
   logic word_clk;
   logic fetch_clk;
@@ -404,7 +403,7 @@ module tfec_ibuf (
   // fetch state once a row
   tfec_cg u_cg_read (
     .clk  (clk),
-    .en   (rst | reading | start | fetch_pend | w1_valid),
+    .en   (rst | reading | start),
     .te   (scan_en),
     .gclk (read_clk)
   );
@@ -438,6 +437,15 @@ module tfec_ibuf (
     .gclk (row_clk)
   );
 
+  logic byte_clk;
+
+  tfec_cg u_cg_byte (
+    .clk  (clk),
+    .en   (rst | start | (consume & (|fix_en))),
+    .te   (scan_en),
+    .gclk (byte_clk)
+  );
+
   tfec_cg u_cg_fix (
     .clk  (clk),
     .en   (rst | start),
@@ -445,27 +453,32 @@ module tfec_ibuf (
     .gclk (fix_clk)
   );
 
-  tfec_cg u_cg_w1 (
+  // the window fields change at word and block ends only
+  logic [1:0] size_next;
+  logic       first_next;
+  logic       wf_change;
+
+  assign size_next  = (read_win != read_last) ? 2'd0 : (read_word == WORD_83) ? 2'd2 : 2'd1;
+  assign first_next = (read_word == 7'd0) & (read_win == 6'd0);
+  assign wf_change  = (consume != w1_valid)
+                    | (consume & ({size_next, first_next, read_blk} != {w1_size, w1_first, w1_blk}));
+
+  tfec_cg u_cg_wf (
     .clk  (clk),
-    .en   (rst | consume),
+    .en   (rst | wf_change),
     .te   (scan_en),
-    .gclk (w1_clk)
+    .gclk (wf_clk)
   );
 
   always_ff @(posedge read_clk) begin
     if (rst) begin
       read_k     <= 3'd0;
       read_win   <= 6'd0;
-      read_byte  <= 8'd0;
-      fetch_pend <= 1'b0;
-      w1_valid   <= 1'b0;
+      wsel       <= 1'b0;
     end else begin
-      fetch_pend <= ram_read;
-      w1_valid   <= consume;
-
       if (consume) begin
+        wsel      <= ~wsel;
         read_win  <= read_win + 6'd1;
-        read_byte <= read_byte + 8'd5;
         if (read_k == 3'd5) begin
           read_k <= 3'd0;
         end else begin
@@ -475,11 +488,19 @@ module tfec_ibuf (
 
       if (start) begin
         read_win  <= 6'd0;
-        read_byte <= 8'd0;
         if (slot_first[head]) begin
           read_k <= 3'd0;
         end
       end
+    end
+  end
+
+  // the word byte of the window moves only while the word has recorded positions
+  always_ff @(posedge byte_clk) begin
+    if (rst | start) begin
+      read_byte <= 8'd0;
+    end else if (consume) begin
+      read_byte <= read_byte + 8'd5;
     end
   end
 
@@ -530,11 +551,13 @@ module tfec_ibuf (
   // once a row
   always_ff @(posedge fetch_clk) begin
     if (rst) begin
+      fetch_pend <= 1'b0;
       fetch_row <= 6'd0;
       row_tag   <= 6'd0;
       row_ok    <= 1'b0;
       spare_ok  <= 1'b0;
     end else begin
+      fetch_pend <= ram_read;
       if (ram_read) begin
         fetch_row <= fetch_target;
       end
@@ -555,11 +578,31 @@ module tfec_ibuf (
     end
   end
 
+  // the gate opens at a load and in reset, when the row is not valid (row_ok)
   always_ff @(posedge row_clk) begin
-    if (fetch_pend) begin
-      spare   <= row_reg[39:0];
-      row_reg <= ram_rd[255:16];
+    row_reg <= ram_rd[255:56];
+  end
+
+  // window 5 goes to the register of the row's parity; the other keeps the row before
+  for (genvar b = 0; b < 2; b++) begin : g_w5
+    logic        take;
+    logic        gclk;
+    logic [39:0] q;
+
+    assign take = fetch_pend & (fetch_row[0] == 1'(b));
+
+    tfec_cg u_cg (
+      .clk  (clk),
+      .en   (rst | take),
+      .te   (scan_en),
+      .gclk (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      q <= ram_rd[55:16];
     end
+
+    assign win5[b] = q;
   end
 
   // the word's own record, taken at the start of its read-back
@@ -570,64 +613,138 @@ module tfec_ibuf (
     end
   end
 
-  always_ff @(posedge w1_clk) begin
-    w1       <= current ^ flip;
-    w1_first <= (read_word == 7'd0) & (read_win == 6'd0);
-    w1_blk   <= read_blk;
-    if (read_win == read_last) begin
-      w1_size <= (read_word == WORD_83) ? 2'd2 : 2'd1;
+  always_ff @(posedge wf_clk) begin
+    if (rst) begin
+      w1_valid <= 1'b0;
     end else begin
-      w1_size <= 2'd0;
+      w1_valid <= consume;
+    end
+    if (consume) begin
+      w1_size  <= size_next;
+      w1_first <= first_next;
+      w1_blk   <= read_blk;
     end
   end
 
-  // chunk packing: the windows' information bits, 40 a chunk
-
-  logic [39:0] pack;
-  logic [5:0]  pack_fill;
-  logic [39:0] w1_bits;
-  logic [5:0]  w1_count;
-  logic [79:0] placed;
-  logic [6:0]  total;
-  logic        emit;
+  // two window registers taken in turn: the one written last is the window being packed,
+  // the other holds the bits of the window before it that the last chunk left over. A
+  // window's bits are its information bits from bit 39 down, the unused bits zero. Each
+  // register takes every second window, so its D pins follow the window bus.
+  logic [39:0] w_bits;
+  logic [39:0] w_cur;
+  logic [39:0] w_prev;
 
   always_comb begin
-    case (w1_size)
-      2'd1: begin
-        w1_bits  = {w1[39:1], 1'b0};
-        w1_count = 6'd39;
-      end
-      2'd2: begin
-        w1_bits  = {w1[39:37], 37'd0};
-        w1_count = 6'd3;
-      end
-      default: begin
-        w1_bits  = w1;
-        w1_count = 6'd40;
-      end
+    case (size_next)
+      2'd1:    w_bits = {current[39:1] ^ flip[39:1], 1'b0};
+      2'd2:    w_bits = {current[39:37] ^ flip[39:37], 37'd0};
+      default: w_bits = current ^ flip;
     endcase
   end
 
-  assign placed = {w1_bits, 40'd0} >> pack_fill;
-  assign total  = {1'b0, pack_fill} + {1'b0, w1_count};
-  assign emit   = w1_valid & (total >= 7'd40) & ~abort;
+  for (genvar b = 0; b < 2; b++) begin : g_w1
+    logic        take;
+    logic        gclk;
+    logic [39:0] q;
 
-  logic pack_clk;
+    assign take = consume & (wsel == 1'(b));
+
+    tfec_cg u_cg (
+      .clk  (clk),
+      .en   (rst | take),
+      .te   (scan_en),
+      .gclk (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      q <= w_bits;
+    end
+  end
+
+  assign w_cur  = wsel ? g_w1[0].q : g_w1[1].q;
+  assign w_prev = wsel ? g_w1[1].q : g_w1[0].q;
+
+  // chunk packing: the windows' information bits, 40 a chunk. The last pack_fill bits of
+  // the window before wait for the next chunk: that window's bits, moved down to end at bit
+  // 0 (prev_size), and the current window's make the chunk in one 80-to-40 shift. A chunk
+  // that a window leaves open is empty before it (a word's last window of 39 bits after a
+  // full chunk), so the left-over bits come from one window only.
+  logic [5:0]  pack_fill;
+  logic [1:0]  prev_size;
+  logic [5:0]  w1_count;
+  logic [6:0]  total;
+  logic        emit;
+  logic [5:0]  fill_next;
+  logic [39:0] prev_bits;
+  logic [79:0] joined;
+  logic [39:0] chunk;
+
+  always_comb begin
+    case (w1_size)
+      2'd1:    w1_count = 6'd39;
+      2'd2:    w1_count = 6'd3;
+      default: w1_count = 6'd40;
+    endcase
+  end
+
+  assign total = {1'b0, pack_fill} + {1'b0, w1_count};
+  assign emit  = w1_valid & (total >= 7'd40) & ~abort;
+
+  always_comb begin
+    case (prev_size)
+      2'd1:    prev_bits = {1'b0, w_prev[39:1]};
+      2'd2:    prev_bits = {37'd0, w_prev[39:37]};
+      default: prev_bits = w_prev;
+    endcase
+  end
+
+  assign joined = {prev_bits, w_cur} >> pack_fill;
+  assign chunk  = joined[39:0];
+
+  always_comb begin
+    fill_next = pack_fill;
+    if (rst | abort) begin
+      fill_next = 6'd0;
+    end else if (emit) begin
+      fill_next = 6'(total - 7'd40);
+    end else if (w1_valid) begin
+      fill_next = 6'(total);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && w1_valid && !abort && !emit) begin
+      assert (pack_fill == 6'd0) else $error("ibuf: a window left open a chunk that was not empty");
+    end
+  end
+
+  logic fill_clk;
   logic out_clk;
+  logic ost_clk;
   logic flag_clk;
 
-  tfec_cg u_cg_pack (
+  // the fill and the size of the window before change at word ends only
+  tfec_cg u_cg_fill (
     .clk  (clk),
-    .en   (rst | w1_valid | abort),
+    .en   (rst | (fill_next != pack_fill) | (w1_valid & (w1_size != prev_size))),
     .te   (scan_en),
-    .gclk (pack_clk)
+    .gclk (fill_clk)
   );
 
   tfec_cg u_cg_out (
     .clk  (clk),
-    .en   (rst | emit | ib_valid | abort | ib_abort),
+    .en   (rst | emit),
     .te   (scan_en),
     .gclk (out_clk)
+  );
+
+  // the output flags and the block bit are clocked when they change
+  tfec_cg u_cg_ost (
+    .clk  (clk),
+    .en   (rst | (emit != ib_valid) | ((emit & w1_first) != ib_first) | (abort != ib_abort)
+           | (emit & (w1_blk != ib_blk))),
+    .te   (scan_en),
+    .gclk (ost_clk)
   );
 
   tfec_cg u_cg_flag (
@@ -637,35 +754,37 @@ module tfec_ibuf (
     .gclk (flag_clk)
   );
 
-  always_ff @(posedge pack_clk) begin
-    if (rst | abort) begin
-      pack      <= '0;
+  always_ff @(posedge fill_clk) begin
+    if (rst) begin
       pack_fill <= 6'd0;
-    end else if (emit) begin
-      pack      <= placed[39:0];
-      pack_fill <= 6'(total - 7'd40);
+      prev_size <= 2'd0;
     end else begin
-      pack      <= pack | placed[79:40];
-      pack_fill <= 6'(total);
+      pack_fill <= fill_next;
+      if (w1_valid) begin
+        prev_size <= w1_size;
+      end
     end
   end
 
-  always_ff @(posedge out_clk) begin
+  always_ff @(posedge ost_clk) begin
     if (rst) begin
       ib_valid <= 1'b0;
       ib_first <= 1'b0;
       ib_abort <= 1'b0;
+      ib_blk   <= 1'b0;
     end else begin
       ib_valid <= emit;
       ib_first <= emit & w1_first;
       ib_abort <= abort;
+      if (emit) begin
+        ib_blk <= w1_blk;
+      end
     end
   end
 
   always_ff @(posedge out_clk) begin
     if (emit) begin
-      ib_data <= pack | placed[79:40];
-      ib_blk  <= w1_blk;
+      ib_data <= chunk;
     end
   end
 
