@@ -380,6 +380,20 @@ POWER_SPEF ?=
 power: $(POWER_DEF)
 	POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_LAYOUT_TOOL="$(LAYOUT)" scripts/power_runs.sh
 
+# clock network power at TT of a stage database (default the clock-tree stage's), with the clock
+# gates' duties and the clock cells' internal power of a routed power folder whose dumps were kept
+# (make power ... POWER_KEEP_VCD=1), so that a clock tree can be judged without a power run
+CLOCK_POWER_DB ?= $(BUILD)/cts/cts.odb
+CLOCK_POWER_REF ?= build/power/final
+.PHONY: clock-power
+clock-power: $(CLOCK_POWER_DB)
+	@mkdir -p build/clock_power
+	FLOW_IN=$(CLOCK_POWER_REF)/layout.def FLOW_SPEF=$(CLOCK_POWER_REF)/layout.spef FLOW_OUT=build/clock_power/ref.survey \
+	  $(LAYOUT) flow/clock_survey.tcl > build/clock_power/ref.log 2>&1 || { tail -20 build/clock_power/ref.log; exit 1; }
+	FLOW_IN=$(CLOCK_POWER_DB) FLOW_OUT=build/clock_power/stage.survey \
+	  $(LAYOUT) flow/clock_survey.tcl > build/clock_power/stage.log 2>&1 || { tail -20 build/clock_power/stage.log; exit 1; }
+	python3 scripts/clock_power.py $(CLOCK_POWER_REF) build/clock_power/ref.survey build/clock_power/stage.survey
+
 # power by unit and class, flops clocked per cycle, and the largest register and net groups, from the
 # power runs of the routed netlist; the runs must keep their dumps (make power POWER_KEEP_VCD=1)
 .PHONY: power-attribution

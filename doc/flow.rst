@@ -211,15 +211,37 @@ Clock tree
   region (a channel), the buffer goes inside the region and joins its group, since the legaliser
   keeps other cells out of the region: moved to the centroid alone, it was legalised back to the
   channel's top, 78 um away. After the move the worst register clock pin has 45.4 ps of slew at TT.
+- The tree builder's ungated ``core_clk`` tree is then thinned, since everything on it switches in
+  every cycle:
+
+  - A buffer whose only load is a clock gate's clock pin goes below that gate, between the gate's
+    output and its registers, and the gate takes the buffer's place, where the tree branched to it.
+    The buffer then switches only in the cycles that the gate passes. On the routed layout of
+    acae0d6 the builder had left 19 such delay buffers above gates (0.080 mW of the 1.359 mW clock
+    power of the clean run), 14 of them above gates that pass fewer than a fifth of the clean run's
+    cycles. Left beside the gate, a moved buffer drew the ungated net out to the gate (50 um more
+    wire on the root net), which made the output unit's gates 9 ps later at SS.
+  - Chains of two buffers that hang side by side on one net and end on a few registers each are
+    joined into one chain, whose last buffer stands at the centre of the registers in the smallest
+    size that keeps their clock slew at SS within 45 ps. The 16 ungated registers of the register
+    file and the core reset synchroniser had six chains of two buffers (0.038 mW of the clean run).
+
+  On the placement of acae0d6 the ungated tree has 33 buffers and 52 nets in place of 63 and 73,
+  and 1,994 um of routed wire in place of 2,480 um (SRAM clock wires included).
 - The SRAM clock pins are taken off the clock net before the tree is built, since the tree builder
-  would put the macros on a tree of their own. Afterwards each macro gets its own ``BUFx6f``, fed from
+  would put the macros on a tree of their own. Afterwards each macro gets two ``BUFx6f``: one beside
   the net of the ungated ``core_clk`` tree that puts the pin about 50 ps ahead of the registers' mean
-  arrival (``SRAM_CLOCK_OFFSET``). The buffer stands beside that net's nearest pin, so that the wire
-  to the macro loads the buffer and not the tree; on the tree it slowed a clock gate's input edge,
-  and its 65 registers, by about 24 ps. The early clock covers the macros' 55 ps input hold
-  (typical view plus 10%) at every corner without strings of hold buffers, and gives the read paths
-  time. The write paths into the macros lose those 50 ps and have the slack. The choice is made
-  twice, because each buffer loads the tree and moves the mean.
+  arrival (``SRAM_CLOCK_OFFSET``), at that net's nearest pin, and one 3 um from the macro's clock
+  pin, which drives the pin. The first drives the long wire between them, so that the wire loads
+  neither the tree (on the tree it slowed a clock gate's input edge, and its 65 registers, by about
+  24 ps) nor ends on the macro's 25 fF pin: with one buffer at the tree end, wires of up to 150 um
+  took 54 ps at every corner and 124 ps of slew at the pin on the routed layout of acae0d6, so a lead
+  of 57 ps at SS fell to 19 ps at FF and the 250 write-data inputs of the output buffer's first macro
+  took hold buffers. With the second buffer the leads lie between 43 and 50 ps at SS and between 27
+  and 32 ps at FF, and no macro input takes a hold buffer. The early clock covers the macros' 55 ps
+  input hold (typical view plus 10%) at every corner without strings of hold buffers, and gives the
+  read paths time. The write paths into the macros lose those 50 ps and have the slack. The choice
+  is made twice, because each buffer loads the tree and moves the mean.
 - Branches are then balanced, since the tree builder balances gated against free branches coarsely.
   A clock gate with few registers and no buffer below it hangs on a leaf like a register, so its
   registers come a gate delay late (20 ps). Leaves of registers in a placement region stand at its
@@ -235,6 +257,17 @@ Clock tree
 - Hold repair runs with a margin just under zero (``HOLD_MARGIN``), so that it mends only the ends
   that miss and does not pad those that meet. The margin against the extracted wires is kept in the
   final stage.
+- The hold buffers of the routed layout of acae0d6 (663 at FF) sat on 250 write-data inputs of
+  the output buffer's first macro, whose clock lead had fallen to 19 ps at FF (see the SRAM clocks
+  above), on 371 scan inputs, 40 line-data inputs of the front end and 2 other ends. The scan inputs
+  are mostly scan hops between branches that part at the clock root: from below ``u_ochien``'s root
+  gate into ``u_out``'s errata list (138), and from below ``u_okes``'s root gate into ``u_oera``'s
+  (89). Their registers arrive within 1 to 7 ps of each other at FF without derates, but the 5%
+  derates on about 120 ps of unshared clock path, the 8 ps hold uncertainty and the scan input's
+  hold time leave a clock-to-QN path with no logic a few ps short. The same hops then miss in both directions
+  once the two branches arrive together. On the placement of acae0d6 the stage now leaves 557 hold
+  buffers at FF: none on macro inputs, 509 on scan inputs and 48 on data inputs, with 4.7 ps of hold
+  margin at FF and a register skew of 20.2 ps at SS (32.3 ps before).
 
 Routing
 =======
@@ -364,6 +397,20 @@ dumps (1.3 GB on the routed layout).
 ``scripts/power_gates.py`` lists, from the kept dumps, each clock gate with the flops behind it,
 the share of cycles it is open, the share of its flops that change per clock edge, and its power.
 It finds register groups clocked more often than their data changes.
+
+``make clock-power`` estimates the clock network's power at TT of a stage database
+(``CLOCK_POWER_DB``, default the clock-tree stage's), so that a clock tree can be judged without a
+power run. ``flow/clock_survey.tcl`` lists the ``core_clk`` network of that database, with the
+clock-tree stage's wire estimates, and of the layout of a routed power folder whose dumps were kept
+(``CLOCK_POWER_REF``, default ``build/power/final``), with its SPEF. ``scripts/clock_power.py`` takes
+each clock gate's duty from that folder's clean and full dumps (GCLK rising edges per cycle in the
+power window) and each clock cell's internal power from its cells reports, and adds, per net, pin
+and wire capacitance times V^2 f times the duty of the gate above it, the driver's internal power at
+that duty, and the clock gates' internal power. On the routed layout of acae0d6 it gives 1.350 mW
+clean and 1.903 mW full against the power runs' 1.359 and 1.912 mW of clock class, and 1.350 mW
+clean on that layout's clock-tree database. A power run on the clock-tree stage's DEF
+(``make power POWER_DEF=build/flow/cts/cts.def``) estimates wires with the kit's layer values
+instead of the extraction rules and read 1.107 mW of clock class clean there.
 
 ``make gated`` runs ``scripts/gated_flops.py`` on ``GATED_NETLIST`` (default the placed netlist).
 It follows each flip-flop's clock pin back through buffers and inverters only, by their Liberty

@@ -57,17 +57,29 @@ proc register_mean {clock} {
 # input hold, which would otherwise take strings of hold buffers on 2,400 inputs.
 set offset $::env(FLOW_SRAM_CLOCK_OFFSET)
 set sram_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+# A second BUFx6f stands 3 um from the macro's clock pin and drives it; the first drives the long wire
+# to it. In the routed layout of acae0d6 the macro's 25 fF pin hung at the far end of a wire of up to
+# 150 um, which alone took 54 ps at every corner (124 ps of slew at the pin): the lead of 57 ps at SS
+# fell to 19 ps at FF, and the 250 write-data inputs of the output buffer's first macro took hold
+# buffers.
 set buffers {}
 dict for {name old_net} $srams {
   set inst [$block findInst $name]
   set pin [$inst findITerm clk]
   lassign [$pin getAvgXY] ok pin_x pin_y
-  set buffer [odb::dbInst_create $block $sram_buffer "sram_clk_buf_[llength [$block getInsts]]"]
-  set clock_net [odb::dbNet_create $block "[$buffer getName]_clk"]
-  $clock_net setSigType CLOCK
-  [$buffer findITerm Y] connect $clock_net
-  $pin connect $clock_net
   set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
+  set repeater [odb::dbInst_create $block $sram_buffer "sram_clk_rep_[llength [$block getInsts]]"]
+  set clock_net [odb::dbNet_create $block "[$repeater getName]_clk"]
+  $clock_net setSigType CLOCK
+  [$repeater findITerm Y] connect $clock_net
+  $pin connect $clock_net
+  $repeater setLocation [expr {$pin_x + $side * round(3 * $dbu)}] $pin_y
+  $repeater setPlacementStatus PLACED
+  set buffer [odb::dbInst_create $block $sram_buffer "sram_clk_buf_[llength [$block getInsts]]"]
+  set wire_net [odb::dbNet_create $block "[$buffer getName]_clk"]
+  $wire_net setSigType CLOCK
+  [$buffer findITerm Y] connect $wire_net
+  [$repeater findITerm A] connect $wire_net
   $buffer setLocation [expr {$pin_x + $side * round(3 * $dbu)}] $pin_y
   $buffer setPlacementStatus PLACED
   dict set buffers $name $buffer
@@ -88,10 +100,17 @@ proc hang_srams {block buffers offset} {
   }
   estimate_parasitics -placement
   set target [expr {[register_mean core_clk] - $offset}]
+  # nets of the ungated core_clk tree, by the clock network: tree buffers moved below a clock gate keep
+  # their names
+  global net_gating
+  clock_network $block core_clk
   set tree_nets {}
   foreach inst [$block getInsts] {
     if {[string match clkbuf_*_core_clk [$inst getName]]} {
-      lappend tree_nets [list [[$inst findITerm Y] getNet] [late_arrival [$inst getName]/Y]]
+      set net [[$inst findITerm Y] getNet]
+      if {[dict exists $net_gating [$net getName]] && [dict get $net_gating [$net getName]] eq "core_clk"} {
+        lappend tree_nets [list $net [late_arrival [$inst getName]/Y]]
+      }
     }
   }
   dict for {name buffer} $buffers {
@@ -256,6 +275,16 @@ proc clock_network {block clock} {
   }
 }
 
+# a new cell's name: the count of cells falls when a move removes a tree buffer, so the count alone
+# can repeat an earlier name
+proc unique_inst_name {block prefix} {
+  set index [llength [$block getInsts]]
+  while {[$block findInst "${prefix}_$index"] ne "NULL"} {
+    incr index
+  }
+  return "${prefix}_$index"
+}
+
 proc pin_arrivals {pins} {
   set arrivals {}
   foreach pin $pins {
@@ -311,6 +340,10 @@ proc balance_branches {block clock window} {
   foreach unit [lsort -real -decreasing -index 1 $units] {
     set cell [lindex $unit 0]
     set inst [$block findInst $cell]
+    # a tree buffer that an earlier move left without loads is gone
+    if {$inst eq "NULL" || ![dict exists $below $cell]} {
+      continue
+    }
     set pins [dict get $below $cell]
     set input [$inst findITerm [expr {[$inst findITerm GCLK] ne "NULL" ? "CLK" : "A"}]]
     set home [$input getNet]
@@ -333,7 +366,7 @@ proc balance_branches {block clock window} {
           set driver $term
         }
       }
-      if {$driver eq {}} {
+      if {$driver eq {} || [string match sram_clk_* [[$driver getInst] getName]]} {
         continue
       }
       set up [[$driver getInst] getName]
@@ -368,7 +401,7 @@ proc balance_branches {block clock window} {
     }
     if {$shift > 0} {
       foreach cell_name $buffer_cells {
-        set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cell_name] "clkdly_[llength [$block getInsts]]"]
+        set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cell_name] [unique_inst_name $block clkdly]]
         set net [odb::dbNet_create $block "[$delay getName]_clk"]
         $net setSigType CLOCK
         $delay setLocation $x $y
@@ -415,7 +448,7 @@ proc balance_branches {block clock window} {
         odb::dbNet_destroy $home
       }
     } else {
-      set delay [odb::dbInst_create $block [[ord::get_db] findMaster $what] "clkdly_[llength [$block getInsts]]"]
+      set delay [odb::dbInst_create $block [[ord::get_db] findMaster $what] [unique_inst_name $block clkdly]]
       set net [odb::dbNet_create $block "[$delay getName]_clk"]
       $net setSigType CLOCK
       $delay setLocation $x $y
@@ -434,6 +467,169 @@ proc balance_branches {block clock window} {
   puts [format "cts: %d branches moved; %s registers' mean %.1f ps before, %.1f after" $moved $clock $mean [register_mean $clock]]
 }
 
+# A buffer of the ungated tree whose only load is a clock gate's clock pin delays that gate for the
+# tree's balance. It goes below the gate, between the gate's output and the gate's registers, so that
+# it switches only in the cycles that the gate lets through: the tree builder left 19 such buffers on
+# the ungated tree of the routed layout of acae0d6 (0.080 mW of its 1.359 mW clock power in the clean
+# run), 14 of them above gates that pass fewer than a fifth of the clean run's cycles. The gate's pin
+# (2.3 fF) then loads the net above in place of the buffer's, and the branch balance below corrects
+# what leaves its window. Chains of such buffers go below one by one. Left beside the gate, the buffer
+# had drawn the ungated net out to the gate: 50 um more wire on the root net, which made the gates of
+# the output unit 9 ps later at SS and cost hold buffers on the scan paths into them.
+proc delay_below_gates {block} {
+  global net_gating
+  set moved 0
+  set again 1
+  while {$again} {
+    set again 0
+    clock_network $block core_clk
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set input [$inst findITerm A]
+      set output [$inst findITerm Y]
+      if {[$input getNet] eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set mid [$output getNet]
+      if {![dict exists $net_gating [$mid getName]] || [dict get $net_gating [$mid getName]] ne "core_clk"} {
+        continue
+      }
+      set loads {}
+      foreach term [$mid getITerms] {
+        if {[$term isInputSignal]} {
+          lappend loads $term
+        }
+      }
+      if {[llength $loads] != 1 || [llength [$mid getBTerms]] > 0} {
+        continue
+      }
+      set gate [[lindex $loads 0] getInst]
+      set gclk [$gate findITerm GCLK]
+      if {$gclk eq "NULL" || [[[lindex $loads 0] getMTerm] getName] ne "CLK" || [$gclk getNet] eq "NULL"} {
+        continue
+      }
+      set above [$input getNet]
+      set below [$gclk getNet]
+      [lindex $loads 0] disconnect
+      $input disconnect
+      $output disconnect
+      $gclk disconnect
+      [$gate findITerm CLK] connect $above
+      $gclk connect $mid
+      $input connect $mid
+      $output connect $below
+      # the gate takes the buffer's place, where the tree branched to it, and the buffer stands beside
+      # it and drives the wire to the gate's registers: the ungated net keeps its shape, and the wire
+      # that led to the gate now switches with the gate. A gate in a placement region stays there.
+      if {[$gate getGroup] eq "NULL"} {
+        $gate setLocation {*}[$inst getLocation]
+      } else {
+        $inst setLocation {*}[$gate getLocation]
+      }
+      incr moved
+      set again 1
+      puts "cts: [$inst getName] goes below [$gate getName]"
+      break
+    }
+  }
+  estimate_parasitics -placement
+  puts "cts: $moved buffers moved below their clock gates"
+}
+
+# Chains of two buffers that hang side by side on one net of the ungated tree and end on a few
+# registers each are joined into one chain: the tree builder gave the 16 ungated registers of the
+# register file and the core reset synchroniser (within 13 by 40 um) six chains of two buffers, 12
+# cells that switch every cycle (0.038 mW of the clean run on the routed layout of acae0d6). The
+# kept chain's last buffer stands at the centre of all the registers, in the smallest size that keeps
+# their clock slew at SS within 45 ps (10 ps under the tree's bound); the branch balance below brings
+# them back into the window.
+proc join_register_chains {block} {
+  global net_gating
+  set dbu [$block getDbUnitsPerMicron]
+  clock_network $block core_clk
+  set groups {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set above [[$inst findITerm A] getNet]
+    set mid [[$inst findITerm Y] getNet]
+    if {$above eq "NULL" || $mid eq "NULL" || ![dict exists $net_gating [$above getName]]
+        || [dict get $net_gating [$above getName]] ne "core_clk"} {
+      continue
+    }
+    set loads [lmap term [$mid getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    set leaf [[lindex $loads 0] getInst]
+    set leaf_net [[$leaf findITerm Y] getNet]
+    set registers [lmap term [$leaf_net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+    set plain 1
+    foreach term $registers {
+      set pin [get_pins -quiet "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+      if {$pin eq "" || ![get_property $pin is_register_clock] || [[[$term getInst] getMaster] isBlock]} {
+        set plain 0
+      }
+    }
+    if {$plain && [llength $registers]} {
+      dict lappend groups [$above getName] [list $inst $leaf $leaf_net]
+    }
+  }
+  dict for {above chains} $groups {
+    if {[llength $chains] < 2} {
+      continue
+    }
+    lassign [lindex $chains 0] first_inst leaf leaf_net
+    foreach chain [lrange $chains 1 end] {
+      lassign $chain inst other other_net
+      foreach term [$other_net getITerms] {
+        if {[$term isInputSignal]} {
+          $term disconnect
+          $term connect $leaf_net
+        }
+      }
+      set mid [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $other
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $other_net
+      odb::dbNet_destroy $mid
+    }
+    set xs {}
+    set ys {}
+    foreach term [$leaf_net getITerms] {
+      if {[$term isInputSignal]} {
+        lassign [$term getAvgXY] ok x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    set cx [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set cy [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $leaf setLocation $cx $cy
+    foreach size {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {
+      $leaf swapMaster [[ord::get_db] findMaster $size]
+      estimate_parasitics -placement
+      set worst 0.0
+      foreach term [$leaf_net getITerms] {
+        if {[$term isInputSignal]} {
+          set worst [expr {max($worst, [get_property [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"] slew_max_rise])}]
+        }
+      }
+      if {$worst <= $::env(FLOW_CTS_MAX_SLEW) - 10} {
+        break
+      }
+    }
+    puts [format "cts: %d chains on %s joined behind %s (%s), %d registers, clock slew at SS %.1f ps" \
+      [llength $chains] $above [$leaf getName] $size [llength $xs] $worst]
+  }
+  estimate_parasitics -placement
+}
+
+join_register_chains $block
+delay_below_gates $block
 centre_slow_leaves $block
 hang_srams $block $buffers $offset
 hang_srams $block $buffers $offset
