@@ -9,6 +9,7 @@
     "rtl/tfec_dintl.sv",
     "rtl/tfec_dintl_rdsel.sv",
     "rtl/tfec_dintl_wdata.sv",
+    "rtl/tfec_dintl_wsplit.sv",
     "rtl/tfec_front.sv",
     "rtl/tfec_gf10_mul.sv",
     "rtl/tfec_gf11_mul.sv",

@@ -134,9 +134,10 @@ Placement
 
 - Global placement is timing-driven at SS and routability-driven, at a target density of 0.60.
 - Each south channel is a placement region for the read-select slices of its two macros, so that
-  30 bits a macro leave the row. The write-data slices stay free: all three read the same two
-  staging rows, and beside the staging registers they send 240 wires to each pair, where in the
-  channels they would draw all 480 into each.
+  30 bits a macro leave the row, and for the pair's write-data slice (240 chunk registers), so
+  that only the pair's 40-bit branch of the chunk stream reaches the channel.
+- The deinterleaver's stream split is a placement region 5 um high across the top of channel 0,
+  where the stream from the inner buffer in the north-west reaches the south row.
 - Placement repair buffers every port, repairs slew, capacitance and fanout, legalises, and repairs
   setup on ideal clocks at SS.
 

@@ -200,8 +200,14 @@ group B (3 to 5) parity 1.
   eight codewords (240 of 256 bits).
 - Row R of a group (R = 341h + t, h the codeword half, t = 0 to 340) lies in macro R mod 3 at
   address R div 3.
-- Each of the 12 staging slots takes ``ib_data`` ANDed with its own capture enable, so the
-  D pins of the 11 slots that do not capture stay at zero.
+- The 40-bit stream splits where it enters the unit into one branch a pair (``u_wsplit``); a
+  branch carries ``ib_data`` only while its pair takes a chunk and is zero otherwise, so each chunk
+  toggles one branch.
+- Write data: each pair holds, in its channel, six 40-bit chunk registers for the row it writes
+  next (720 flops in all) and drives its 240 write-data pins directly from them, so a pin toggles
+  only where the pair's next row differs from its last. Chunks 4p and 4p + 1 of a staging go to
+  the lower row's pair (t mod 3), chunks 4p + 2 and 4p + 3 to the upper row's pair ((t + 2) mod 3).
+  A register's D pins see the branch only while the register takes a chunk.
 - Flags: 84 a block, two sets by parity, in flops. ``ib_abort`` clears the staging, the write
   pointer and the flags of the block being written.
 - Read side: a block is read once all its 4092 chunks are written; codewords 0 to 15 in order,

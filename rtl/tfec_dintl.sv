@@ -20,7 +20,8 @@ module tfec_dintl (
   output logic [83:0] dr_flags
 );
 
-  // write side: staging of 12 chunks, then two rows a staging
+  // write side: 12 chunks a staging, then two rows a staging. Chunks 4p and 4p + 1 belong
+  // to the lower row, chunks 4p + 2 and 4p + 3 to the upper row.
 
   logic       chunk_take;
   logic [3:0] chunk_slot;
@@ -30,42 +31,6 @@ module tfec_dintl (
   assign chunk_take   = ib_valid & ~ib_abort;
   assign slot_in      = ib_first ? 4'd0 : chunk_slot;
   assign staging_full = chunk_take & (slot_in == 4'd11);
-
-  logic [39:0] staged [12];
-
-  for (genvar m = 0; m < 12; m++) begin : g_stage
-    logic        stage_clk;
-    logic        stage_take;
-    logic [39:0] chunk;
-
-    assign stage_take = chunk_take & (slot_in == m);
-
-    tfec_cg u_cg (
-      .clk  (clk),
-      .en   (rst | stage_take),
-      .te   (scan_en),
-      .gclk (stage_clk)
-    );
-
-    // the slot's D pins see ib_data only while the slot captures
-    always_ff @(posedge stage_clk) begin
-      chunk <= ib_data & {40{stage_take}};
-    end
-
-    assign staged[m] = chunk;
-  end
-
-  // row of codewords 0 to 7 (lower) and of 8 to 15 (upper); codeword slot s at
-  // [30s +: 30], positions 3t, 3t+1, 3t+2 from the top of the slot down
-  logic [239:0] row_lower;
-  logic [239:0] row_upper;
-
-  for (genvar p = 0; p < 3; p++) begin : g_row_round
-    for (genvar s = 0; s < 8; s++) begin : g_row_slot
-      assign row_lower[30*s + 10*(2-p) +: 10] = staged[4*p + s/4][39 - 10*(s%4) -: 10];
-      assign row_upper[30*s + 10*(2-p) +: 10] = staged[4*p + 2 + s/4][39 - 10*(s%4) -: 10];
-    end
-  end
 
   // write pointer: t = 3 * wr_quot + rem; the lower row R = t is in macro t mod 3,
   // the upper row R = 341 + t in macro (t + 2) mod 3
@@ -99,8 +64,7 @@ module tfec_dintl (
     end
   end
 
-  // the slot counter moves with every chunk; the pointer and the write-data selects
-  // beside the macros move once a staging
+  // the slot counter moves with every chunk, the pointer once a staging
   logic wptr_clk;
 
   tfec_cg u_cg_wctl (
@@ -112,7 +76,7 @@ module tfec_dintl (
 
   tfec_cg u_cg_wptr (
     .clk  (clk),
-    .en   (rst | ib_abort | (chunk_take & ib_first) | staging_full | wr_go | ib_flag_valid),
+    .en   (rst | ib_abort | (chunk_take & ib_first) | wr_go | ib_flag_valid),
     .te   (scan_en),
     .gclk (wptr_clk)
   );
@@ -415,16 +379,38 @@ module tfec_dintl (
   end
 
   // the lower row goes to macro t mod 3 and the upper row to macro (t + 2) mod 3, that is i
-  // when t mod 3 = i + 1; a pair's write data is held at zero outside its write
+  // when t mod 3 = i + 1. wr_rem_next holds t mod 3 of the staging a chunk belongs to, also for
+  // chunk 0 taken in the cycle of the last staging's write. Pair i takes chunk 4p + r of its
+  // row into register 2p + r mod 2; its branch of the stream is zero outside these takes.
+  logic [2:0]   pair_take;
+  logic [119:0] branch;
+
+  for (genvar i = 0; i < 3; i++) begin : g_take
+    assign pair_take[i] = chunk_take & (slot_in[1] ? wr_rem_next[(i + 1) % 3] : wr_rem_next[i]);
+  end
+
+  tfec_dintl_wsplit u_wsplit (
+    .ib_data (ib_data),
+    .take    (pair_take),
+    .branch  (branch)
+  );
+
   for (genvar i = 0; i < 3; i++) begin : g_pair
+    logic [5:0] take;
+
+    for (genvar j = 0; j < 6; j++) begin : g_take
+      assign take[j] = rst | (pair_take[i] & (slot_in[3:2] == 2'(j / 2)) & (slot_in[0] == 1'(j % 2)));
+    end
+
     tfec_dintl_wdata u_wdata (
-      .clk        (wptr_clk),
-      .lower_next (staging_full & wr_rem_next[i]),
-      .upper_next (staging_full & wr_rem_next[(i + 1) % 3]),
-      .row_lower  (row_lower),
-      .row_upper  (row_upper),
-      .wd         (pair_wd[i])
+      .clk      (clk),
+      .scan_en  (scan_en),
+      .take     (take),
+      .chunk_in (branch[40*i +: 40]),
+      .wd       (pair_wd[i][239:0])
     );
+
+    assign pair_wd[i][255:240] = '0;
   end
 
   for (genvar n = 0; n < 6; n++) begin : g_macro

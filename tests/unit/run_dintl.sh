@@ -12,7 +12,7 @@ verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module tfec_dintl_tb -Mdir "$out" -o tfec_dintl_tb \
   sim/ICGx1_ASAP7_75t_R.sv sim/fakeram7_256x256.sv \
   rtl/tfec_cg.sv rtl/tfec_sram_256x256.sv \
-  rtl/tfec_dintl_wdata.sv rtl/tfec_dintl_rdsel.sv rtl/tfec_dintl.sv rtl/tfec_osyn.sv \
+  rtl/tfec_dintl_wdata.sv rtl/tfec_dintl_wsplit.sv rtl/tfec_dintl_rdsel.sv rtl/tfec_dintl.sv rtl/tfec_osyn.sv \
   tests/unit/tfec_dintl_tb.sv > "$out/build.log" 2>&1 || { cat "$out/build.log"; exit 1; }
 status=0
 for seed in 1 2 3; do
