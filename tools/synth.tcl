@@ -29,9 +29,11 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # the units stay apart so that each cell carries its unit's path; so do the deinterleaver's
-# read-select slices, which the layout places in the channels between the macros
+# read-select and write-data slices, which the layout places in the channels between the macros,
+# and its stream split, which the layout places where the stream enters the south row
 set_keep_hierarchy {tfec_front tfec_isyn tfec_ikes tfec_ichien tfec_ibuf tfec_dintl tfec_osyn tfec_oera
-  tfec_okes tfec_ochien tfec_obuf tfec_out tfec_regs tfec_ring tfec_dintl_rdsel}
+  tfec_okes tfec_ochien tfec_obuf tfec_out tfec_regs tfec_ring tfec_dintl_rdsel tfec_dintl_wdata
+  tfec_dintl_wsplit}
 
 read_rtl -top tfec_slice $sources
 set unit_separator /
