@@ -741,6 +741,115 @@ mutants and coverage at their bars.
 
 Unchecked. The clean-line power target is not met; the slice is not signed off at that target.
 
+Power down to causes
+--------------------
+
+Purpose. Split the clean-line power of release 1.0 (routed layout of commit acae0d6) down to
+causes before the release 1.1 plan. ``scripts/power_causes.py`` reads the power folder of the
+routed layout with its dumps and the flow's databases; the excerpt is
+``runs/power-causes-acae0d6.txt``.
+
+Result, clean / full (mW) of 6.336 / 10.904:
+
+- Hold buffers: 663 cells, 0.044 / 0.044. 250 sit on the write data of ``u_obuf_ram0``, whose
+  clock led the slot registers by only 17 to 19 ps at FF; 361 on scan inputs.
+- Repair buffers: 5,098 cells, 0.997 / 1.764. The write data of ``u_dintl`` macros 3 to 5 take
+  0.296 mW on 719 nets (83 mm of wire); macros 0 to 2 take none. The ``dr_sym`` bus to ``u_osyn``
+  takes 0.106.
+- Clock: 0.733 mW toggles every cycle (48 trunk buffers 0.353, nine SRAM clock buffers 0.196,
+  leaves above the gates 0.139, the gates' clock pins 0.044); 0.632 / 1.186 below the gates.
+  Of the 2,625 um of ungated clock wire, 24% serves gates open in under 10% of clean cycles.
+- Flops: 929.5 of 7,480 clocked in an average clean cycle, 0.990 mW of their 2.106 mW in the
+  clock pins. ``u_ibuf`` clocks 249.9 a cycle.
+- SRAM accesses: 2.070 a cycle, 0.478 of them writes, the same in both runs.
+
+The specification's "Power plan of release 1.1" derives from these the bits each unit must
+register (571 a cycle) and the floor.
+
+Release 1.1 attempts
+--------------------
+
+Each measure was built alone from the flow of release 1.0 (4 threads) and measured on its routed
+layout with its parasitics. Per-unit and per-class tables: ``runs/power-attempts-1.1.txt``.
+Clean / full (mW) and ratio, against 6.336 / 10.904 (58.11%):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 10 32
+
+   * - measure
+     - clean
+     - full
+     - ratio
+     - result
+   * - R3, ``u_ibuf`` line-rate registers
+     - 6.067
+     - 10.601
+     - 57.23%
+     - adopted; flops clocked 929.5 to 863.2 a cycle
+   * - R1, ``u_dintl`` write assembly in the channels
+     - 6.113
+     - 10.726
+     - 56.99%
+     - adopted; SRAM-input nets 0.331 to 0.078, branch buses 0.257 to 0.403
+   * - R2, clock tree
+     - 6.182
+     - 10.733
+     - 57.60%
+     - adopted; clock 1.359 to 1.288, skew at SS 32.3 to 20.2 ps
+   * - R4, ``u_osyn`` two beats a step
+     - 6.279
+     - 10.792
+     - 58.18%
+     - not adopted; worse at placement (+0.052), logic +0.065, repair +0.042
+
+R3. ``u_ibuf`` dropped its ``pack`` copy and the spare row tail, and two window registers taken
+in turn feed one 80-to-40 shift; per-window fields are clocked only when they change. The
+outputs and SRAM enables equal those of release 1.0 cycle for cycle in 14 unit runs. Placement
+slack at SS 71.9 ps (83.7 before), the worst path in ``u_ichien``.
+
+R1. Each pair's six chunk registers sit in its channel and drive the macros' write data. The new
+40-bit branches, 180 um to pair 2, cost about 0.15 mW of buffers, so the saving is 0.22 mW of the
+0.33 planned. Hold buffers 663 to 194. Timing-driven placement leaves about 720 buffers on the
+register-to-pin nets (0.041 mW), which are not needed for slew.
+
+R2. A tree buffer whose only load is a clock gate moves below the gate (20 moved), ungated
+register chains join, and each SRAM clock gets a buffer beside its pin. Hold buffers 663 to 557:
+none on SRAM inputs, 138 more on scan paths between root-gated units, which the derates on the
+clock path split at the root leave a few ps short. Moving gates to their drivers would save at
+most 0.044 mW, so it was not built.
+
+R4. An 80-bit pair register loaded on even beats from ``u_dintl``'s next beat, and an
+eight-symbol step. Flops clocked in ``u_osyn`` fell from 153.7 to 117.0 a cycle, but the pair
+register's D pins see both beats every cycle and the doubled network added wire and repair
+buffers: ``u_osyn`` 0.950 to 0.983 mW. A 40-bit hold with the live odd beat was estimated at
++0.166 mW of logic for 0.156 mW of flops and not built. ``u_isyn`` was not built: a word is 51
+windows, so pairs break at every word end.
+
+Leakage swap margin
+-------------------
+
+Purpose. Finding of the release 1.0 review: the leakage swaps took setup slack at SS from +70.0
+to +27.7 ps at sign-off for 0.01 points of the ratio. ``make leakage`` (``flow/leakage_report.tcl``)
+reports standard-cell leakage by threshold class at SS, TT and FF. The swap step ran on the routed
+database of acae0d6 (before its swaps) at each stop margin.
+
+=========  =======  ==============  ========  ========  ========
+margin ps  swapped  SS setup (lt)   SS mW     TT mW     FF mW
+=========  =======  ==============  ========  ========  ========
+none       0        72.92           0.18030   0.02183   0.01421
+80         3,601    72.93           0.14516   0.01671   0.01113
+70         3,672    70.01           0.14419   0.01656   0.01103
+55         4,043    55.01           0.13873   0.01568   0.01047
+40         4,347    40.03           0.13454   0.01505   0.01009
+25         4,589    25.05           0.13068   0.01445   0.00972
+10         4,760    10.02           0.12641   0.01377   0.00929
+=========  =======  ==============  ========  ========  ========
+
+Result. Swaps that cost no slack save 0.035 of the 0.050 mW that a 25 ps stop saves at SS. The
+kit's FF corner is cold (0.77 V, 0 C), so SS carries the leakage. The flow now stops at 70 ps.
+Hold at FF is 4.25 ps at every margin (lt).
+
 Figures not recorded
 ====================
 
