@@ -181,7 +181,7 @@ after RTL freeze") was reviewed from the specification, the plan and the power a
      - high
      - Each root enable is reset OR every enable of the gates below it, ``rec_free`` and ``el_free`` among them.
      - assertion in each unit that every register-gate enable implies the root enable; fault ``root_free`` (root enables without the free pulses) caught by bench ``records``
-     - open
+     - shown
    * - PF-2
      - A one-cycle valid flag (``ik_valid``, ``oe_valid``, ``ok_valid``, the recorder stage valids) gets no edge to fall when the work term ends with it; the next stage restarts every cycle.
      - high
@@ -257,9 +257,9 @@ of release 1.0 only.
    * - RV-1
      - R4's pair register takes the odd beat from the input of ``u_dintl``'s output register, the end of the macro read path, and that path then crosses the bus to ``u_osyn`` within one 930 ps cycle.
      - high
-     - Take the pair from the output register if placement timing fails; otherwise keep it, since a pair register loaded once in two cycles halves the toggling of the eight-symbol network.
-     - placement timing of the paths from the ``u_dintl`` macros to ``u_osyn``; bench runs ``workload`` and ``clean`` (back-to-back codewords), the ``u_osyn`` assertions on consecutive beats
-     - open
+     - R4 was built with the pair taken from the next beat: placement slack from the macros to the pair register 82.8 ps at SS, the same as to ``dr_sym``. R4 was not adopted, for its power (58.18% of full).
+     - placement timing of the R4 build; bench runs ``workload`` and ``clean`` and the ``u_osyn`` assertions on consecutive beats passed on it
+     - shown
    * - RV-2
      - The floor counts the nine macro clocks as toggling every cycle (0.196 mW), though macros are accessed in 23% of cycles; with the macro clocks gated by chip enable the floor falls to 3.70 mW, 44.8%.
      - medium
@@ -270,32 +270,32 @@ of release 1.0 only.
      - R2 can remove at most the 24.1% of the ungated clock wire that serves seldom-enabled gates, about 0.17 mW, not 0.25.
      - medium
      - R2 is budgeted at 0.17 mW.
-     - clock power of the routed layout before and after
-     - open
+     - R2 alone: clock 1.359 to 1.288 mW clean (0.071), slice 6.336 to 6.182 mW (runs, record "Release 1.1 attempts")
+     - shown
    * - RV-4
      - R1's 40-bit stream along the row toggles on every chunk (7.4 to 11.2 mm of wire, 0.11 to 0.17 mW), which R1's saving left out.
      - medium
      - Each pair's branch of the stream is isolated at its source; R1 is budgeted at 0.23 mW net.
-     - power of the stream and write-data net groups at placement and after routing
-     - open
+     - R1 alone: branch buses 0.257 to 0.403 mW, SRAM-input nets 0.331 to 0.078 mW, slice 6.336 to 6.113 mW
+     - shown
    * - RV-5
      - R1's chunk registers drive macro write data directly; the macro's 55 ps hold needed one hold cell a bit on the same structure in ``u_obuf``: 720 to 1,440 cells not counted.
      - medium
      - Hold cells counted in R1's cells and power.
-     - hold buffers on chunk-register-to-macro paths and FF hold after routing
-     - open
+     - R1 alone: hold buffers 663 to 194; release 1.1: 325, none on a chunk-register-to-macro path (power causes, section 1a); hold at FF +1.3 ps at sign-off
+     - shown
    * - RV-6
      - R3's parts add to at most 0.25 mW; about 195 flops a cycle stay in ``u_ibuf``, not 87.
      - medium
      - R3 is budgeted at 0.25 mW.
-     - ``u_ibuf`` register groups in the routed power
-     - open
+     - R3 alone: slice 6.336 to 6.067 mW; release 1.1: ``u_ibuf`` 1.137 to 0.970 mW, 183.6 flops clocked a cycle
+     - shown
    * - RV-7
      - R3 adds the choice of window 5 between two row-parity registers on the read path that had +10 to +80 ps of slack without ``w1``.
      - medium
      - R3 is adopted only with its timing at placement.
-     - placement timing of ``u_ibuf`` read paths at SS
-     - open
+     - placement of R3 at SS: window registers +161.5 ps, ``ib_data`` +178.6 ps, fill +331.6 ps
+     - shown
    * - RV-8
      - R5 is counted though it is conditional: the ``u_obuf`` slots allow no write delay, so a write during a held-row read-out destroys the held data.
      - medium
@@ -306,14 +306,14 @@ of release 1.0 only.
      - Clock gates moved towards the trunk lose one or two leaf-buffer delays of enable setup and gain enable wire.
      - medium
      - Enable paths are read after the tree.
-     - setup slack of every clock-gate enable after the tree and at sign-off
-     - open
+     - sign-off setup in both modes at every corner, clock-gate enables included: +57.7 ps worst at SS (release 1.1)
+     - shown
    * - RV-10
      - R1 and R4 add about 2,200 to 3,400 cells with no utilisation figure inside the frozen outline.
      - medium
      - Cells and utilisation are given per measure and checked against the floorplan's bound.
-     - placement utilisation and global-route overflow; the floorplan check
-     - open
+     - release 1.1: 55,917 placed cells, routed utilisation 56.9%; the floorplan check passes 8 of 8
+     - shown
    * - RV-11
      - R1 does not say which macro of a pair takes a row, nor how the write cycle avoids a read of the same single-port macro.
      - medium

@@ -151,8 +151,8 @@ are chain 15's. Every crossing between the clocks is bounded by ``set_max_delay
 -ignore_clock_latency`` with its hold check removed. Each row is a ``set_max_delay
 -ignore_clock_latency`` and its ``set_false_path -hold`` on the same points, so it counts as two of
 sign-off's 28 exceptions; the other four are the case analysis of ``scan_en`` and ``scan_mode`` in
-each mode. The endpoints are those that sign-off's exception audit lists for each line (3,304 in
-all on the routed layout of commit d56c43c; each endpoint counted once for the bound and once for
+each mode. The endpoints are those that sign-off's exception audit lists for each line (4,684 in
+all on the routed layout of commit eab2f68; each endpoint counted once for the bound and once for
 the removed hold check):
 
 ================================  =======================================  ========  ====  =====
@@ -169,9 +169,9 @@ counter shadows                   ``u_ring.rdata[31:0]``                   3200 
                                   stages, and the scan-mode bypass input
                                   of the reset select, where the case
                                   analysis of ``scan_mode`` stops it
-``rst_n`` (shift mode)            the D pins of the 1,349 reset flops and  5000      -     1567
-                                  the enables of the 218 clock gates,
-                                  through the bypass
+``rst_n`` (shift mode)            the D pins of the reset flops and the    5000      -     2257
+                                  enables of the 230 clock gates, through
+                                  the bypass
 ================================  =======================================  ========  ====  =====
 
 Each exception covers only the points its reason names. The shift-mode bound on ``rst_n`` is wide

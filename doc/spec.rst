@@ -272,30 +272,31 @@ Release 1.0 (routed layout of commit acae0d6) draws 6.336 mW clean and 10.904 mW
 no measure here changes it, so 45% needs clean power of at most 3.74 mW and 42% at most 3.31 mW.
 The causes are in "Trochus-FEC slice: layout runs", record "Power down to causes".
 
-Bits the function must register in a clean cycle, per unit. A bit counts where the data flow must
-hold it across a cycle edge; a word carries 1,959 information bits of 2,047, so an information
-stream is 38.3 bits a cycle.
+Bits the function must register in a clean cycle, per unit, against the flops clocked in an
+average clean cycle in release 1.0 and 1.1. A bit counts where the data flow must hold it across
+a cycle edge; a word carries 1,959 information bits of 2,047, so an information stream is 38.3
+bits a cycle.
 
-=============  ========  ===========  ==================================================================
-unit           clocked   must         what must be registered
-=============  ========  ===========  ==================================================================
-``u_front``    59.9      53           the 40-bit line word, the 13-bit beat count
-``u_isyn``     122.0     88           eight 11-bit syndrome accumulators
-``u_ibuf``     249.9     87           one write-assembly slice (38.3), one read slice (38.3), pointers
-``u_dintl``    119.3     87           one staging slice (38.3), the 40-bit read beat, beat counters
-``u_osyn``     153.7     100          16 10-bit accumulators every second beat (80), a held beat (20)
-``u_obuf``     98.9      86           one write-assembly slice, one read slice, pointers
-``u_out``      72.2      50           the 40-bit client word, the beat count
-others         53.6      20           ring, register file and alarm counters
-all            929.5     571
-=============  ========  ===========  ==================================================================
+=============  ======  ======  =====  ==================================================================
+unit           1.0     1.1     must   what must be registered
+=============  ======  ======  =====  ==================================================================
+``u_front``    59.9    59.9    53     the 40-bit line word, the 13-bit beat count
+``u_isyn``     122.0   122.0   88     eight 11-bit syndrome accumulators
+``u_ibuf``     249.9   183.6   87     one write-assembly slice (38.3), one read slice (38.3), pointers
+``u_dintl``    119.3   116.5   87     one staging slice (38.3), the 40-bit read beat, beat counters
+``u_osyn``     153.7   153.7   100    16 10-bit accumulators every second beat (80), a held beat (20)
+``u_obuf``     98.9    98.9    86     one write-assembly slice, one read slice, pointers
+``u_out``      72.2    72.2    50     the 40-bit client word, the beat count
+others         53.6    53.6    20     ring, register file and alarm counters
+all            929.5   860.4   571
+=============  ======  ======  =====  ==================================================================
 
-Floor of this architecture, clean (mW): the flops that must be clocked (571 a cycle at 2.26 uW
-and 0.68 uW for their gated clock leaves, 1.68), the syndrome networks (0.85), the SRAM clock
-pins and a trunk to the clock gates (0.45), the remaining data-path logic (0.50), the 40-bit
-streams between units and into the macros (0.35) and leakage (0.02): 3.85 mW, 45.7% of full.
-45% therefore lies below the floor. Reaching it needs fewer bits handled per cycle in the
-syndrome and buffer paths, which the function does not allow at the line rate.
+Lower bound from the function alone, clean (mW): the flops that must be clocked (571 a cycle at
+2.26 uW, and 0.68 uW for their gated clock leaves: 1.68), the syndrome networks (0.85, the 0.97
+measured less the realignment), the SRAM clock pins and a trunk to the clock gates (0.45), the
+remaining data-path logic (0.50), the 40-bit streams between units and into the macros (0.35)
+and leakage (0.02): 3.85 mW, 45.7% of full; 3.70 mW, 44.8%, with the macro clocks gated by chip
+enable. The floor of the built design, from release 1.1's own attribution, is given below.
 
 Measures of release 1.1, each derived from the attribution (saving clean = saving full, mW):
 
@@ -309,67 +310,101 @@ Measures of release 1.1, each derived from the attribution (saving clean = savin
      - cause removed
    * - R1
      - ``u_dintl`` write assembly in the pair channels: the 40-bit stream runs along the row, and each pair holds six 40-bit chunk registers beside its macros that drive their write data directly. Chunk 4p + r of staging t goes to pair t mod 3 (r = 0, 1: lower row) or pair (t + 2) mod 3 (r = 2, 3: upper row), into register 2p + (r mod 2). Both rows are written in the cycle after chunk 11; chunk 0 of the next staging may arrive in that cycle and goes to another register set. The stream's branch to each pair is held at a constant outside that pair's takes, so it toggles only for that pair's chunks
-     - 0.33
-     - 0.296 mW of repair buffers on 720 write-data nets (83 mm) of macros 3 to 5, the zero masking that toggles each written one twice, 0.056 mW of staging broadcast
+     - 0.23
+     - 0.296 mW of repair buffers on 719 write-data nets (83 mm) of macros 3 to 5, the zero masking that toggles each written one twice, 0.056 mW of staging broadcast
    * - R2
      - clock network: clock gates at the branch points near the trunk, so that a seldom-enabled gate's leaf wiring hangs below it; the trunk sized to its load
-     - 0.25
-     - 0.733 mW toggled every cycle: 48 trunk buffers 0.353, SRAM clock buffers 0.196, gate-driving leaves 0.139, gate clock pins 0.044; 24% of the ungated wire serves gates open in under 10% of cycles
+     - 0.17
+     - 0.733 mW toggled every cycle: 48 trunk buffers 0.353, SRAM clock buffers 0.196, leaves 0.139 (0.107 of them driving gates), gate clock pins 0.044; 24% of the ungated wire serves gates open in under 10% of cycles
    * - R3
      - ``u_ibuf`` without its excess line-rate registers: the read window goes from the row register through the correction to the packing without the ``w1`` copy; window 5 of each row is held in one of two registers by row parity instead of a spare copy of the row's tail; per-window fields (window byte, size, first) are clocked only when they change
-     - 0.35
-     - 250 flops clocked a cycle against 87 needed
+     - 0.25
+     - 250 flops clocked a cycle against 87 needed; about 195 stay
    * - R4
      - ``u_osyn`` two beats a Horner step: in the cycle of an even beat (a codeword's beats 2p, p = 0 to 127) the pair register takes that beat and the next one from ``u_dintl``'s output stage input; in the odd beat's cycle the accumulators take an eight-symbol step, so ``os_valid`` and ``os_syn`` keep their cycle. The two beats of a pair are consecutive (the read-out does not stall inside a codeword)
      - 0.09
      - 160 accumulator flops clocked every cycle
    * - R5
      - ``u_obuf`` read slice from the macro's held read data, if the write deferral can be bounded without a change at the ports
-     - 0.10
+     - not counted
      - ``row_q``, 240 flops, 0.092 mW
    * - R6
      - leakage swaps stop at 70 ps of setup slack (was 25 ps)
      - -0.002
      - setup margin at SS
 
-Budget by class, clean (mW): the 1.0 figure, the plan after R1 to R6, and the floor.
+The R1 saving counts the new 40-bit branches (0.11 mW) and its hold cells; R5 is not counted,
+because the ``u_obuf`` slots allow no write delay. The two macros of a pair hold opposite block
+parities: a block is written into its own parity's macros while the other block's are read, and
+``a_row_overrun`` stops a write into a parity still being read. R1 adds 240 flops, R4 80 flops and
+about 1,300 cells; no measure adds SRAM accesses. With the reviewed savings the plan gives 5.60 mW
+clean, 55.1% of full.
 
-===================================  =======  ========  =======
-class                                1.0      plan      floor
-===================================  =======  ========  =======
-flops                                2.104    1.71      1.29
-logic                                1.822    1.75      1.35
-repair, hold and tree-side buffers   1.032    0.73      0.35
-clock tree and clock gates           1.359    1.00      0.84
-leakage                              0.020    0.02      0.02
-all                                  6.336    5.22      3.85
-clean / full                         58.1%    53.3%     45.7%
-===================================  =======  ========  =======
+Result of release 1.1, each measure built alone from release 1.0 and measured on its routed
+layout, then together (routed layout of commit eab2f68); clean / full (mW), clean/full:
 
-Budget by unit, clean (mW): the 1.0 figure, the plan, and the share that 45% of full would leave
+==========================================  ===============  =======
+layout                                      clean / full     ratio
+==========================================  ===============  =======
+release 1.0                                 6.336 / 10.904   58.1%
+R3 alone                                    6.067 / 10.601   57.2%
+R1 alone                                    6.113 / 10.726   57.0%
+R2 alone                                    6.182 / 10.733   57.6%
+R4 alone (not adopted)                      6.279 / 10.792   58.2%
+R1, R2, R3 and R6 (release 1.1)             6.022 / 10.607   56.8%
+==========================================  ===============  =======
+
+The measures alone saved 0.65 mW clean, together 0.31 mW. Layout-to-layout variation is about
+0.1 mW in a unit the change does not touch, and the new channel registers lengthened the clock
+trunk (0.273 to 0.322 mW). A pair-level clock gate above each pair's six chunk gates saved a further
+0.074 mW clean and 0.182 mW at full load (57.1%), so it was not adopted.
+
+Budget by class, clean (mW): release 1.0, the plan with the reviewed savings, release 1.1, and
+the floor of release 1.1.
+
+===================================  =======  ========  =======  =======
+class                                1.0      plan      1.1      floor
+===================================  =======  ========  =======  =======
+flops                                2.104    1.85      2.018    1.34
+logic                                1.822    1.78      1.796    1.52
+repair, hold and tree-side buffers   1.032    0.82      0.858    0.46
+clock tree and clock gates           1.359    1.12      1.326    0.83
+leakage                              0.020    0.02      0.024    0.02
+all                                  6.336    5.60      6.022    4.17
+clean / full                         58.1%    55.1%     56.8%    47.6%
+===================================  =======  ========  =======  =======
+
+Floor of release 1.1, from its own attribution (clean, mW): the 571 flops that must be clocked at
+the layout's 2.35 uW a flop clocked (1.34) and 0.69 uW of gated clock each (0.40); the clock that
+toggles every cycle without the 41% of its wire that serves gates open in under 10% of cycles
+(0.43); the syndrome networks as measured (0.97), since the two-beat step gave no cheaper form;
+the remaining data-path logic scaled to the must-register flow (0.55); the repair buffers of the
+streams that cross the floorplan (0.46: the branches into the pair channels 0.27, the ``dr_sym``
+bus 0.11, the other buses between units and from the ports 0.09); leakage (0.02). That is
+4.17 mW against an increment of 4.585 mW: 47.6% of full, 46.9% with the macro clocks gated.
+45% lies below it.
+
+Budget by unit, clean (mW): release 1.0, release 1.1, and the share that 45% of full would leave
 if every unit gave up the same fraction of its clean power.
 
 =====================  =======  ======  ==========
-unit                   1.0      plan    45% share
+unit                   1.0      1.1     45% share
 =====================  =======  ======  ==========
-``u_dintl``            1.388    1.01    0.82
-``u_ibuf``             1.137    0.79    0.67
-``u_isyn``             0.979    0.98    0.58
-``u_osyn``             0.950    0.86    0.56
-``u_obuf``             0.661    0.56    0.39
-``u_out``              0.399    0.40    0.24
-clock trunk            0.273    0.07    0.16
-``u_front``            0.217    0.22    0.13
-others                 0.333    0.33    0.20
-all                    6.336    5.22    3.74
+``u_dintl``            1.388    1.299   0.82
+``u_ibuf``             1.137    0.970   0.67
+``u_isyn``             0.979    0.942   0.58
+``u_osyn``             0.950    0.963   0.56
+``u_obuf``             0.661    0.611   0.39
+``u_out``              0.399    0.399   0.24
+clock trunk            0.273    0.322   0.16
+``u_front``            0.217    0.226   0.13
+others                 0.333    0.290   0.20
+all                    6.336    6.022   3.74
 =====================  =======  ======  ==========
 
-- R1 to R6 leave about 53% of full. The gap to 45% (1.48 mW) has no identified measure and lies
-  partly below the floor.
-- If a measure fails, its saving stays in its unit's line: without R2 the plan gives 54.5%, without
-  R1 54.9%, without R3 54.9%.
-- R1 adds 240 flops (three pair staging sets of 240 against 480 central), R4 80 flops; no measure
-  adds SRAM accesses.
+With the increment of release 1.1, 45% needs clean power of at most 3.75 mW: release 1.1 misses
+it by 2.27 mW. Its registers clock 860.4 flops a cycle against the 571 that the function needs.
+
 
 Floorplan
 =========

@@ -207,6 +207,60 @@ recorded.
      - 0
      - 56,477 placed, 7,151 um2
      - ``runs/signoff-timing-acae0d6.txt``, ``runs/layout-summary.txt``, ``runs/checks-summary.txt``, commit acae0d6
+   * - ``/var/cache/tfec/b_ibuf``
+     - R3 alone: inner-buffer line-rate registers, from the flow of release 1.0.
+     - detailed route, ECO and fill, layout report, clock reports, power
+     - +25.02 / 0.000 (lt)
+     - +2.08 (lt)
+     - 0
+     - 0
+     - 56,282 placed, 7,115 um2
+     - ``flow/final/final.log``, ``flow/layout/layout.rpt``, ``power/final/power.rpt``
+   * - ``/var/cache/tfec/b_dintl`` (first)
+     - R1 alone: deinterleaver write assembly in the pair channels.
+     - detailed route, ECO and fill, layout report, clock reports, power
+     - +25.05 / 0.000 (lt)
+     - +2.11 (lt)
+     - 0
+     - 0
+     - 56,135 placed, 7,168 um2
+     - ``flow/final/final.log``, ``flow/layout/layout.rpt``, ``power/final/power.rpt``
+   * - ``/var/cache/tfec/b_clk``
+     - R2 alone: clock tree.
+     - detailed route, ECO and fill, layout report, clock reports, power
+     - +25.03 / 0.000 (lt)
+     - +4.69 (lt)
+     - 0
+     - 0
+     - 56,452 placed, 7,128 um2
+     - ``flow/final/final.log``, ``flow/layout/layout.rpt``, ``power/final/power.rpt``
+   * - ``/var/cache/tfec/b_osyn``
+     - R4 alone: outer syndromes two beats a step (not adopted).
+     - detailed route, ECO and fill, layout report, clock reports, power
+     - +25.03 / 0.000 (lt)
+     - +2.17 (lt)
+     - 0
+     - 0
+     - 58,085 placed, 7,327 um2
+     - ``flow/final/final.log``, ``flow/layout/layout.rpt``, ``power/final/power.rpt``
+   * - ``build/flow`` (eab2f68)
+     - Release 1.1: R1, R2, R3 and the leakage stop at 70 ps.
+     - detailed route, ECO and fill, views, clock reports, power, whole sign-off
+     - +57.7 / 0.000 (so)
+     - +1.3 (so, FF)
+     - 0
+     - 0
+     - 55,917 placed, 7,146 um2
+     - ``build/signoff/tfec_slice/report.json`` (whole sign-off: all pass but the record, renewed after), ``build/flow/layout/layout.rpt``, ``build/power/final/power.rpt``
+   * - ``/var/cache/tfec/b_dintl`` (pair gate)
+     - Release 1.1 with a pair-level clock gate above each pair's six chunk gates (not adopted).
+     - detailed route, ECO and fill, clock reports, power
+     - +47.97 / 0.000 (lt)
+     - +3.19 (lt)
+     - 0
+     - 0
+     - not recorded
+     - ``flow/final/final.log``, ``power/final/power.rpt``
 
 Records
 =======
@@ -849,6 +903,40 @@ none       0        72.92           0.18030   0.02183   0.01421
 Result. Swaps that cost no slack save 0.035 of the 0.050 mW that a 25 ps stop saves at SS. The
 kit's FF corner is cold (0.77 V, 0 C), so SS carries the leakage. The flow now stops at 70 ps.
 Hold at FF is 4.25 ps at every margin (lt).
+
+Release 1.1 integration
+-----------------------
+
+Purpose. R1, R2 and R3 together, with the leakage swaps stopping at 70 ps, in ``build/flow`` at
+commit eab2f68 (8 threads, 8 minutes from synthesis to the clock reports).
+
+Result, clean / full (mW): 6.022 / 10.607, 56.78% (release 1.0: 6.336 / 10.904, 58.11%); idle
+0.848 mW, 8.0%. By class, clean: flops 2.018 (860.4 flops clocked a cycle), logic 1.796, repair
+buffers 0.858, clock 1.326, leakage 0.024. Excerpt of the causes: ``runs/power-causes-eab2f68.txt``.
+
+Diagnosis. The measures alone saved 0.65 mW; together 0.31 mW. The new channel registers put 18
+clock gates in the south row's channels, so the ungated tree reaches them: leaves driving gates
+0.107 to 0.207 mW, clock trunk 0.273 to 0.322 mW. Their write-data feed costs 0.27 mW of branch
+buffers ("other, within u_dintl" in the causes excerpt).
+
+Sign-off (whole run, ``build/signoff/tfec_slice``): every check passed but the record, whose
+figures the power work moved (setup +57.7 ps against +27.7, wire 390,140 um against 444,027,
+excepted endpoints 4,684 against 3,304); ``--record`` renewed ``runs/signoff.csv``.
+
+Hold at FF is +1.3 ps at sign-off, with 325 hold buffers.
+
+Pair-level clock gate
+---------------------
+
+Cause. The integration's 18 chunk-register gates in the channels hang on the ungated tree.
+
+Change. One gate for each pair above its six chunk gates, so that the ungated tree reaches three
+gates in the channels (``/var/cache/tfec/b_dintl``, not committed).
+
+Result, against the integration: clean 6.022 to 5.948 mW, full 10.607 to 10.425 mW, 57.06%;
+clock 1.326 to 1.242, ``u_dintl`` 1.299 to 1.233. Full load fell by 0.182 mW, 0.149 of it in
+repair buffers of the error path that the change does not touch. Not adopted: the ratio rose by
+0.28 points.
 
 Figures not recorded
 ====================
