@@ -261,6 +261,15 @@ recorded.
      - 0
      - not recorded
      - ``flow/final/final.log``, ``power/final/power.rpt``
+   * - ``/work/rel11`` (801ef89)
+     - Release 1.1 run from a clean clone beside the locked copy.
+     - synthesis to GDS, views, clock reports, whole sign-off, own checks, release run
+     - +57.7 / 0.000 (so)
+     - +1.3 (so, FF)
+     - 0
+     - 0
+     - 55,917 placed, 7,146 um2
+     - ``build/signoff/tfec_slice/report.json``, ``build/signoff/release/report.json``, ``runs/signoff-summary.txt``
 
 Records
 =======
@@ -937,6 +946,40 @@ Result, against the integration: clean 6.022 to 5.948 mW, full 10.607 to 10.425 
 clock 1.326 to 1.242, ``u_dintl`` 1.299 to 1.233. Full load fell by 0.182 mW, 0.149 of it in
 repair buffers of the error path that the change does not touch. Not adopted: the ratio rose by
 0.28 points.
+
+Release 1.1 run
+---------------
+
+Purpose. The release run of commit 801ef89. A clean clone beside the locked copy, in
+``/work/rel11``, ran ``make signoff`` (90 minutes; its last 30 beside the release run and a CI
+run), then ``signoff run signoff/tfec_slice.toml --release --out build/signoff/release`` on the
+same build.
+
+Result.
+
+- ``make signoff`` rebuilt synthesis to GDS (about 10 minutes), the views (each read back) and the
+  clock reports. Its synthesised netlist, DEF, SPEF and routed netlist equal those of
+  ``build/flow`` at commit eab2f68 byte for byte.
+- Whole sign-off: **SIGNOFF PASS**, 30 checks passed, the lock check among them (3 of 3: the
+  locked files compared); frozen, antenna, rebuilt and levels not applicable. Faults 9 of 9,
+  record 20 of 20. Excerpt: ``runs/signoff-summary.txt``.
+- The project's own checks: floorplan and scan targets 8 of 8, reset simulation (RTL and routed
+  netlist, 0 unknown; the fault caught), scan flush 16 of 16 chains, gated flops 99.3%. Power:
+  idle 8.00%, clean 56.78% of full: the clean-line ratio fails its 45% limit, so ``make signoff``
+  ended non-zero, as it must while that row stands in ``signoff/pending``.
+- Release run (55 minutes): **SIGNOFF PASS**, 30 checks passed, record 20 of 20 figures within 2%
+  of ``runs/signoff.csv``; the same checks not applicable. Excerpt:
+  ``runs/signoff-release-801ef89.txt``.
+
+Figures (whole sign-off): setup +57.7 ps (func, SS), hold +1.3 ps (FF) and +17.3 ps (SS), clock
+slew 44.6 ps at TT, port skew 9.0 ps, 55,917 placed cells, 50,555 synthesised, wire 390,144 um,
+0 router markers, IR drop 1.64%, coverage 99.7% of lines and 97.2% of branches, mutants 96.7% and
+95.0%.
+
+CI. ``.ci/run`` on a clean clone of 801ef89 with an empty HOME passed its 7 stages in 1,819 s
+(30.3 minutes), run beside the release run and the power runs of ``make signoff``.
+
+Unchecked. The clean-line power target is not met; the slice is not signed off at that target.
 
 Figures not recorded
 ====================
