@@ -977,7 +977,8 @@ slew 44.6 ps at TT, port skew 9.0 ps, 55,917 placed cells, 50,555 synthesised, w
 95.0%.
 
 CI. ``.ci/run`` on a clean clone of 801ef89 with an empty HOME passed its 7 stages in 1,819 s
-(30.3 minutes), run beside the release run and the power runs of ``make signoff``.
+(30.3 minutes), run beside the release run and the power runs of ``make signoff``; alone, after the
+release run, a second clean clone passed in 1,373 s (22.9 minutes), 2.9 minutes over the 20 it aims at.
 
 Unchecked. The clean-line power target is not met; the slice is not signed off at that target.
 

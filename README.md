@@ -39,7 +39,7 @@ simulation are the project's own checks of that run; layout and clock figures ar
 | faults of the plan and reviews | each caught by its bench run | 9 of 9 |
 | control outputs after reset | none unknown | 0 unknown samples, RTL and routed netlist (`make reset-sim`) |
 | scan chains | 16, flushed | 16 of 16 flush (`make scan-flush`) |
-| CI | about 20 minutes | 30.3 min (1,819 s) from a clean clone of `801ef89`, beside the release run |
+| CI | about 20 minutes | 22.9 min (1,373 s) alone from a clean clone of `801ef89` with an empty HOME, 7 stages passed |
 
 ## Status
 
