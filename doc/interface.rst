@@ -80,6 +80,12 @@ is in reset within 2 ``core_clk`` edges (1.86 ns) and the ring domain within 2 `
   the first ring cycle after it.
 - Counter shadows: the core reset clears them, so a counter snapshot read while the core domain is
   in reset returns 0.
+- DEG_THRESH (from release 1.2) follows CTRL: the ring reset and core up low clear it, and a write
+  while the ring sees core up low has no effect. The core's copy of it follows the snapshot request
+  toggle: the core reset clears the copy, and while core up is low the copy is held at 0 and the
+  load toggle is ignored. Every ring-side clear happens while the ring sees core up low, so after
+  each case below DEG_THRESH reads 0, the copy is 0 and STATUS bit 4 is low.
+- Degrade state (from release 1.2): the core reset clears it, and it stays low while core up is low.
 
 Reset handshake
 ---------------
@@ -124,9 +130,10 @@ any time after the core domain has left reset.
 - ``ring_clk`` runs and only the core domain is reset: this cannot happen. ``rst_n`` is the one
   reset pin, and it is low for at least 4 cycles of each running clock.
 - After ``ring_clk`` starts, in the packet whose byte 0 is sampled at the third edge and in every
-  later one, CTRL, SNAP and the counter snapshots read 0 and STATUS shows the core's state. A port
-  enable written then takes effect as after any reset: the intake opens at the next predicted
-  block start.
+  later one, CTRL, SNAP, DEG_THRESH and the counter snapshots read 0 and STATUS shows the core's
+  state. A port enable written then takes effect as after any reset: the intake opens at the next
+  predicted block start. A DEG_THRESH write in that packet loads the core's copy as any later
+  write does.
 
 No transfer in reset
 --------------------
@@ -281,6 +288,49 @@ Output
   excludes such blocks.
 - Throughput: 4028 beats per 4301 cycles; 40.28 Gb/s of information at 930 ps.
 
+Degrade indication
+==================
+
+From release 1.2. A level in the core domain that shows whether the last received block needed
+more inner corrections than DEG_THRESH allows, so that a line card sees a link degrading before
+outer codewords fail. It is read as STATUS bit 4.
+
+- Block degrade count: the corrected bits of the block's 84 inner words, a flagged word counting
+  9 (t + 1). At most 756, so 10 bits. A word is counted at its read-back with its correction, the
+  event that IN_CORR and IN_UNCORR count.
+- The count loads, and does not add, at the read-back of each block's word 0. A block dropped
+  part-way, or ended by a lock loss, therefore leaves nothing in the next block's count.
+- Degrade state: taken once per received block, in the core cycle after the read-back of its
+  word 83. It goes high if the core's copy of DEG_THRESH is not 0 and the count exceeds it, and
+  low otherwise. It then holds until the next received block's word 83.
+- A dropped block (one whose last beat was not accepted, section "Intake and drain") leaves the
+  state unchanged.
+- The state is low after the core reset and while the port is disabled or core up is low, as
+  ``alarm_uncorr`` is. It is taken for blocks of the drain only while the port is enabled; a
+  disable in the cycle of a word 83's read-back wins. After the port is enabled the state stays low
+  until the next received block's word 83 is read back.
+- DEG_THRESH = 0 turns the indication off: the state stays low at any error rate.
+- STATUS bit 4 shows the state through a two-flop synchroniser, as bits 0 to 3 show theirs.
+
+At the ports, a block's word 83 is read back after the block's last beat arrives and before its
+first beat leaves (``client_sob``). STATUS bit 4 shows the block's state in a read whose byte 1
+arrives at least 3 ``ring_clk`` cycles after that ``client_sob``.
+
+Threshold copy
+--------------
+
+- The core compares with a 16-bit copy of DEG_THRESH. A write of DEG_THRESH lands with byte 5 of
+  its packet and flips a load toggle in the same ``ring_clk`` edge. The toggle passes a two-flop
+  synchroniser, and the core loads the copy in the next cycle: 3 to 5 ``core_clk`` edges after the
+  ``ring_clk`` edge that sampled byte 5, at most 4.65 ns.
+- Writes to this node are at least 6 ``ring_clk`` cycles (38.4 ns) apart, so the register holds
+  each value for at least 8 times the load time and the copy never mixes old and new bits.
+- A block's state uses the copy held in the cycle of its word 83's read-back. A write whose byte 5
+  arrives before the block's last beat arrives is used for that block; a write whose byte 5
+  arrives after the block's ``client_sob`` is not; in between, either copy may be used.
+- While core up is low the copy is held at 0 and the toggle is ignored; its edge reference follows
+  the synchroniser, so that the toggle's clear by the ring is never taken as a write.
+
 Ring node
 =========
 
@@ -330,7 +380,10 @@ addr     name         type   content
 0x02     SNAP         WO/RO  write 1 to bit 0: request a snapshot. Read: bit 0 busy
                              (requested, not yet done), bit 1 done count parity
 0x03     STATUS       RO     bit 0: LOCKED; bit 1: ``alarm_lol``; bit 2: ``alarm_uncorr``;
-                             bit 3: intake open (each synchronised from the core, 2 flops)
+                             bit 3: intake open; bit 4: degrade state (from release 1.2)
+                             (each synchronised from the core, 2 flops)
+0x04     DEG_THRESH   RW     bits 15:0: degrade threshold, 0 turns the indication off;
+                             bits 31:16 read 0 (from release 1.2; reset 0)
 0x10     IN_CORR      RO     snapshot: inner corrected bits
 0x11     IN_UNCORR    RO     snapshot: inner uncorrectable words
 0x12     OUT_CORR     RO     snapshot: outer corrected symbols
@@ -339,6 +392,8 @@ addr     name         type   content
 0x15     LOCK_LOSS    RO     snapshot: lock losses
 =======  ===========  =====  =========================================================
 
+- CTRL and DEG_THRESH clear at the ring reset and while the ring sees core up low, as section
+  "Reset" states; a write to them then has no effect.
 - Counters count in the core domain, saturate at 2^32 - 1, and clear at reset.
 - Snapshot-and-clear: a snapshot request copies every counter into its shadow and clears the
   counter in the same core cycle (an event in that cycle counts after the clear). Busy falls when
@@ -357,3 +412,7 @@ Requests that meet
 - Two packets to this node cannot overlap: bytes arrive one a cycle.
 - A snapshot request and a counted event in the same core cycle: the event counts after the clear.
 - Port disable and an expected block start in the same core cycle: the intake stays closed.
+- A DEG_THRESH write and a block end: the block uses the copy held in the cycle of its word 83's
+  read-back, as section "Threshold copy" bounds it at the ports.
+- Port disable and a word 83's read-back in the same core cycle: the degrade state goes low.
+- A DEG_THRESH write in the first packet served after a reset: it takes effect, as a CTRL write does.

@@ -495,3 +495,68 @@ Verification
   into a copy of the project, and the bench run named for it must fail.
 - Unit benches under ``tests/unit`` check each unit against vectors from its own reference script.
 - Coverage: 90% of lines and branches over the bench's runs. Mutants: as the sign-off bars.
+
+Release 1.2: degrade indication
+===============================
+
+Release 1.2 adds a pre-FEC degrade indication, read over the ring as STATUS bit 4 against a new
+register DEG_THRESH (0x04). Its behaviour at the ports and registers is in "Trochus-FEC slice:
+interface", sections "Degrade indication" and "Reset". There is no port, pin, macro, outline or
+power-grid change.
+
+The change is made as an ECO on the routed database of release 1.1 (commit 801ef89, layout of
+commit eab2f68). The frozen RTL, constraints, flow scripts and synthesis script stay as they are,
+so that make still rebuilds that database byte for byte. The RTL, model, bench and constraint
+changes are patches in ``eco/``, which make applies to a copy under ``build/eco``.
+
+Units
+-----
+
+=============  ==========================================================  ===========================
+unit           does                                                        clock
+=============  ==========================================================  ===========================
+``u_deg``      threshold copy, block degrade count, degrade state           core_clk
+``u_ring``     DEG_THRESH register and its load toggle, STATUS bit 4        ring_clk
+               synchroniser, read of 0x04
+=============  ==========================================================  ===========================
+
+- ``u_deg`` (``tfec_degrade``) is instantiated in the top. It takes the inner buffer's read-back
+  event (``ib_stat_valid``, ``ib_stat_flag``, ``ib_stat_cnt``) and the word number of that
+  read-back (``ib_flag_word``), which the release already registers once a word, and the core's
+  ``port_en`` and core up from ``u_regs``. No frozen unit but ``u_ring`` changes.
+- The block count adds the word's weight (its corrected bits, 9 for a flagged word) to 0 at word 0
+  and to the count otherwise. The state takes the comparison of that sum for word 83 with the copy,
+  so it needs no extra pipeline stage: a 10-bit add and a 16-bit compare from registers within one
+  930 ps cycle.
+- Clock gates: the copy is clocked at a load and while core up is low, the count at each
+  read-back, the state at word 83 and while the port is disabled, the ring register at a write and
+  at a clear. Only the two new synchronisers run ungated.
+
+Crossings of release 1.2
+------------------------
+
+========================  =============  ============================================================
+signal                    direction      scheme
+========================  =============  ============================================================
+DEG_THRESH load toggle    ring to core   toggle, ``tfec_sync2`` in ``u_deg``, edge detected in the core
+DEG_THRESH (16 bits)      ring to core   held data: changes only with the toggle and then holds for at
+                                         least 6 ring cycles; loaded by the synchronised toggle
+degrade state             core to ring   level, ``tfec_sync2`` in ``u_ring``
+========================  =============  ============================================================
+
+The constraints of these crossings stand in an ECO constraint file, which each mode reads after
+its own: the two synchronisers bounded at one core cycle as the release's are, and the held data
+at one core cycle, since the copy takes it at least two core edges after the toggle reaches its
+synchroniser.
+
+Size and ECO limits
+-------------------
+
+Estimate before the first ECO run, from the resynthesis of the patched RTL: 57 flops (16 and a
+toggle in ``u_ring``, 8 write-data flops that release synthesis removed as unread and DEG_THRESH
+now reads, 2 synchroniser flops in each domain, and in ``u_deg`` 16 for the copy, 10 for the
+count, the state and the toggle's reference), 5 clock gates and about 150 logic gates, with about
+30 buffers for hold and slew: 240 cells added. The ECO's ceiling on cells added is twice that,
+480. Cells removed: about 60 (the read multiplexer cones in ``u_ring`` that the new register and
+status bit change), ceiling 120. Nets rerouted: about 350 (new nets, changed nets and start nets
+in conflict with new cells), ceiling 700. Cells moved: 0.
