@@ -443,6 +443,42 @@ results: all layout views clocks
 	$(MAKE) gated GATED_NETLIST=$(BUILD)/final/$(TOP).v 2>&1 | tee build/gated.log
 	$(MAKE) power POWER_DEF=$(BUILD)/final/$(TOP).def POWER_SPEF=$(BUILD)/final/$(TOP).spef
 
+# release 1.2: the functional ECO on the release 1.1 database. The frozen sources stay as they are;
+# the patches in eco/ are applied to a copy under build/eco/src, which the ECO's synthesis, bench
+# and sign-off configuration read.
+ECO := build/eco
+ECO_PATCHES := eco/rtl.patch eco/constraints.patch $(wildcard eco/model.patch eco/bench.patch)
+ECO_COPY := rtl constraints tb sim model tests/power design.json
+ECO_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO)/src/design.json'))['files']))")
+ECO_SDC := $(ECO)/src/constraints/tfec_slice.eco.sdc
+
+.PHONY: eco-src eco-synth
+eco-src: $(ECO)/src/design.json
+eco-synth: $(ECO)/synth/$(TOP).v
+
+$(ECO)/stamps/src.sha256: FORCE
+	@$(HASH) $@ $(ECO_PATCHES) scripts/eco_design_json.py $(shell git ls-files $(ECO_COPY))
+
+$(ECO)/src/design.json: $(ECO)/stamps/src.sha256
+	rm -rf $(ECO)/src $(ECO)/src.new
+	mkdir -p $(ECO)/src.new
+	cp -r --parents $(shell git ls-files $(ECO_COPY)) $(ECO)/src.new/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO)/src.new -p1 -s --no-backup-if-mismatch < $$patch; done
+	mv $(ECO)/src.new $(ECO)/src
+	python3 scripts/eco_design_json.py $(ECO)/src
+
+# the patched RTL with the release synthesis script and settings; the ECO's crossings are read after
+# the frozen constraints, as in the ECO's modes
+$(ECO)/stamps/synth.sha256: $(ECO)/src/design.json FORCE
+	@$(HASH) $@ $(SYNTH_SCRIPT) $(FUNC_SDC) $(ECO_SDC) $(ECO_RTL) -- "$(DONT_USE)"
+
+$(ECO)/synth/$(TOP).v: $(ECO)/stamps/synth.sha256
+	mkdir -p $(@D)
+	cat $(FUNC_SDC) $(ECO_SDC) > $(@D)/$(TOP).func.sdc
+	FLOW_DONT_USE="$(DONT_USE)" $(SYNTHESIS) $(SYNTH_SCRIPT) $(@D) $(@D)/$(TOP).func.sdc $(ECO_RTL) \
+	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -E "^(cells|registers|area|worst slack) " $(@D)/synth.log
+
 # sign-off from a clean checkout: the layout to GDS and its views, the whole sign-off run, then the
 # project's own checks of what the command does not measure (floorplan and scan targets, reset
 # simulation, scan flush, gated-flop share, power ratios). It ends non-zero while any of them

@@ -109,7 +109,8 @@ The machine's `signoff` command is the sign-off, and the project needs it: only 
 signed off. Synthesis, layout, four-state simulation and equivalence use the installed tools that
 `tools/README.rst` lists with their versions. Also used: OpenROAD (pictures, Python stages),
 Verilator 5, KLayout, Python 3 with pytest and NumPy, ImageMagick (the README picture), and the
-ASAP7 kit under `/opt/orfs/flow/platforms/asap7`.
+ASAP7 kit, which the flow reads as the platform `$FLOW_HOME/platforms/asap7` (the Makefile sets
+`FLOW_HOME` to the installed flow unless the environment gives it).
 
 ## Documents
 
