@@ -3,8 +3,11 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-out=build/reset
+out=${RESET_OUT:-build/reset}
 bench=tests/reset/tfec_reset_tb.sv
+# the RTL and its macro models: the frozen sources, or the patched copy of an ECO
+rtl=${RESET_RTL:-rtl}
+models=${RESET_MODELS:-sim}
 fault=tests/reset/fault_no_reset.diff
 netlist=${RESET_NETLIST:-build/flow/final/tfec_slice.v}
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
@@ -62,14 +65,14 @@ run() {
 }
 
 rtl_files() {
-  printf '%s\n' "$bench" "$1"/*.sv sim/*.sv
+  printf '%s\n' "$bench" "$1"/*.sv "$models"/*.sv
 }
 
 if [ $mode = fault ]; then
   copy=$out/fault
   rm -rf "$copy"
   mkdir -p "$copy"
-  cp -r rtl "$copy/rtl"
+  cp -r "$rtl" "$copy/rtl"
   if ! (cd "$copy" && patch -s -p1 < "$root/$fault") > "$copy/patch.log" 2>&1; then
     echo "fault: NOT RUN, $fault does not apply ($copy/patch.log)"
     exit 1
@@ -86,7 +89,7 @@ fi
 
 failed=0
 
-mapfile -t files < <(rtl_files rtl)
+mapfile -t files < <(rtl_files "$rtl")
 run rtl "$out/rtl" -- "${files[@]}"
 [ $verdict = pass ] || failed=1
 
@@ -144,9 +147,9 @@ EOF
   else
     # the kit's clock gate is used; the project's model stands in only where the kit lacks it
     icg=()
-    grep -q '^module ICGx1_ASAP7_75t_R\b' "$kit"/asap7sc7p5t_SEQ_RVT_*.v || icg=(sim/ICGx1_ASAP7_75t_R.sv)
+    grep -q '^module ICGx1_ASAP7_75t_R\b' "$kit"/asap7sc7p5t_SEQ_RVT_*.v || icg=("$models/ICGx1_ASAP7_75t_R.sv")
     files=("$bench" "$netlist" "$kit"/asap7sc7p5t_*_RVT_*.v "$kit/empty.v" "$out/netlist/cells_vt.v"
-      sim/fakeram7_64x256.sv sim/fakeram7_256x256.sv "${icg[@]}")
+      "$models/fakeram7_64x256.sv" "$models/fakeram7_256x256.sv" "${icg[@]}")
     run netlist "$out/netlist/sim" -nospecify -- "${files[@]}"
     [ $verdict = pass ] || failed=1
   fi
