@@ -39,7 +39,9 @@ python3 scripts/power_cell_models.py --out "$out/cells.sv" \
   --macro-model sim/fakeram7_64x256.sv --macro-model sim/fakeram7_256x256.sv "$out/netlist.v"
 
 # bench with the netlist in place of the RTL; built again only when an input changed
-mapfile -t bench_files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
+# the bench of the design description: the frozen one, or an ECO's patched copy (POWER_DESIGN)
+design=${POWER_DESIGN:-design.json}
+mapfile -t bench_files < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
 sim_files=("${bench_files[@]}" sim/fakeram7_64x256.sv sim/fakeram7_256x256.sv "$out/cells.sv" "$out/netlist.v"
   tests/power/tfec_power_tb.sv)
 # the data-flow optimisation drops the ports of some cells from the dump, and gate names may
