@@ -81,10 +81,12 @@ is in reset within 2 ``core_clk`` edges (1.86 ns) and the ring domain within 2 `
 - Counter shadows: the core reset clears them, so a counter snapshot read while the core domain is
   in reset returns 0.
 - DEG_THRESH (from release 1.2) follows CTRL: the ring reset and core up low clear it, and a write
-  while the ring sees core up low has no effect. The core's copy of it follows the snapshot request
-  toggle: the core reset clears the copy, and while core up is low the copy is held at 0 and the
-  load toggle is ignored. Every ring-side clear happens while the ring sees core up low, so after
-  each case below DEG_THRESH reads 0, the copy is 0 and STATUS bit 4 is low.
+  while the ring sees core up low has no effect. The ring clears the register and the load toggle
+  in the same edge. The core's copy follows the snapshot request toggle: the core reset clears it,
+  and while core up is low it is held at 0 and the load toggle is ignored. Every ring-side clear
+  comes with a core reset, so while the ring clears, the core either holds the copy at 0 or loads
+  the cleared 0. After each case below, DEG_THRESH reads 0 until written, the copy is 0 and STATUS
+  bit 4 is low.
 - Degrade state (from release 1.2): the core reset clears it, and it stays low while core up is low.
 
 Reset handshake
@@ -103,9 +105,14 @@ The core reset reaches CTRL and SNAP through a handshake, so that it acts on the
   ``alarm_lol`` and ``alarm_uncorr`` low) and ignores the snapshot request toggle. The lock state
   and the counters run.
 - The ring sees core up high at most 3 ``ring_clk`` edges after it rises.
-- A write of CTRL or SNAP lands with byte 5 of its packet, 5 ``ring_clk`` cycles after byte 0.
-  When the ring leaves reset, or when ``ring_clk`` starts, it sees core up high by then, so a
-  write in the first packet served takes effect.
+- A write of CTRL, SNAP or DEG_THRESH lands with byte 5 of its packet, 5 ``ring_clk`` cycles after
+  byte 0. When the ring leaves reset, or when ``ring_clk`` starts, it sees core up high by then, so
+  a write in the first packet served takes effect. The acknowledgement falls at the ring edge that
+  clears (e3), the core's synchroniser shows it within 3 core edges after its 930 ps path, and core
+  up is one register after that synchroniser: core up rises by e3 + 5.58 ns and crosses within
+  930 ps more, so the ring's synchroniser takes it at e4 (e3 + 6.4 ns) and shows it from e5. Byte 5
+  of the first packet served is sampled at e6 or later. Both crossings are bounded at 930 ps in
+  the constraints for this reason.
 
 Cases
 -----
@@ -120,18 +127,25 @@ any time after the core domain has left reset.
   the ring domain stays in reset with CTRL and SNAP cleared and the acknowledgement low. The core
   domain leaves reset, sets core up and runs with the port disabled, since CTRL holds 0. When
   ``ring_clk`` starts, the ring domain leaves reset at its second edge, as after ``rst_n`` rises.
+- ``ring_clk`` stops after one or two edges with ``rst_n`` low, before the ring domain has entered
+  reset: its reset synchroniser holds the reset partly taken. The core domain leaves reset with
+  core up low, as in the next case. When ``ring_clk`` starts, the ring domain is in reset at the
+  second edge (the first too after two edges), clears CTRL, SNAP and DEG_THRESH there, and leaves
+  reset after it. A packet whose byte 0 arrives at the first edge is abandoned; the byte sampled
+  at the third edge is the first to pass.
 - ``ring_clk`` stops before ``rst_n`` falls and starts after the core domain has left reset: the
   ring domain takes no reset, and its acknowledgement stays high. The core domain leaves reset
   with core up low and keeps it low while ``ring_clk`` is stopped. When ``ring_clk`` starts, the ring sees core up low at the second edge and clears CTRL and SNAP
   at the third, as its reset would; a snapshot request pending at the stop is dropped. The ring
   node passes bytes from the first edge; its packet state takes no reset, and the packet whose
-  byte 0 is the first byte after the start is served. A read of CTRL, SNAP or STATUS in a packet
-  whose byte 0 arrives at the first or second edge may return the value from before the stop.
+  byte 0 is the first byte after the start is served. A read of CTRL, SNAP, STATUS or DEG_THRESH in
+  a packet whose byte 0 arrives at the first or second edge may return the value from before the
+  stop.
 - ``ring_clk`` runs and only the core domain is reset: this cannot happen. ``rst_n`` is the one
   reset pin, and it is low for at least 4 cycles of each running clock.
 - After ``ring_clk`` starts, in the packet whose byte 0 is sampled at the third edge and in every
-  later one, CTRL, SNAP, DEG_THRESH and the counter snapshots read 0 and STATUS shows the core's
-  state. A port enable written then takes effect as after any reset: the intake opens at the next
+  later one, CTRL, SNAP, DEG_THRESH and the counter snapshots read 0 until they are written, and
+  STATUS shows the core's state. A port enable written then takes effect as after any reset: the intake opens at the next
   predicted block start. A DEG_THRESH write in that packet loads the core's copy as any later
   write does.
 
@@ -306,15 +320,27 @@ outer codewords fail. It is read as STATUS bit 4.
 - A dropped block (one whose last beat was not accepted, section "Intake and drain") leaves the
   state unchanged.
 - The state is low after the core reset and while the port is disabled or core up is low, as
-  ``alarm_uncorr`` is. It is taken for blocks of the drain only while the port is enabled; a
-  disable in the cycle of a word 83's read-back wins. After the port is enabled the state stays low
-  until the next received block's word 83 is read back.
+  ``alarm_uncorr`` is, and a disable in the cycle of a word 83's read-back wins. In every other
+  cycle of a word 83's read-back the state is taken, also for a block of the drain: after the port
+  is enabled again the state stays low until the next word 83 is read back, which may belong to a
+  block received before the disable.
 - DEG_THRESH = 0 turns the indication off: the state stays low at any error rate.
 - STATUS bit 4 shows the state through a two-flop synchroniser, as bits 0 to 3 show theirs.
 
-At the ports, a block's word 83 is read back after the block's last beat arrives and before its
-first beat leaves (``client_sob``). STATUS bit 4 shows the block's state in a read whose byte 1
-arrives at least 3 ``ring_clk`` cycles after that ``client_sob``.
+At the ports:
+
+- A block's word 83 is read back after the block's last beat arrives and before its first beat
+  leaves (``client_sob``). While the port stays enabled, STATUS bit 4 shows the block's state in
+  every read whose byte 1 arrives at least 3 ``ring_clk`` cycles after that ``client_sob`` and
+  before the next block's last beat; a read between the block's last beat and that point may show
+  the state before or after the block.
+- The core sees a CTRL write 3 to 5 ``core_clk`` edges after the ``ring_clk`` edge that sampled its
+  byte 5, as it sees the DEG_THRESH toggle. After a write that disables the port, STATUS bit 4 reads
+  0 in every read whose byte 1 arrives at least 4 ``ring_clk`` cycles after that byte 5; an earlier
+  read may show either value.
+- A port enable and a drained block: an enable whose byte 5 arrives after the block's
+  ``client_sob`` leaves the state low for that block, and one whose byte 5 arrives at least one
+  ``ring_clk`` cycle before the block's last beat has it taken; in between, either.
 
 Threshold copy
 --------------
@@ -326,10 +352,13 @@ Threshold copy
 - Writes to this node are at least 6 ``ring_clk`` cycles (38.4 ns) apart, so the register holds
   each value for at least 8 times the load time and the copy never mixes old and new bits.
 - A block's state uses the copy held in the cycle of its word 83's read-back. A write whose byte 5
-  arrives before the block's last beat arrives is used for that block; a write whose byte 5
-  arrives after the block's ``client_sob`` is not; in between, either copy may be used.
+  arrives at least one ``ring_clk`` cycle (6.4 ns) before the block's last beat is used for that
+  block: the copy is loaded within 4.65 ns, and the two clock trees' insertion differs by less
+  than 0.3 ns. A write whose byte 5 arrives after the block's ``client_sob`` is not used; in
+  between, either copy may be used.
 - While core up is low the copy is held at 0 and the toggle is ignored; its edge reference follows
-  the synchroniser, so that the toggle's clear by the ring is never taken as a write.
+  the synchroniser. A toggle edge that reaches the core after core up rises loads the register,
+  which the ring cleared in the same edge as the toggle, so the copy stays 0.
 
 Ring node
 =========
@@ -415,4 +444,7 @@ Requests that meet
 - A DEG_THRESH write and a block end: the block uses the copy held in the cycle of its word 83's
   read-back, as section "Threshold copy" bounds it at the ports.
 - Port disable and a word 83's read-back in the same core cycle: the degrade state goes low.
+- Port enable and a word 83's read-back in the same core cycle (the first cycle in which the core
+  sees the port enabled): the state is taken. At the ports this is the window of section
+  "Degrade indication".
 - A DEG_THRESH write in the first packet served after a reset: it takes effect, as a CTRL write does.

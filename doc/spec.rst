@@ -530,7 +530,13 @@ unit           does                                                        clock
   930 ps cycle.
 - Clock gates: the copy is clocked at a load and while core up is low, the count at each
   read-back, the state at word 83 and while the port is disabled, the ring register at a write and
-  at a clear. Only the two new synchronisers run ungated.
+  at a clear. Each enable also takes its domain's reset, as every gate does (design review DR-4).
+  Only the two new synchronisers run ungated.
+- Scan: the new flops are scan flops (SDFH) like every other, and their clock gates take
+  ``scan_en`` as test enable. Each joins the chain of its own domain that runs nearest to it (the
+  ring flops chain 15), stitched in locally between two neighbouring flops of that chain, so the
+  chain lengths change and no chain ends on a synchroniser's first stage. The scan-shift
+  simulation flushes every chain of the ECO layout.
 
 Crossings of release 1.2
 ------------------------
@@ -539,8 +545,9 @@ Crossings of release 1.2
 signal                    direction      scheme
 ========================  =============  ============================================================
 DEG_THRESH load toggle    ring to core   toggle, ``tfec_sync2`` in ``u_deg``, edge detected in the core
-DEG_THRESH (16 bits)      ring to core   held data: changes only with the toggle and then holds for at
-                                         least 6 ring cycles; loaded by the synchronised toggle
+DEG_THRESH (16 bits)      ring to core   held data: changes only in the edge that flips the toggle or
+                                         clears both, then holds for at least 6 ring cycles; loaded by
+                                         the synchronised toggle
 degrade state             core to ring   level, ``tfec_sync2`` in ``u_ring``
 ========================  =============  ============================================================
 
@@ -558,5 +565,5 @@ now reads, 2 synchroniser flops in each domain, and in ``u_deg`` 16 for the copy
 count, the state and the toggle's reference), 5 clock gates and about 150 logic gates, with about
 30 buffers for hold and slew: 240 cells added. The ECO's ceiling on cells added is twice that,
 480. Cells removed: about 60 (the read multiplexer cones in ``u_ring`` that the new register and
-status bit change), ceiling 120. Nets rerouted: about 350 (new nets, changed nets and start nets
-in conflict with new cells), ceiling 700. Cells moved: 0.
+status bit change), ceiling 120. Nets rerouted: about 350 (new nets, changed nets, the scan nets
+that the new flops split, and start nets in conflict with new cells), ceiling 700. Cells moved: 0.
