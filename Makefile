@@ -479,6 +479,32 @@ $(ECO)/synth/$(TOP).v: $(ECO)/stamps/synth.sha256
 	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -E "^(cells|registers|area|worst slack) " $(@D)/synth.log
 
+# the project's own checks on the ECO layout, as on the release's: floorplan and scan targets, the
+# four-state reset simulation of the patched RTL and the ECO netlist, scan flush, gated flops and
+# the three power runs with the patched bench
+.PHONY: eco-checks eco-floorplan eco-reset-sim eco-scan-flush eco-gated eco-power
+eco-checks: eco-floorplan eco-reset-sim eco-scan-flush eco-gated
+
+eco-floorplan: $(ECO)/final/$(TOP).def
+	python3 scripts/check_floorplan.py $< --netlist $(ECO)/synth/$(TOP).v
+
+ECO_RESET := RESET_RTL=$(ECO)/src/rtl RESET_MODELS=$(ECO)/src/sim RESET_OUT=$(ECO)/reset \
+  RESET_NETLIST=$(ECO)/final/$(TOP).v
+eco-reset-sim: $(ECO)/final/$(TOP).v
+	$(ECO_RESET) $(RESET_SIM)
+	$(ECO_RESET) $(RESET_SIM) --fault
+
+eco-scan-flush: $(ECO)/final/$(TOP).v
+	mkdir -p $(ECO)/scan
+	python3 scripts/scan_flush.py $< --chains $(SCAN_CHAINS) --out $(ECO)/scan 2>&1 | tee $(ECO)/scan/flush.log
+
+eco-gated: $(ECO)/final/$(TOP).v
+	python3 scripts/gated_flops.py $< 2>&1 | tee $(ECO)/gated.log
+
+eco-power: $(ECO)/final/$(TOP).def
+	POWER_DEF=$< POWER_SPEF=$(ECO)/final/$(TOP).spef POWER_OUT=$(ECO)/power/final POWER_DESIGN=$(ECO)/src/design.json \
+	  POWER_LAYOUT_TOOL="$(LAYOUT)" scripts/power_runs.sh
+
 # sign-off from a clean checkout: the layout to GDS and its views, the whole sign-off run, then the
 # project's own checks of what the command does not measure (floorplan and scan targets, reset
 # simulation, scan flush, gated-flop share, power ratios). It ends non-zero while any of them

@@ -93,7 +93,7 @@ to_ns = "power_to_ns"
 # the ECO starts from the routed release 1.1 database and keeps its ports, pins, pin order, outline
 # and placement: no start cell moves or is removed but the ones that the change list removes
 [frozen]
-start = "build/flow/final/tfec_slice.odb"
+start = "build/flow/final/tfec_slice.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
 # the ECO's own goals: the ceilings are twice the estimate made before the first run
