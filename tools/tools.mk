@@ -4,3 +4,4 @@ SYNTH_SCRIPT := tools/synth.tcl
 LAYOUT := laypnr -exit
 EQUIVALENCE := python3 tools/equiv.py
 RESET_SIM := bash tools/reset_sim.sh
+ECO_PROVE := python3 tools/eco_prove.py
