@@ -479,6 +479,29 @@ $(ECO)/synth/$(TOP).v: $(ECO)/stamps/synth.sha256
 	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -E "^(cells|registers|area|worst slack) " $(@D)/synth.log
 
+# the change: from the release layout's netlist, its synthesis and the resynthesis, the cells to add
+# and remove and the pins to reconnect in the units that the patch touches (u_ring, u_deg and the
+# top); every other unit stays as routed. The patched layout netlist is then proved equal to the
+# resynthesis.
+ECO_SCOPE := u_ring,u_deg,top
+.PHONY: eco-derive eco-prove
+eco-derive: $(ECO)/derive/change.json
+
+$(ECO)/stamps/derive.sha256: $(ECO)/synth/$(TOP).v $(BUILD)/final/$(TOP).odb FORCE
+	@$(HASH) $@ eco/derive.py eco/netlist.py $(BUILD)/final/$(TOP).v $(BUILD)/synth/$(TOP).v $(ECO)/synth/$(TOP).v -- $(ECO_SCOPE)
+
+$(ECO)/derive/change.json: $(ECO)/stamps/derive.sha256
+	mkdir -p $(@D)
+	python3 eco/derive.py --layout $(BUILD)/final/$(TOP).v --synth-release $(BUILD)/synth/$(TOP).v \
+	  --synth-new $(ECO)/synth/$(TOP).v --liberty-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM --scope $(ECO_SCOPE) \
+	  -o $@.new --netlist-out $(@D)/eco.v --report $(@D)/derive.rpt > $(@D)/derive.log 2>&1 || { tail -20 $(@D)/derive.log; exit 1; }
+	@mv $@.new $@
+	@grep -E "^cells (added|removed)|^reconnections" $(@D)/derive.rpt
+
+eco-prove: $(ECO)/derive/change.json
+	$(ECO_PROVE) --golden $(ECO)/synth/$(TOP).v --candidate $(ECO)/derive/eco.v --out $(ECO)/derive/eq \
+	  --threads $(THREADS) --wall 1800
+
 # the project's own checks on the ECO layout, as on the release's: floorplan and scan targets, the
 # four-state reset simulation of the patched RTL and the ECO netlist, scan flush, gated flops and
 # the three power runs with the patched bench
