@@ -502,6 +502,15 @@ eco-prove: $(ECO)/derive/change.json
 	$(ECO_PROVE) --golden $(ECO)/synth/$(TOP).v --candidate $(ECO)/derive/eco.v --out $(ECO)/derive/eq \
 	  --threads $(THREADS) --wall 1800
 
+# the bad input: the DEG_THRESH register's clock gate enabled by the release's clear term alone, the
+# match that random patterns made before the derivation settled matches on all patterns
+ECO_BAD_PIN := u_ring.u_cg_deg.u_icg/ENA=u_ring._328_
+.PHONY: eco-prove-bad
+eco-prove-bad: $(ECO)/derive/change.json
+	@if $(ECO_PROVE) --golden $(ECO)/synth/$(TOP).v --candidate $(ECO)/derive/eco.v --out $(ECO)/derive/eq_bad \
+	  --threads $(THREADS) --wall 1800 --rewire '$(ECO_BAD_PIN)'; then echo "eco-prove-bad: the rewired netlist passed"; exit 1; fi
+	@echo "eco-prove-bad: the rewired netlist fails the proof, as it must"
+
 # the project's own checks on the ECO layout, as on the release's: floorplan and scan targets, the
 # four-state reset simulation of the patched RTL and the ECO netlist, scan flush, gated flops and
 # the three power runs with the patched bench
