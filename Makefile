@@ -537,12 +537,17 @@ eco-power: $(ECO)/final/$(TOP).def
 	POWER_DEF=$< POWER_SPEF=$(ECO)/final/$(TOP).spef POWER_OUT=$(ECO)/power/final POWER_DESIGN=$(ECO)/src/design.json \
 	  POWER_LAYOUT_TOOL="$(LAYOUT)" scripts/power_runs.sh
 
-# sign-off from a clean checkout: the layout to GDS and its views, the whole sign-off run, then the
-# project's own checks of what the command does not measure (floorplan and scan targets, reset
-# simulation, scan flush, gated-flop share, power ratios). It ends non-zero while any of them
-# fails; the clean-line power ratio fails today and stands in signoff/pending.
-.PHONY: signoff
-signoff: all layout views clocks
+# sign-off from a clean checkout: release 1.1's layout to GDS and its views, its whole sign-off run
+# and the project's own checks of what the command does not measure (floorplan and scan targets,
+# reset simulation, scan flush, gated-flop share, power ratios); then the release 1.2 ECO on that
+# database, its sign-off run and the same checks on the ECO layout. The ECO runs whatever the
+# release's checks gave, and the target ends non-zero while any check fails; the clean-line power
+# ratio fails today in both and stands in signoff/pending.
+.PHONY: signoff signoff-base signoff-eco
+signoff:
+	@status=0; $(MAKE) signoff-base || status=1; $(MAKE) signoff-eco || status=1; exit $$status
+
+signoff-base: all layout views clocks
 	signoff run signoff/$(TOP).toml
 	python3 scripts/check_floorplan.py $(BUILD)/place/place.def
 	$(MAKE) reset-sim
@@ -550,3 +555,8 @@ signoff: all layout views clocks
 	$(MAKE) scan-flush SCAN_NETLIST=$(BUILD)/final/$(TOP).v 2>&1 | tee build/scan/flush.log
 	$(MAKE) gated GATED_NETLIST=$(BUILD)/final/$(TOP).v 2>&1 | tee build/gated.log
 	$(MAKE) power POWER_DEF=$(BUILD)/final/$(TOP).def POWER_SPEF=$(BUILD)/final/$(TOP).spef
+
+signoff-eco: eco-prove eco-prove-bad eco-layout
+	signoff run signoff/$(TOP)_eco.toml
+	$(MAKE) eco-checks
+	$(MAKE) eco-power
