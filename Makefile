@@ -423,6 +423,13 @@ equivalence: $(BUILD)/synth/$(TOP).v $(BUILD)/final/$(TOP).odb
 	$(EQUIVALENCE) --synth $(BUILD)/synth/$(TOP).v --stages $(BUILD)/synth/stages \
 	  --routed $(BUILD)/final/$(TOP).v --out build/eq --threads $(THREADS)
 
+# sign-off's surviving mutants against the RTL on a scope of the slice (tests/mutants): x resolution,
+# the deinterleaver survivor (must be equivalent) and a mutant that the bench catches (must not be)
+MUTANT_PROOF_BUDGET ?= 1800
+.PHONY: mutant-proofs
+mutant-proofs:
+	$(MUTANT_PROOFS) --out build/mutant_proofs --threads $(THREADS) --budget $(MUTANT_PROOF_BUDGET)
+
 # control outputs known after reset in a four-state simulation of the RTL and the routed netlist;
 # the second call runs the RTL with a reset taken out and must see it fail
 .PHONY: reset-sim

@@ -337,7 +337,9 @@ Surviving mutants
 =================
 
 Sign-off's mutant check, default draw: 29 of 30 caught over all modules and 18 of 20 in control
-logic. Each survivor of the first draw got a better test where a port can show it.
+logic. Each survivor of the first draw got a better test where a port can show it. The answers
+on ``chunk_take`` and ``v3`` come from the RTL of release 1.1, commit 801ef89 ("Trochus-FEC slice:
+layout runs", section "Surviving mutants of release 1.1").
 
 .. list-table::
    :header-rows: 1
@@ -354,10 +356,22 @@ logic. Each survivor of the first draw got a better test where a port can show i
      - caught: ``ring_out`` checked low through the second ``ring_clk`` edge after ``rst_n`` rises
    * - all
      - ``u_dintl`` ``chunk_take`` stuck at 1 in ``chunk_take & ib_first``
-     - no port shows it: ``ib_first`` comes only with ``ib_valid`` and never with ``ib_abort``, so the term equals ``ib_first``
+     - proved equal: ``make mutant-proofs`` (eqcheck 0.14.0, mode reset, 4 threads) on
+       ``u_ibuf`` and ``u_dintl`` joined as in the slice, every other input free, every output of
+       both compared: EQUIVALENT, exit 0, 6,057 points, 184 s. The same job on a mutant that bench
+       run records catches (the restart term of ``wr_rem_next`` stuck at 1): NOT-EQUIVALENT, exit
+       1, 6 s. Assumed: one ``core_clk`` tick of reset before the run, ``scan_en`` and
+       ``scan_mode`` at 0, the SRAMs compared at their pins, x of elaboration as 0 (x as 1 proved
+       equal, 2 s). The whole slice ends undecided (exit 2, 900 s budget spent)
    * - control
      - ``u_ichien`` ``v3`` reset value inverted
-     - no port shows it: a record in the first cycle after reset finds every inner-buffer slot free and is released at once
+     - caught at the ports of ``u_ichien``: unit bench ``tests/unit/run_ichien_reset.sh``
+       (66 s). A reset of 1 to 4 cycles in the last cycles of a search releases the dropped
+       word's record: 8 of 288 resets fail on the mutant, none on the RTL. At the slice's ports
+       it is judged invisible, not proved: every inner-buffer slot is free after the reset, so
+       the record is freed at once. On ``u_ichien`` and ``u_ibuf`` with free inputs eqcheck finds
+       a difference at ``ib_flag_valid`` (exit 1, 481 s); free inputs can take a slot to pending
+       within two cycles of a reset, the slice's front end cannot
    * - control
      - ``u_ibuf`` ``wstart0`` stuck at 1
      - no port shows it: it re-marks word 83's slot, already being written, with the same values; an internal assertion sees it, and sign-off drops assertions

@@ -982,6 +982,40 @@ release run, a second clean clone passed in 1,373 s (22.9 minutes), 2.9 minutes 
 
 Unchecked. The clean-line power target is not met; the slice is not signed off at that target.
 
+Surviving mutants of release 1.1
+--------------------------------
+
+Purpose. Answer the two survivors of sign-off's mutant check on the RTL of release 1.1 (commit
+801ef89) with a proof or a killing test (design review, "Surviving mutants"). Patches in
+``tests/mutants``; builds in ``build/mutant_proofs`` and ``build/ichien_reset`` of a clone of
+68a5dd9.
+
+Command. ``make mutant-proofs THREADS=4``: eqcheck 0.14.0, mode reset, one tick of ``rst`` before
+the run, ``scan_en`` and ``scan_mode`` at 0, ``budget_wall_s`` 1,800, on the scope of ``u_ibuf``
+and ``u_dintl`` joined as in the slice (25,575 Yosys cells, 7 SRAMs compared at their pins).
+
+Result (211 s in all).
+
+- x resolution, the design with x as 0 against x as 1, registers paired: EQUIVALENT, exit 0, 2 s.
+- ``u_dintl`` ``chunk_take`` stuck at 1 in ``chunk_take & ib_first``: EQUIVALENT, exit 0, 6,057
+  points (193 outputs, 1,867 macro pins), 184 s.
+- Bad input: the restart term of ``wr_rem_next`` stuck at 1, which bench run records catches:
+  NOT-EQUIVALENT, exit 1, 6 s; first difference at a write-data pin of ``u_dintl``'s first SRAM,
+  frame 88.
+
+``u_ichien`` ``v3`` reset value inverted: ``bash tests/unit/run_ichien_reset.sh``, 66 s. The RTL
+passes 288 resets of 1 to 8 cycles from 8 cycles before to 8 cycles after a search's last cycle;
+the mutant fails 8, each a reset of 1 to 4 cycles that releases the dropped word's record.
+
+Attempts that did not prove. The whole slice with ``chunk_take`` stuck at 1 (332,069 Yosys cells,
+reset 4 ticks of ``rst_n``, 900 s budget): INCONCLUSIVE, exit 2, after 828 s. The scope of
+``u_ichien`` and ``u_ibuf`` with ``v3`` inverted (``tools/mutant_proofs.py --proofs
+ichien_v3_reset``, 1,800 s budget, ``build/mutant_proofs_ichien``): NOT-EQUIVALENT, exit 1,
+481 s, at ``ib_flag_valid`` in frame 8; its free inputs can take a slot to pending within two
+cycles of a reset, which the slice's front end cannot.
+
+Unchecked. No proof covers ``v3`` at the slice's ports.
+
 Figures not recorded
 ====================
 
