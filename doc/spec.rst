@@ -520,6 +520,9 @@ unit           does                                                        clock
                synchroniser, read of 0x04
 =============  ==========================================================  ===========================
 
+- ``u_ring`` also drops a write whose packet is cut by a frame bit where byte 5 was due. Release
+  1.1 wrote CTRL or SNAP there with the new packet's byte 0 as data, against the interface
+  ("Packet": a frame bit inside a packet abandons it); the bench of release 1.2 found it.
 - ``u_deg`` (``tfec_degrade``) is instantiated in the top. It takes the inner buffer's read-back
   event (``ib_stat_valid``, ``ib_stat_flag``, ``ib_stat_cnt``) and the word number of that
   read-back (``ib_flag_word``), which the release already registers once a word, and the core's

@@ -172,7 +172,17 @@
    // ---------------------------------------------------------------------------
    // a 6-byte packet: byte 0 with the frame bit (done, write, hop count), byte 1 the address,
    // bytes 2 to 5 the data, msb first. the node that receives it with done = 0 and hop count 0
-@@ -131,7 +142,8 @@
+@@ -120,7 +131,8 @@
+   assign done_new   = done_sync ^ done_seen;
+   assign take_addr  = serve & (pos == 3'd1);
+   assign take_wdata = serve & write & (pos >= 3'd2) & (pos <= 3'd4);
+-  assign do_write   = serve & write & (pos == 3'd5);
++  // a frame bit where byte 5 was due starts a new packet, and the cut write does nothing
++  assign do_write   = serve & write & (pos == 3'd5) & ~byte0;
+   assign wvalue     = {wdata, ring_in_data};
+ 
+   // Read value at byte 1's arrival. A counter snapshot is read only while no
+@@ -131,7 +143,8 @@
        A_ID:     rd_value = ID_VALUE;
        A_CTRL:   rd_value = {31'd0, port_en_q};
        A_SNAP:   rd_value = {30'd0, done_seen, snap_busy};
@@ -182,7 +192,7 @@
        8'h10:    rd_value = snap_busy ? 32'd0 : rg_shadow[31:0];
        8'h11:    rd_value = snap_busy ? 32'd0 : rg_shadow[63:32];
        8'h12:    rd_value = snap_busy ? 32'd0 : rg_shadow[95:64];
-@@ -197,6 +209,30 @@
+@@ -197,6 +210,30 @@
      end
    end
  
