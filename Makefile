@@ -341,21 +341,66 @@ scan-flush:
 	python3 scripts/scan_flush.py $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --out build/scan
 
 # the test command (continuous integration): model tests and the scan-flush test, unit benches,
-# the sign-off function checks on the RTL and its bench, then placement and the early sign-off checks
-.PHONY: ci ci-tests ci-units ci-function ci-early ci-floorplan ci-reset ci-equivalence
-ci: ci-tests ci-units ci-function ci-early ci-floorplan ci-reset ci-equivalence
+# the sign-off function checks on the RTL and its bench, then placement and the early sign-off checks.
+# Two lanes on the 15 cores: the function checks on 11 (their three bench builds of 4 threads and the
+# mutants' proofs start at once), the other stages on 4, one after another in the order of CI_AFTER
+# (early and equivalence side by side) on CI_THREADS threads each. A stage's output stands in
+# build/ci/log/STAGE.log and is printed when it ends; a failure stops the stages that run.
+# A new stage: a target ci-NAME, NAME in CI_STAGES, and NAME:STAGE in CI_AFTER to run it after STAGE.
+.PHONY: ci ci-tests ci-eco ci-units ci-function ci-flow ci-early ci-floorplan ci-reset ci-equivalence
+CI_LOG := build/ci/log
+CI_STAGES := tests eco units function flow early equivalence floorplan reset
+CI_AFTER := eco:tests units:eco flow:units early:flow equivalence:flow floorplan:early floorplan:equivalence reset:floorplan
+CI_FUNCTION_CORES := 11
+CI_THREADS := 2
+# the stages on the placed design take it as the flow stage built it
+CI_PLACED := early equivalence floorplan reset
+ci:
+	@rm -rf $(CI_LOG)
+	@mkdir -p $(CI_LOG)
+	@$(MAKE) --no-print-directory -j $(words $(CI_STAGES)) --output-sync=target $(CI_STAGES:%=$(CI_LOG)/%.pass) || true
+	@cat $(CI_LOG)/times 2>/dev/null || true
+	@count() { for stage in $(CI_STAGES); do [ -e $(CI_LOG)/$$stage.$$1 ] && echo -n " $$stage"; done; true; }; \
+	  pass=$$(count pass | wc -w); fail=$$(count fail | wc -w); stop=$$(count stop); \
+	  missed=$$(for stage in $(CI_STAGES); do [ -n "$$(ls $(CI_LOG)/$$stage.{pass,fail,stop} 2> /dev/null)" ] || echo -n " $$stage"; done); \
+	  echo "ci: $$pass passed, $$fail failed$${stop:+, stopped:$$stop}$${missed:+, not run:$$missed}"; \
+	  [ $$pass = $(words $(CI_STAGES)) ]
+
+$(foreach pair,$(CI_AFTER),$(eval $(CI_LOG)/$(word 1,$(subst :, ,$(pair))).pass: | $(CI_LOG)/$(word 2,$(subst :, ,$(pair))).pass))
+
+# each stage in a process group of its own, so that a failed stage stops the others at once
+$(CI_LOG)/%.pass:
+	@start=$$(date +%s); \
+	setsid $(MAKE) --no-print-directory $(if $(filter $*,$(CI_PLACED)),-o $(BUILD)/place/place.def) THREADS=$(CI_THREADS) ci-$* \
+	  > $(CI_LOG)/$*.log 2>&1 & echo $$! > $(CI_LOG)/$*.pid; \
+	wait $$! && verdict=pass || verdict=fail; rm $(CI_LOG)/$*.pid; \
+	[ $$verdict = pass ] || [ ! -e $(CI_LOG)/stopped ] || verdict=stop; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "== ci-$*: $$verdict after $$seconds s ($(CI_LOG)/$*.log)"; cat $(CI_LOG)/$*.log; \
+	printf "ci: %-12s %-4s after %4d s, from %s to %s\n" $* $$verdict $$seconds $$(date -d @$$start +%T) $$(date +%T) >> $(CI_LOG)/times; \
+	touch $(CI_LOG)/$*.$$verdict; \
+	if [ $$verdict = fail ]; then touch $(CI_LOG)/stopped; \
+	  for group in $$(cat $(CI_LOG)/*.pid 2>/dev/null); do kill -TERM -- -$$group 2> /dev/null || true; done; fi; \
+	[ $$verdict = pass ]
 
 ci-tests:
-	python3 -m pytest -q tests/test_model.py tests/scan tests/test_power_causes.py
+	python3 -m pytest -q tests/test_model.py tests/scan tests/test_power_causes.py tests/test_eco_derive.py
+
+# release 1.2: the ECO's patched copy, its design description and its bench
+ci-eco:
+	$(MAKE) eco-src
+	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench --out build/ci/eco -j 4
 
 ci-units:
 	for bench in tests/unit/run_*.sh; do echo "== $$bench"; bash $$bench > build/unit_$$(basename $$bench .sh).log 2>&1 || { tail -30 build/unit_$$(basename $$bench .sh).log; exit 1; }; tail -1 build/unit_$$(basename $$bench .sh).log; done
 
 ci-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/ci/function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/ci/function -j $(CI_FUNCTION_CORES)
+
+ci-flow: $(BUILD)/place/place.def
 
 ci-early: $(BUILD)/place/place.def
-	signoff run signoff/$(TOP).toml --early $< --out build/ci/early
+	signoff run signoff/$(TOP).toml --early $< --out build/ci/early -j $(THREADS)
 
 # the placed design and the flow's settings against the floorplan and scan targets; the tests edit
 # copies of the DEF and a stage script and must see the check fail
