@@ -389,6 +389,7 @@ ci-tests:
 # release 1.2: the ECO's patched copy, its design description and its bench
 ci-eco:
 	$(MAKE) eco-src
+	cd $(ECO)/src && python3 -m pytest -q tests/test_model.py
 	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench --out build/ci/eco -j 4
 
 ci-units:
@@ -500,7 +501,7 @@ results: all layout views clocks
 # and sign-off configuration read.
 ECO := build/eco
 ECO_PATCHES := eco/rtl.patch eco/constraints.patch $(wildcard eco/model.patch eco/bench.patch)
-ECO_COPY := rtl constraints tb sim model tests/power design.json
+ECO_COPY := rtl constraints tb sim model tests/power tests/test_model.py tests/conftest.py design.json
 ECO_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO)/src/design.json'))['files']))")
 ECO_SDC := $(ECO)/src/constraints/tfec_slice.eco.sdc
 

@@ -64,7 +64,8 @@ is in reset within 2 ``core_clk`` edges (1.86 ns) and the ring domain within 2 `
 12.8 ns later. In these windows one domain runs while the other is in reset.
 
 - The synchronisers between the domains take no reset: port enable, snapshot request toggle,
-  snapshot done toggle, the four status bits, core up and the ring's acknowledgement. Each passes
+  snapshot done toggle, the status bits (five from release 1.2), the DEG_THRESH load toggle (from
+  release 1.2), core up and the ring's acknowledgement. Each passes
   its source's level while either domain is in reset.
 - Port enable: the ring reset clears CTRL, and the core sees the port disabled 2 ``core_clk``
   edges later. While the ring domain is in reset, the core domain runs with the port disabled:
@@ -140,7 +141,8 @@ any time after the core domain has left reset.
   node passes bytes from the first edge; its packet state takes no reset, and the packet whose
   byte 0 is the first byte after the start is served. A read of CTRL, SNAP, STATUS or DEG_THRESH in
   a packet whose byte 0 arrives at the first or second edge may return the value from before the
-  stop.
+  stop. A write in such a packet takes effect, since its byte 5 comes at the sixth edge or later,
+  when the ring sees core up high again, as section "Reset handshake" derives.
 - ``ring_clk`` runs and only the core domain is reset: this cannot happen. ``rst_n`` is the one
   reset pin, and it is low for at least 4 cycles of each running clock.
 - After ``ring_clk`` starts, in the packet whose byte 0 is sampled at the third edge and in every
@@ -338,9 +340,11 @@ At the ports:
   byte 5, as it sees the DEG_THRESH toggle. After a write that disables the port, STATUS bit 4 reads
   0 in every read whose byte 1 arrives at least 4 ``ring_clk`` cycles after that byte 5; an earlier
   read may show either value.
-- A port enable and a drained block: an enable whose byte 5 arrives after the block's
-  ``client_sob`` leaves the state low for that block, and one whose byte 5 arrives at least one
-  ``ring_clk`` cycle before the block's last beat has it taken; in between, either.
+- A port enable and a drained block (its last beat came before the disable, so the enable comes
+  after it): an enable whose byte 5 arrives after the block's ``client_sob`` leaves the state low
+  for that block; an earlier one may or may not have the block's state taken.
+- A lock loss without a disable leaves the state as the last received block set it, however long
+  the line stays down, as ``alarm_uncorr`` holds.
 
 Threshold copy
 --------------

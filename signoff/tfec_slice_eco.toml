@@ -113,3 +113,32 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 700
+
+# faults on the release 1.2 logic, each built into the patched copy; the bench run named must fail
+[[fault]]
+patch = "eco/faults/deg_compare_ge.diff"
+fails = "bench:run/test=limits"
+
+[[fault]]
+patch = "eco/faults/deg_count_adds.diff"
+fails = "bench:run/test=gaps"
+
+[[fault]]
+patch = "eco/faults/deg_copy_kept.diff"
+fails = "bench:run/test=reset"
+
+[[fault]]
+patch = "eco/faults/deg_flag_weight.diff"
+fails = "bench:run/test=limits"
+
+[[fault]]
+patch = "eco/faults/deg_port_kept.diff"
+fails = "bench:run/test=alarm"
+
+[[fault]]
+patch = "eco/faults/deg_word83_left.diff"
+fails = "bench:run/test=erasures"
+
+[[fault]]
+patch = "eco/faults/deg_ring_kept.diff"
+fails = "bench:run/test=reset"
