@@ -564,6 +564,30 @@ eco-prove-bad: $(ECO)/derive/change.json
 	  --threads $(THREADS) --wall 1800 --rewire '$(ECO_BAD_PIN)'; then echo "eco-prove-bad: the rewired netlist passed"; exit 1; fi
 	@echo "eco-prove-bad: the rewired netlist fails the proof, as it must"
 
+# the physical ECO on the release database (eco/eco.mk): edit, place, scan, route, timing, final and
+# GDS, each stage saved, then the hand-off views of the ECO layout as the release's are made
+ECO_CHANGE := $(ECO)/derive/change.json
+include eco/eco.mk
+
+.PHONY: eco-layout eco-views
+eco-layout: $(ECO)/derive/change.json
+	$(MAKE) eco eco-views
+
+ECO_VIEWS := $(ECO)/views
+eco-views: $(ECO_VIEWS)/$(TOP)_SS.lib $(ECO_VIEWS)/$(TOP)_FF.lib $(ECO_VIEWS)/$(TOP).spef $(ECO_VIEWS)/$(TOP).gds
+
+$(ECO_VIEWS)/$(TOP).nodrive.sdc: $(FUNC_SDC) $(ECO_SDC)
+	@mkdir -p $(@D)
+	cat $^ | grep -v "^set_driving_cell" > $@
+
+$(ECO_VIEWS)/$(TOP)_%.lib: $(ECO)/final/$(TOP).def $(ECO_VIEWS)/$(TOP).nodrive.sdc flow/views.tcl
+	FLOW_IN=$(ECO)/final/$(TOP).odb FLOW_SPEF=$(ECO)/final/$(TOP)_$*.spef FLOW_CORNER=$* FLOW_SDC=$(ECO_VIEWS)/$(TOP).nodrive.sdc \
+	  FLOW_OUT=$(@D) $(LAYOUT) flow/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -20 $(@D)/views_$*.log; exit 1; }
+
+$(ECO_VIEWS)/$(TOP).spef $(ECO_VIEWS)/$(TOP).gds: $(ECO_VIEWS)/$(TOP).%: $(ECO)/final/$(TOP).%
+	@mkdir -p $(@D)
+	cp $< $@
+
 # the project's own checks on the ECO layout, as on the release's: floorplan and scan targets, the
 # four-state reset simulation of the patched RTL and the ECO netlist, scan flush, gated flops and
 # the three power runs with the patched bench

@@ -333,6 +333,110 @@ of release 1.0 only.
      - routed power
      - shown
 
+Release 1.2 review
+==================
+
+The degrade indication of release 1.2 ("Trochus-FEC slice: interface", sections "Degrade
+indication" and "Reset"; specification, section "Release 1.2: degrade indication") was reviewed
+twice: DR-15 to DR-18 from the plan, and EC-1 to EC-9 by a reviewer who saw only the requirements
+and those two documents. EC-10 was found by the ECO bench. The bench runs named are those of the ECO bench, the locked bench with
+``eco/bench.patch``; each fault is a ``[[fault]]`` of the ECO's sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 6 27 29 6
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - state
+   * - DR-15
+     - DEG_THRESH written twice to 10 (toggle back at 0), then ``rst_n`` with both clocks running: the ring reset clears the register, nothing toggles, and a core copy that kept 10 sets STATUS bit 4 on a block of 20 corrected bits while DEG_THRESH reads 0. The same after ``ring_clk`` stops and restarts.
+     - high
+     - The copy is handled as the snapshot request toggle: cleared by the core reset, held at 0 with the toggle ignored and its reference following the synchroniser while core up is low.
+     - run ``reset``: the three reset cases with DEG_THRESH written twice to 10 before each, then DEG_THRESH reads 0, a block of 191 errors leaves bit 4 low, and a write in the first packet after the reset takes effect; fault ``deg_copy_kept`` fails it. Four-state reset simulation of the patched RTL and the ECO netlist.
+     - shown
+   * - DR-16
+     - The frozen constraints bound only the release's crossings: DEG_THRESH's 16 bits, the load toggle and the degrade state into STATUS are timed as synchronous and fail setup, and nothing bounds the data against the toggle.
+     - high
+     - An ECO constraint file, read after each mode's own, bounds the three crossings at one core cycle with their reasons; three ``[[crossing]]`` entries (two synchronisers, qualified data).
+     - ECO sign-off checks ``crossings``, ``exceptions``, ``constrained`` and ``sdc``
+     - see the ECO sign-off run
+   * - DR-17
+     - DEG_THRESH 100, block N read back to word 39 with 2 corrected bits a word (count 80), port disabled and N dropped; block M with 30 corrected bits then reads 110 and sets the state. A partial count can also wrap past 1023.
+     - medium
+     - The count loads at each block's word 0.
+     - runs ``gaps`` (a lock loss part-way through a block with errors, then a clean block: low) and ``alarm`` (a drop by port disable part-way, then a clean block: low); fault ``deg_count_adds`` fails both
+     - shown
+   * - DR-18
+     - A new cell in a free site whose pins conflict with a start net's wires: the net is not rerouted and DRC reports a short.
+     - low
+     - The route stage takes the wires off every start net that crosses a new cell's pins or body and routes them again; they count in ``nets_rerouted``.
+     - ECO route stage (nets in the way found geometrically); ECO sign-off checks ``drc``, ``routing`` and goal ``nets_rerouted``
+     - see the ECO sign-off run
+   * - EC-1
+     - A block drains after a disable and a new enable reaches the core before its word 83 is read back: "taken for blocks of the drain only while the port is enabled" and "low after an enable until the next received block's word 83" give different outcomes.
+     - high
+     - One rule: the state is taken at every word 83 read back while the port is enabled, also for a block of the drain; at the ports, an enable after the block's ``client_sob`` leaves it low and an earlier one may or may not have it taken.
+     - interface, section "Degrade indication"; the bench treats the window as free (the ports cannot place the enable inside it)
+     - shown
+   * - EC-2
+     - A write whose byte 5 arrives just before a block's last beat, with a metastable first stage, loads the copy 4 core cycles later; the documents did not show that word 83 is read back later than that.
+     - medium
+     - The window's lower edge is one ``ring_clk`` cycle (6.4 ns) before the last beat: the copy is loaded within 4.65 ns and the two trees' insertion differs by less than 0.3 ns.
+     - run ``erasures``: byte 5 14 to 21 core cycles before the last beat uses the new value; after the last beat either; after ``client_sob`` the old
+     - shown
+   * - EC-3
+     - A STATUS read right after a disabling CTRL write may show bit 4 either way; the documents gave no bound, and no rule for an enable meeting word 83.
+     - medium
+     - The interface bounds it at the ports: bit 4 reads 0 from byte 1 at least 4 ``ring_clk`` cycles after the disabling byte 5; an enable in the cycle of word 83's read-back takes the state.
+     - run ``alarm``: bit 4 low while the port is disabled and after the re-enable until the next block ends
+     - shown
+   * - EC-4
+     - ``ring_clk`` stops one or two edges after ``rst_n`` falls: on restart the ring takes a reset of one cycle at the second edge and abandons a packet started at the first, which the documented case 3 served.
+     - medium
+     - The case is described in the interface, section "Cases".
+     - the interface; not in the bench (the locked reset run stops the clock after the ring has entered reset, and before ``rst_n`` falls)
+     - documented
+   * - EC-5
+     - After a restart of ``ring_clk`` that took no reset, a read of DEG_THRESH at the first or second edge returns the value before the stop, which the documents did not list.
+     - medium
+     - DEG_THRESH joins the reads that may return the old value; registers read 0 after a restart until they are written.
+     - run ``reset``, case ``ring_clk`` stopped before ``rst_n`` falls: DEG_THRESH reads 0 from the third edge, a first-packet write reads back
+     - shown
+   * - EC-6
+     - The specification did not say how the 57 new flops are scanned, which chains they join or how the chain rule holds for the two new synchronisers.
+     - medium
+     - New flops are scan flops stitched into the nearest chain of their domain (ring flops on chain 15); no chain ends on a first stage; the scan flush covers every chain.
+     - ECO scan stage; ``make eco-scan-flush`` and ``make eco-floorplan`` on the ECO layout
+     - see the ECO own checks
+   * - EC-7
+     - The documents gave the new clock-gate enables without the reset term that DR-4 requires, so bit 4 could clear one cycle after bits 0 to 3.
+     - low
+     - Each new gate's enable takes its domain's reset, as the RTL had it; the specification now says so.
+     - four-state reset simulation of the patched RTL and the ECO netlist
+     - shown
+   * - EC-8
+     - "The toggle's clear is never taken as a write" is false: a clear that reaches the core after core up rises is taken as a load, of the cleared 0; the data also changes without a toggle edge at a clear.
+     - low
+     - The interface and the crossing table state the actual guarantee.
+     - run ``reset`` (copy 0 after each case)
+     - shown
+   * - EC-9
+     - The first-packet write after a ``ring_clk`` restart rests on an underived margin of 0.82 ns.
+     - low
+     - The interface derives it (core up one register after the acknowledgement's synchroniser, both crossings bounded at 930 ps).
+     - run ``reset``: a write in the first packet after each reset case takes effect
+     - shown
+   * - EC-10
+     - A write packet cut by a frame bit where byte 5 was due took effect with the new packet's byte 0 as data (CTRL and SNAP in release 1.1, DEG_THRESH in the first build of 1.2), against the interface ("Packet").
+     - medium
+     - The ring node drops the cut write (``do_write`` needs no frame bit at byte 5).
+     - run ``ring``: an abandoned DEG_THRESH write leaves the register unchanged
+     - shown
+
 Surviving mutants
 =================
 
@@ -356,7 +460,7 @@ layout runs", section "Surviving mutants of release 1.1").
      - caught: ``ring_out`` checked low through the second ``ring_clk`` edge after ``rst_n`` rises
    * - all
      - ``u_dintl`` ``chunk_take`` stuck at 1 in ``chunk_take & ib_first``
-     - proved equal: ``make mutant-proofs`` (eqcheck 0.14.0, mode reset, 4 threads) on
+     - proved equal: ``make mutant-proofs`` (the equivalence checker, mode reset, 4 threads) on
        ``u_ibuf`` and ``u_dintl`` joined as in the slice, every other input free, every output of
        both compared: EQUIVALENT, exit 0, 6,057 points, 184 s. The same job on a mutant that bench
        run records catches (the restart term of ``wr_rem_next`` stuck at 1): NOT-EQUIVALENT, exit
@@ -369,7 +473,7 @@ layout runs", section "Surviving mutants of release 1.1").
        (66 s). A reset of 1 to 4 cycles in the last cycles of a search releases the dropped
        word's record: 8 of 288 resets fail on the mutant, none on the RTL. At the slice's ports
        it is judged invisible, not proved: every inner-buffer slot is free after the reset, so
-       the record is freed at once. On ``u_ichien`` and ``u_ibuf`` with free inputs eqcheck finds
+       the record is freed at once. On ``u_ichien`` and ``u_ibuf`` with free inputs the equivalence checker finds
        a difference at ``ib_flag_valid`` (exit 1, 481 s); free inputs can take a slot to pending
        within two cycles of a reset, the slice's front end cannot
    * - control

@@ -990,7 +990,7 @@ Purpose. Answer the two survivors of sign-off's mutant check on the RTL of relea
 ``tests/mutants``; builds in ``build/mutant_proofs`` and ``build/ichien_reset`` of a clone of
 68a5dd9.
 
-Command. ``make mutant-proofs THREADS=4``: eqcheck 0.14.0, mode reset, one tick of ``rst`` before
+Command. ``make mutant-proofs THREADS=4``: the equivalence checker, mode reset, one tick of ``rst`` before
 the run, ``scan_en`` and ``scan_mode`` at 0, ``budget_wall_s`` 1,800, on the scope of ``u_ibuf``
 and ``u_dintl`` joined as in the slice (25,575 Yosys cells, 7 SRAMs compared at their pins).
 
