@@ -489,3 +489,69 @@ toggles with random data through reset and after, and the port stays disabled.
   reset) to a copy of the RTL and must fail.
 - Result: RTL and routed netlist pass in 0.2 s and 1.8 s; the fault run fails with 76 unknown
   samples, the first in reset. Logs stand in ``build/reset/``.
+
+ECO of release 1.2
+==================
+
+Release 1.2 is made on the routed database of release 1.1, which make still rebuilds byte for byte
+from the frozen RTL, constraints and scripts. Every ECO step reads committed files and writes under
+``build/eco``; ``make eco-layout`` runs them all, and each stage runs again only when the content of
+an input changes.
+
+================  ===============================================  ==================================
+target            step                                             output
+================  ===============================================  ==================================
+``eco-src``       the patches of ``eco/`` applied to a copy of      ``build/eco/src``
+                  the RTL, constraints, bench, model and design
+                  description
+``eco-synth``     the patched RTL with the release synthesis       ``build/eco/synth/tfec_slice.v``
+                  script; the ECO constraints after the frozen
+``eco-derive``    the change in ``u_ring``, ``u_deg`` and the top  ``build/eco/derive/change.json``
+``eco-prove``     the patched layout netlist against the           ``build/eco/derive/eq``
+                  resynthesis; ``eco-prove-bad`` must fail
+``eco-layout``    edit, place, scan, route, timing, final, GDS,    ``build/eco/STAGE``, ``build/eco/views``
+                  clock reports and views
+================  ===============================================  ==================================
+
+Change
+------
+
+Synthesis is timing-driven over the whole slice, so the resynthesis differs from the release's in
+every unit (register name suffixes too), although only ``u_ring`` and the top changed. The change
+is therefore derived in those units alone (``eco/derive.py``), against the routed netlist.
+
+- Leaves are register states by base name (the part before ``$``), input ports and macro outputs.
+  Each leaf takes the same random patterns in both netlists: eight blocks of 1,024 bits with one
+  densities between 1/32 and 31/32, so that wide decodes toggle. ``scan_en`` is held at 0.
+- A net of the resynthesis reuses a routed net of equal signature, or of the complement through an
+  inverter, among the nets of its unit, the leaves and the nets that cross a unit boundary. Each
+  match is settled by simulating both cones on every pattern of their leaves (27 leaves at most).
+  Random patterns alone once took the release's ``ctrl_clr`` for the new ``ctrl_clr | deg_write``,
+  which the proof then refused.
+- A register whose next state differs keeps its release cone where one added gate repairs it
+  (``old | AND(...)`` or ``old & OR(...)``); otherwise its new cone is copied gate by gate.
+- New registers and clock gates keep their synthesised names. Cells whose outputs lose all loads
+  are removed, each with its reason in ``build/eco/derive/derive.rpt``.
+- The patched netlist is proved equal to the resynthesis by the equivalence checker (scan held
+  off, registers free); a copy with one pin moved back must fail.
+
+Layout stages
+-------------
+
+- edit: the release's final DEF (the layout tool's database is of a newer schema than OpenROAD
+  reads) with the listed cells removed and added; new flops as their scan twins with SE on the
+  nearest ``scan_en`` net; a new clock gate's clock on the nearest leaf that feeds clock gates, an
+  ungated flop's on the nearest leaf that feeds registers.
+- place: each new cell at the centroid of the cells it connects, then legalised with every start
+  cell locked; fill gives way where a new cell lands.
+- scan: each new flop joins the nearest link of a chain of its domain (ring flops on chain 15); a
+  new synchroniser's first stage goes in just ahead of its second, so no chain ends on it.
+- route: the nets whose pins changed, and every start net with wires over a new cell's pins or
+  body, lose their wires and are routed incrementally with the release's layers and settings.
+- timing: one corner a session, SS and FF, func and shift, the ECO constraint file after each
+  mode's; repair only on the ECO's cells and nets (buffers, sizing, hold delay cells on ECO
+  endpoints), every start cell and untouched net held. New clock gates are sized so that their
+  registers arrive at the release registers' mean. The ECO's setup margin is 40 ps at SS, to keep
+  its paths near the release's worst slack.
+- final: fill, supplies, DRC, DEF, netlist, SPEF of each corner, the abstract compared pin by pin
+  with release 1.1's, GDS with ``flow/gds.py``; the views with ``flow/views.tcl``.
