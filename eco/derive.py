@@ -404,6 +404,18 @@ class Deriver:
         """Scope units that the layout knows; a unit new to the layout reads as the top."""
         return unit if unit in self.L.units else "top"
 
+    def port_buffered(self, net):
+        """The input port's net behind the layout's port buffer, where the flow put one: new loads
+        on the port net itself would sit behind no buffer and load the outside driver."""
+        L = self.L
+        for inst, pin in L.nl.loads.get(net, []):
+            if inst == "@port" or not (L.inserted(inst) and L.transparent(inst)):
+                continue
+            out = L.cell(inst).outputs()[0]
+            if L.sim.value[L.net(inst, out)] == L.sim.value[net]:
+                return L.net(inst, out)
+        return net
+
     # -- net references --------------------------------------------------
     def resolve(self, net):
         """A reference to a net of the patched layout that carries the new netlist's NET."""
@@ -419,7 +431,7 @@ class Deriver:
         elif src[0] == "@port":
             if net not in self.L.nl.driver:
                 raise EcoError(f"input port {net} is not in the layout")
-            ref = "net:" + net
+            ref = "net:" + self.port_buffered(net)
         elif N.cell(src[0]).kind == "tie":
             ref = "tie:" + ("1" if v else "0")
         else:

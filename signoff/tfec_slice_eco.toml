@@ -95,6 +95,9 @@ to_ns = "power_to_ns"
 [frozen]
 start = "build/flow/final/tfec_slice.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["u_ring._355_", "u_ring._491_", "u_ring._492_", "u_ring._493_", "u_ring._494_", "u_ring._495_",
+  "u_ring._496_", "u_ring._497_", "u_ring._498_", "u_ring._609_", "u_ring._611_", "u_ring._614_"]
+reason = "the twelve cells that the change list removes (make eco-derive, derive.rpt): the next-state gates of port_en_q, snap_busy and rg_snap_tgl and the gates and buffers that fed only them, since a write cut at byte 5 no longer takes effect"
 
 # the ECO's own goals: the ceilings are twice the estimate made before the first run
 # (specification, section "Release 1.2: degrade indication")
