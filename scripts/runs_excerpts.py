@@ -101,17 +101,49 @@ def signoff_summary(folder, commit):
     return out
 
 
+def eco_summary(commit):
+    eco = Path("build/eco")
+    derive = need(eco / "derive/derive.rpt")
+    change = derive[derive.index("Change"):derive.index("Reconnections")] if "Reconnections" in derive else None
+    if change is None:
+        sys.exit("runs_excerpts: no change section in derive.rpt")
+    layout = "\n".join(line for line in need(eco / "final/report.rpt").splitlines()
+                        if not line.startswith("  moved by the router"))
+    out = header("Release 1.2 ECO: change, proof, layout, timing, clocks and power",
+                 f"{eco}/derive, final/report.rpt, clocks/*.rpt, power/final against build/power/final", commit)
+    out += "## Change (make eco-derive)\n" + change + "\n"
+    proof = need(eco / "derive/eq/summary.txt").replace("eqcheck", "equivalence checker")
+    out += "## Proof (make eco-prove)\n" + proof + "\n"
+    out += "## Layout against release 1.1 (make eco-layout)\n" + layout + "\n"
+    for corner in ("SS", "FF"):
+        out += f"\n## Clocks, {corner}\n" + need(eco / f"clocks/{corner}.rpt")
+    compare = subprocess.run([sys.executable, "scripts/power_compare.py", "build/power/final", str(eco / "power/final")],
+                             capture_output=True, text=True)
+    if compare.returncode != 0:
+        sys.exit("runs_excerpts: power comparison failed: " + compare.stderr.strip())
+    out += "\n## Power, release 1.1 against the ECO (make power, make eco-power)\n" + compare.stdout
+    return out
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--signoff", help="a sign-off run's folder")
     parser.add_argument("--commit", help="the commit the reports come from")
     parser.add_argument("--layout", action="store_true", help="also the routed layout's reports")
     parser.add_argument("--checks", action="store_true", help="also equivalence, power, gated flops, scan flush")
+    parser.add_argument("--eco", action="store_true", help="only the ECO's reports")
+    parser.add_argument("--eco-signoff", help="the ECO's sign-off run folder")
     args = parser.parse_args()
     commit = args.commit or subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True,
                                            text=True, check=True).stdout.strip()
     runs = Path("runs")
     runs.mkdir(exist_ok=True)
+    if args.eco or args.eco_signoff:
+        if args.eco:
+            (runs / "eco-summary.txt").write_text(eco_summary(commit))
+        if args.eco_signoff:
+            (runs / "signoff-eco-summary.txt").write_text(signoff_summary(args.eco_signoff, commit))
+        return
     (runs / "place-setup-paths.txt").write_text(placement_paths(commit))
     (runs / "place-summary.txt").write_text(placement_summary(commit))
     if args.layout:
