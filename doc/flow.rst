@@ -521,7 +521,7 @@ every unit (register name suffixes too), although only ``u_ring`` and the top ch
 is therefore derived in those units alone (``eco/derive.py``), against the routed netlist.
 
 - Leaves are register states by base name (the part before ``$``), input ports and macro outputs.
-  Each leaf takes the same random patterns in both netlists: eight blocks of 1,024 bits with one
+  Each leaf takes the same random patterns in both netlists: eight blocks of 1,024 bits with
   densities between 1/32 and 31/32, so that wide decodes toggle. ``scan_en`` is held at 0.
 - A net of the resynthesis reuses a routed net of equal signature, or of the complement through an
   inverter, among the nets of its unit, the leaves and the nets that cross a unit boundary. Each
