@@ -4,6 +4,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 TOP := tfec_slice
 BUILD := build/flow
+# the release 1.2 ECO's build
+ECO := build/eco
 FUNC_SDC := constraints/$(TOP).func.sdc
 RTL = $(shell python3 scripts/flow_design_json.py --files)
 MISSING = $(shell python3 scripts/flow_design_json.py --missing)
@@ -300,10 +302,11 @@ $(BUILD)/layout/layout.png: $(BUILD)/final/$(TOP).odb flow/layout_picture.tcl
 	FLOW_IN=$(BUILD)/final/$(TOP).def FLOW_OUT=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -threads $(THREADS) -no_splash -exit flow/layout_picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
 
-# the README's picture: the routed layout's picture, 800 pixels wide
+# the README's pictures: the routed layout's picture and the ECO's region, 800 pixels wide
 .PHONY: doc-picture
-doc-picture: $(BUILD)/layout/layout.png
-	convert $< -resize 800x doc/img/layout.png
+doc-picture: $(BUILD)/layout/layout.png $(ECO)/final/eco_region.png
+	convert $(BUILD)/layout/layout.png -resize 800x doc/img/layout.png
+	convert $(ECO)/final/eco_region.png -resize 800x doc/img/eco_region.png
 
 # pictures of the placed layout
 $(BUILD)/picture/inputs.sha256: $(BUILD)/place/place.def FORCE
@@ -342,16 +345,17 @@ scan-flush:
 
 # the test command (continuous integration): model tests and the scan-flush test, unit benches,
 # the sign-off function checks on the RTL and its bench, then placement and the early sign-off checks.
-# Two lanes on the 15 cores: the function checks on 11 (their three bench builds of 4 threads and the
-# mutants' proofs start at once), the other stages on 4, one after another in the order of CI_AFTER
-# (early and equivalence side by side) on CI_THREADS threads each. A stage's output stands in
+# Three lanes on the 15 cores: the function checks on 8 (their bench builds of 4 threads and the
+# mutants' proofs), the ECO's checks on 4 (one bench build), and the other stages on the rest, one
+# after another in the order of CI_AFTER (early and equivalence side by side) on CI_THREADS threads
+# each. A stage's output stands in
 # build/ci/log/STAGE.log and is printed when it ends; a failure stops the stages that run.
 # A new stage: a target ci-NAME, NAME in CI_STAGES, and NAME:STAGE in CI_AFTER to run it after STAGE.
 .PHONY: ci ci-tests ci-eco ci-units ci-function ci-flow ci-early ci-floorplan ci-reset ci-equivalence
 CI_LOG := build/ci/log
 CI_STAGES := tests eco units function flow early equivalence floorplan reset
-CI_AFTER := eco:tests units:eco flow:units early:flow equivalence:flow floorplan:early floorplan:equivalence reset:floorplan
-CI_FUNCTION_CORES := 11
+CI_AFTER := units:tests flow:units early:flow equivalence:flow floorplan:early floorplan:equivalence reset:floorplan
+CI_FUNCTION_CORES := 8
 CI_THREADS := 2
 # the stages on the placed design take it as the flow stage built it
 CI_PLACED := early equivalence floorplan reset
@@ -499,7 +503,6 @@ results: all layout views clocks
 # release 1.2: the functional ECO on the release 1.1 database. The frozen sources stay as they are;
 # the patches in eco/ are applied to a copy under build/eco/src, which the ECO's synthesis, bench
 # and sign-off configuration read.
-ECO := build/eco
 ECO_PATCHES := eco/rtl.patch eco/constraints.patch $(wildcard eco/model.patch eco/bench.patch)
 ECO_COPY := rtl constraints tb sim model tests/power tests/test_model.py tests/conftest.py design.json
 ECO_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO)/src/design.json'))['files']))")
