@@ -1,6 +1,6 @@
-# ECO setup repair at the slow corner in the func mode (layout tool), confined to the ECO: every start
+# ECO design and setup repair at the slow corner in the func mode (layout tool), confined to the ECO: every start
 # cell is dont_touch, and so is every start net whose pins the ECO did not change, so that
-# repair_timing can only size the new cells (drive and threshold voltage) and buffer the ECO's nets.
+# repair_design and repair_timing can only size the new cells (drive and threshold voltage) and buffer the ECO's nets.
 # New and resized cells are legalised by eco/place.py and routed again afterwards.
 # Settings: ECO_IN (DEF), ECO_SPEF_IN (SS), ECO_SDC_DIR, ECO_SDC, ECO_CELLS (file of the ECO's cells),
 # ECO_NETS (file of the ECO's nets), ECO_SETUP_MARGIN (ps), FLOW_DONT_USE, ECO_OUT (path without
@@ -56,6 +56,12 @@ foreach net [$block getNets] {
 puts "fix_setup: [dict size $masters] ECO cells free, $held_cells cells and $held_nets nets held"
 report_worst_slack -max
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+report_worst_slack -max
+
+# then slew, capacitance and fanout of the ECO's nets: synthesis sized the new gates for its own
+# estimate, and a decode of the ring's read address drove 15 pins from an xp33 gate at 0.44 ns.
+# Before the setup repair it cost that repair its buffers (-25 ps at SS instead of +59).
+repair_design
 report_worst_slack -max
 
 set record [open $out.fix w]

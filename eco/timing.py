@@ -171,7 +171,8 @@ for round_no in range(1, MAX_ROUNDS + 1):
                 cells.append({"inst": words[1], "master": words[2], "role": "clock gate resized"})
             else:
                 nets.add(words[1])
-    if setup_targets:
+    # the first round repairs the ECO's nets for slew and capacitance whatever their setup slack
+    if setup_targets or round_no == 1:
         open(f"{fix_dir}/eco.nets", "w").write("\n".join(sorted(eco_nets)) + "\n")
         run(layout + [f"{HERE}/fix_setup.tcl"], f"{fix_dir}/fix_setup.log", ECO_IN=current_def,
             ECO_SPEF_IN=f"{current_spef}/SS.spef", ECO_CELLS=f"{fix_dir}/eco.cells", ECO_NETS=f"{fix_dir}/eco.nets",
