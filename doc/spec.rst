@@ -570,3 +570,10 @@ count, the state and the toggle's reference), 5 clock gates and about 150 logic 
 480. Cells removed: about 60 (the read multiplexer cones in ``u_ring`` that the new register and
 status bit change), ceiling 120. Nets rerouted: about 350 (new nets, changed nets, the scan nets
 that the new flops split, and start nets in conflict with new cells), ceiling 700. Cells moved: 0.
+
+Result (ECO sign-off's figures on the ECO layout of commit 322c1c2 and later): 280 cells added
+(57 flops, 5 clock gates, 183 gates, 31 buffers for setup and slew, 4 hold delay cells), 12
+removed, 0 moved, 688 nets rerouted. The gates are 183 against about 150: the derivation keeps each
+``rdata`` register's release cone and repairs it with one gate, and the ring fix rebuilds the
+next-state gates of three ring registers. The nets rerouted are 688 against about 350: 216 start
+nets lay over a new cell's pins, and the router moved 51 more.
