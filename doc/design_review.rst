@@ -362,8 +362,8 @@ and those two documents. EC-10 was found by the ECO bench. The bench runs named 
      - The frozen constraints bound only the release's crossings: DEG_THRESH's 16 bits, the load toggle and the degrade state into STATUS are timed as synchronous and fail setup, and nothing bounds the data against the toggle.
      - high
      - An ECO constraint file, read after each mode's own, bounds the three crossings at one core cycle with their reasons; three ``[[crossing]]`` entries (two synchronisers, qualified data).
-     - ECO sign-off checks ``crossings``, ``exceptions``, ``constrained`` and ``sdc``
-     - see the ECO sign-off run
+     - ECO sign-off of 322c1c2 (``/work/rel12``): crossings 12 of 12, exceptions, constrained and sdc pass
+     - shown
    * - DR-17
      - DEG_THRESH 100, block N read back to word 39 with 2 corrected bits a word (count 80), port disabled and N dropped; block M with 30 corrected bits then reads 110 and sets the state. A partial count can also wrap past 1023.
      - medium
@@ -374,8 +374,8 @@ and those two documents. EC-10 was found by the ECO bench. The bench runs named 
      - A new cell in a free site whose pins conflict with a start net's wires: the net is not rerouted and DRC reports a short.
      - low
      - The route stage takes the wires off every start net that crosses a new cell's pins or body and routes them again; they count in ``nets_rerouted``.
-     - ECO route stage (nets in the way found geometrically); ECO sign-off checks ``drc``, ``routing`` and goal ``nets_rerouted``
-     - see the ECO sign-off run
+     - ECO route stage (216 start nets in the way, found geometrically); ECO sign-off of 322c1c2: drc 3 of 3, routing 6 of 6, 688 nets rerouted within the goal of 700
+     - shown
    * - EC-1
      - A block drains after a disable and a new enable reaches the core before its word 83 is read back: "taken for blocks of the drain only while the port is enabled" and "low after an enable until the next received block's word 83" give different outcomes.
      - high
@@ -410,8 +410,8 @@ and those two documents. EC-10 was found by the ECO bench. The bench runs named 
      - The specification did not say how the 57 new flops are scanned, which chains they join or how the chain rule holds for the two new synchronisers.
      - medium
      - New flops are scan flops stitched into the nearest chain of their domain (ring flops on chain 15); no chain ends on a first stage; the scan flush covers every chain.
-     - ECO scan stage; ``make eco-scan-flush`` and ``make eco-floorplan`` on the ECO layout
-     - see the ECO own checks
+     - ECO scan stage; on the ECO layout of 322c1c2, ``make eco-scan-flush`` 16 of 16 chains (7,774 flops) and ``make eco-floorplan`` 8 of 8
+     - shown
    * - EC-7
      - The documents gave the new clock-gate enables without the reset term that DR-4 requires, so bit 4 could clear one cycle after bits 0 to 3.
      - low
