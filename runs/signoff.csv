@@ -17,3 +17,21 @@ tfec_slice,setup_slack_ns,0.057705
 tfec_slice,synth_cells,50555
 tfec_slice,timed_endpoints,35930
 tfec_slice,wire_length_um,390144
+tfec_slice_eco,bench_client_gbps,40.281
+tfec_slice_eco,bench_cycles,39767
+tfec_slice_eco,bench_power_from_ns,12468
+tfec_slice_eco,bench_power_to_ns,32123.6
+tfec_slice_eco,cell_area_um2,7183.87
+tfec_slice_eco,core_area_um2,50194.4
+tfec_slice_eco,core_aspect,1.6
+tfec_slice_eco,die_area_um2,52222.1
+tfec_slice_eco,excepted_endpoints,4856
+tfec_slice_eco,exceptions,34
+tfec_slice_eco,hold_slack_ns,0.001273
+tfec_slice_eco,max_delays_ns,9.13
+tfec_slice_eco,period_ns,0.93
+tfec_slice_eco,power_mw,53.4294
+tfec_slice_eco,setup_slack_ns,0.057638
+tfec_slice_eco,synth_cells,50792
+tfec_slice_eco,timed_endpoints,36168
+tfec_slice_eco,wire_length_um,392025

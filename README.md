@@ -3,7 +3,9 @@
 `tfec_slice` is one RS-BCH super-FEC decoder slice for one OTU3 line port of an OTN framer: a
 BCH(2047,1959) inner decoder, a 16-way deinterleaver in six SRAMs, an RS(1023,1007) outer decoder
 with erasures, and a ring node with correction counters. It is hardened flat in ASAP7 at 930 ps
-(1.0755 GHz) with nine SRAM macros, register-level clock gating and operand isolation.
+(1.0755 GHz) with nine SRAM macros, register-level clock gating and operand isolation. Release 1.2
+adds a pre-FEC degrade indication per block (DEG_THRESH, STATUS bit 4) as a functional ECO on the
+routed database of release 1.1.
 
 ![routed layout](doc/img/layout.png)
 
@@ -39,7 +41,7 @@ simulation are the project's own checks of that run; layout and clock figures ar
 | faults of the plan and reviews | each caught by its bench run | 9 of 9 |
 | control outputs after reset | none unknown | 0 unknown samples, RTL and routed netlist (`make reset-sim`) |
 | scan chains | 16, flushed | 16 of 16 flush (`make scan-flush`) |
-| CI | about 20 minutes | 22.9 min (1,373 s) alone from a clean clone of `801ef89` with an empty HOME, 7 stages passed |
+| CI | about 20 minutes | 22.9 min (1,373 s) alone from a clean clone of `801ef89` with an empty HOME, 7 stages passed; since then in lanes, not yet timed alone (runs, record "CI in two lanes") |
 
 ## Status
 
@@ -57,6 +59,13 @@ simulation are the project's own checks of that run; layout and clock figures ar
     0.014 mW at SS and cost 45 ps.
   - Hand-off views built and read back (`make views`), the power report (`doc/power.rst`).
   - Sign-off: SIGNOFF PASS in both modes at every corner, in the release run of `801ef89`.
+  - Release 1.2, the degrade indication as an ECO on release 1.1's routed database (section
+    "Release 1.2"): behaviour in the interface and specification, reviewed (DR-15 to DR-18, EC-1
+    to EC-10, each with its test or run), RTL, model, bench and constraint patches, the change
+    derived and proved, scripted layout stages, its own sign-off configuration and checks.
+  - The two surviving mutants of release 1.1: `chunk_take` stuck at 1 proved equal on the inner
+    buffer and the deinterleaver (`make mutant-proofs`); `v3`'s reset value killed by a unit
+    bench of `u_ichien` (`tests/unit/run_ichien_reset.sh`), judged invisible at the slice's ports.
 - Open:
   - **Clean-line power is 56.8% of full load against the 45% limit: the slice is not signed off
     at that target.** It stands in `signoff/pending`. The floor recomputed from release 1.1's own
@@ -69,8 +78,61 @@ simulation are the project's own checks of that run; layout and clock figures ar
   - Cells: 55,917 placed against about 55,000.
   - Port timing assumes that the chip's clock tree clocks the registers beyond the ports at the
     slice's mean register arrival (`doc/integration.rst`).
-  - The surviving mutants (one of 30, and one of 20 in control logic) are judged unobservable at
-    the ports (design review).
+  - `v3`'s reset value inverted is caught only at the ports of `u_ichien`; no proof covers it at
+    the slice's ports.
+  - CI has not been timed alone on a quiet machine since it runs in lanes with the ECO's stage;
+    clean-clone runs beside other work took 864 to 1,021 s before the ECO stage was added.
+
+## Release 1.2
+
+- Release run: commit `322c1c2` in `/work/rel12`, a clean clone beside the locked copy; later
+  commits change documents and records only. There release 1.1 was rebuilt byte for byte
+  (`make all layout`, 8.5 minutes) and signed off again (`make signoff-base`, 94.5 minutes beside
+  other runs), then the ECO was built (`make eco-prove eco-prove-bad eco-layout`, 8.8 minutes from
+  the derived change) and signed off (`signoff run signoff/tfec_slice_eco.toml --record`, 66
+  minutes), with its own checks and power beside it. The two halves of `make signoff` ran as
+  separate commands in that clone, not as one call.
+- What changed: a pre-FEC degrade indication per block, read over the ring. DEG_THRESH (0x04, RW,
+  bits 15:0) sets the threshold, 0 turning it off; each received block's degrade count (the
+  corrected bits of its 84 inner words, a flagged word counting 9) is compared with it once the
+  block's word 83 is read back, and STATUS bit 4 shows the result through a two-flop synchroniser
+  ("Trochus-FEC slice: interface", section "Degrade indication"). The ring node also drops a write
+  cut by a frame bit where byte 5 was due, which release 1.1 took with the next packet's byte 0 as
+  data. No port, pin, macro, outline or power-grid change.
+- How: the frozen RTL, constraints, flow and synthesis script are untouched and still rebuild
+  release 1.1 byte for byte. The RTL, model, bench and constraint changes are patches in `eco/`;
+  `make eco-src` applies them to a copy, `make eco-synth` resynthesises it with the release
+  settings, `make eco-derive` derives the change against the routed netlist in `u_ring`, `u_deg`
+  and the top, `make eco-prove` proves the patched netlist equal to the resynthesis, and `make
+  eco-layout` applies it to the routed database in scripted stages (`doc/flow.rst`, section "ECO
+  of release 1.2"). Sign-off configuration: `signoff/tfec_slice_eco.toml`, with the locked limits,
+  a `[frozen]` table from the release 1.1 layout and goals of its own.
+
+![ECO region](doc/img/eco_region.png)
+
+| figure | ECO goal or limit | release 1.1 | release 1.2 (ECO) |
+|---|---|---|---|
+| cells added | at most 480 (twice the estimate of 240) | - | 280 (57 scan flops, 5 clock gates, 183 gates, 31 buffers for setup and slew, 4 hold delay cells) |
+| cells removed | at most 120 | - | 12 (next-state gates of three ring registers; listed in the frozen table) |
+| cells moved | 0 | - | 0 |
+| nets rerouted | at most 700 | - | 688 |
+| setup, func, SS | met | +57.7 ps | +57.6 ps |
+| hold, FF | met, not below 1.1's | +1.3 ps | +1.3 ps |
+| hold, SS | met | +17.3 ps | +17.0 ps |
+| idle / clean / full power | 15% / 45% of full | 0.848 / 6.022 / 10.607 mW | 0.863 / 6.037 / 10.622 mW (idle 8.1%) |
+| clean / full | at most 45% | 56.8% | **56.8%: missed** |
+| gated flops | at least 90% | 99.3% (7,663 of 7,717) | 99.3% (7,716 of 7,774) |
+| scan chains | 16, flushed | 16 of 16 | 16 of 16 (chains 4, 5, 6 and 15 grow to 516, 531, 515 and 100 flops) |
+| floorplan and scan targets | pass | 8 of 8 | 8 of 8 |
+| control outputs after reset | none unknown | 0 unknown | 0 unknown (patched RTL and ECO netlist) |
+| equivalence | ECO netlist equal to the resynthesis | - | proved (`make eco-prove`; sign-off equiv and rtl) |
+| abstract pins | equal to 1.1's | 144 | 144, none differing |
+| faults on the new logic | each caught | - | 7 of 7 |
+
+- Verdicts: the whole ECO sign-off (`signoff run signoff/tfec_slice_eco.toml --record` in `/work/rel12`) gave **SIGNOFF PASS**, 30 checks passed, faults 7 of 7, frozen 6 of 6, goals 8 of 8 (`runs/signoff-eco-summary.txt`, `runs/signoff.csv`); release 1.1's configuration on the rebuilt base gave **SIGNOFF PASS**, 30 checks, lock 3 of 3 (`runs/runs.rst`, record "Release 1.1 rebuilt for release 1.2"). `signoff run --release` was not run on either in this release: that item is open.
+- Listed miss: clean-line power is 56.8% of full load against 45% (`signoff/pending`, rows
+  `clean_power_ratio` and `eco_clean_power_ratio`). **The slice is not signed off at that target.**
+  The ECO adds 0.014 mW clean: its flops, clock gates and gates, and the ring's new registers.
 
 ## Release 1.1
 
@@ -92,8 +154,10 @@ simulation are the project's own checks of that run; layout and clock figures ar
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model, scan and report tests, unit benches, sign-off function checks (design, bench, coverage, mutants; the nine faults run in `make signoff`), placement with the early sign-off checks, floorplan and scan targets, reset simulation, equivalence of the placed netlist |
-| `make signoff` | from a clean checkout: the layout to GDS and the views (each read back), the whole sign-off, then the project's own checks (floorplan and scan targets, reset simulation, scan flush, gated flops, power ratios); ends non-zero while clean-line power misses |
+| `make ci` | the test command, in lanes: model, scan, report and ECO-derivation tests, the ECO's patched copy with its model tests and its design and bench checks, unit benches, sign-off function checks (design, bench, coverage, mutants; the faults run in `make signoff`), placement with the early sign-off checks, floorplan and scan targets, reset simulation, equivalence of the placed netlist |
+| `make signoff` | from a clean checkout: release 1.1's layout to GDS and its views (each read back), its whole sign-off and own checks (floorplan and scan targets, reset simulation, scan flush, gated flops, power ratios) (`signoff-base`); then the release 1.2 ECO, its proof, layout, whole sign-off and the same checks (`signoff-eco`); ends non-zero while clean-line power misses |
+| `make eco-src`, `eco-synth`, `eco-derive`, `eco-prove`, `eco-layout` | the ECO's patched copy, its resynthesis, the change against the routed netlist, its proof, and the layout stages to GDS and views |
+| `make mutant-proofs` | the surviving mutant against the RTL on a scope of two units, and a caught one that must fail |
 | `make results` | the same results without the sign-off run, and equivalence |
 | `make power`, `make power-attribution`, `make power-causes` | idle, clean and full-load power from gate-level bench runs; power by unit and class; power down to causes |
 | `make leakage`, `make clock-power` | standard-cell leakage at SS, TT and FF before and after the swaps; clock power of the clock-tree stage |
