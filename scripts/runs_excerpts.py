@@ -112,7 +112,8 @@ def eco_summary(commit):
     out = header("Release 1.2 ECO: change, proof, layout, timing, clocks and power",
                  f"{eco}/derive, final/report.rpt, clocks/*.rpt, power/final against build/power/final", commit)
     out += "## Change (make eco-derive)\n" + change + "\n"
-    proof = need(eco / "derive/eq/summary.txt").replace("eqcheck", "equivalence checker")
+    # the summary's first word names the checker's command; the excerpt names its role
+    proof = re.sub(r"^\S+ exit", "equivalence checker exit", need(eco / "derive/eq/summary.txt"), flags=re.M)
     out += "## Proof (make eco-prove)\n" + proof + "\n"
     out += "## Layout against release 1.1 (make eco-layout)\n" + layout + "\n"
     for corner in ("SS", "FF"):
