@@ -622,13 +622,16 @@ eco-power: $(ECO)/final/$(TOP).def
 # reset simulation, scan flush, gated-flop share, power ratios); then the release 1.2 ECO on that
 # database, its sign-off run and the same checks on the ECO layout. The ECO runs whatever the
 # release's checks gave, and the target ends non-zero while any check fails; the clean-line power
-# ratio fails today in both and stands in signoff/pending.
+# ratio fails today in both and stands in signoff/pending. Both sign-off runs hold the release bars
+# (--release: every check, the record against runs/signoff.csv, no item left open); SIGNOFF_FLAGS= makes
+# them plain whole runs.
+SIGNOFF_FLAGS ?= --release
 .PHONY: signoff signoff-base signoff-eco
 signoff:
 	@status=0; $(MAKE) signoff-base || status=1; $(MAKE) signoff-eco || status=1; exit $$status
 
 signoff-base: all layout views clocks
-	signoff run signoff/$(TOP).toml
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
 	python3 scripts/check_floorplan.py $(BUILD)/place/place.def
 	$(MAKE) reset-sim
 	mkdir -p build/scan
@@ -637,6 +640,6 @@ signoff-base: all layout views clocks
 	$(MAKE) power POWER_DEF=$(BUILD)/final/$(TOP).def POWER_SPEF=$(BUILD)/final/$(TOP).spef
 
 signoff-eco: eco-prove eco-prove-bad eco-layout
-	signoff run signoff/$(TOP)_eco.toml
+	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS)
 	$(MAKE) eco-checks
 	$(MAKE) eco-power

@@ -155,7 +155,7 @@ simulation are the project's own checks of that run; layout and clock figures ar
 | command | what it does |
 |---|---|
 | `make ci` | the test command, in lanes: model, scan, report and ECO-derivation tests, the ECO's patched copy with its model tests and its design and bench checks, unit benches, sign-off function checks (design, bench, coverage, mutants; the faults run in `make signoff`), placement with the early sign-off checks, floorplan and scan targets, reset simulation, equivalence of the placed netlist |
-| `make signoff` | from a clean checkout: release 1.1's layout to GDS and its views (each read back), its whole sign-off and own checks (floorplan and scan targets, reset simulation, scan flush, gated flops, power ratios) (`signoff-base`); then the release 1.2 ECO, its proof, layout, whole sign-off and the same checks (`signoff-eco`); ends non-zero while clean-line power misses |
+| `make signoff` | from a clean checkout: release 1.1's layout to GDS and its views (each read back), its whole sign-off and own checks (floorplan and scan targets, reset simulation, scan flush, gated flops, power ratios) (`signoff-base`); then the release 1.2 ECO, its proof, layout, whole sign-off and the same checks (`signoff-eco`); both sign-off runs hold the release bars (`signoff run --release`; `SIGNOFF_FLAGS=` for plain whole runs); ends non-zero while clean-line power misses |
 | `make eco-src`, `eco-synth`, `eco-derive`, `eco-prove`, `eco-layout` | the ECO's patched copy, its resynthesis, the change against the routed netlist, its proof, and the layout stages to GDS and views |
 | `make mutant-proofs` | the surviving mutant against the RTL on a scope of two units, and a caught one that must fail |
 | `make results` | the same results without the sign-off run, and equivalence |
