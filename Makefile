@@ -390,9 +390,10 @@ $(CI_LOG)/%.pass:
 ci-tests:
 	python3 -m pytest -q tests/test_model.py tests/scan tests/test_power_causes.py tests/test_eco_derive.py
 
-# release 1.2: the ECO's patched copy, its design description and its bench
+# release 1.2: the ECO's patched copy, the ring stop bench, its design description and its bench
 ci-eco:
 	$(MAKE) eco-src
+	$(MAKE) eco-ring-stop
 	cd $(ECO)/src && python3 -m pytest -q tests/test_model.py
 	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench --out build/ci/eco -j 4
 
@@ -522,6 +523,14 @@ $(ECO)/src/design.json: $(ECO)/stamps/src.sha256
 	for patch in $(ECO_PATCHES); do patch -d $(ECO)/src.new -p1 -s --no-backup-if-mismatch < $$patch; done
 	mv $(ECO)/src.new $(ECO)/src
 	python3 scripts/eco_design_json.py $(ECO)/src
+
+# the reset case with ring_clk stopped after one or two edges with rst_n low (interface, section
+# "Cases"): the directed bench on the patched RTL, held to its listed miss (tests/eco/ring_stop.miss:
+# it must fail with exactly those rows), then on a copy with a deliberate fault, which must fail it in
+# the check the fault names; both run whatever the first gives, and the target fails if either does
+.PHONY: eco-ring-stop
+eco-ring-stop: eco-src
+	@status=0; bash tests/eco/run_ring_stop_listed.sh || status=1; bash tests/eco/run_ring_stop_fault.sh || status=1; exit $$status
 
 # the patched RTL with the release synthesis script and settings; the ECO's crossings are read after
 # the frozen constraints, as in the ECO's modes

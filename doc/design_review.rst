@@ -398,8 +398,8 @@ and those two documents. EC-10 was found by the ECO bench. The bench runs named 
      - ``ring_clk`` stops one or two edges after ``rst_n`` falls: on restart the ring takes a reset of one cycle at the second edge and abandons a packet started at the first, which the documented case 3 served.
      - medium
      - The case is described in the interface, section "Cases".
-     - the interface; not in the bench (the locked reset run stops the clock after the ring has entered reset, and before ``rst_n`` falls)
-     - documented
+     - bench ``tests/eco/tfec_ring_stop_tb.sv`` (``make eco-ring-stop``, run by ``ci-eco``): ``ring_clk`` stopped after one and after two edges with ``rst_n`` low, CTRL and DEG_THRESH written before; fault ``ring_stop_keep`` fails it. On the patched RTL of 3eda31a the case after two edges passes; after one edge byte 0 of the packet at restart edge 1 leaves the node with done set (``ring_out_frame`` 1, ``ring_out_data`` c0 for a write, 80 for a read) in the cycle before the ring reset at edge 2, against "the byte sampled at the third edge is the first to pass"; its write has no effect. The ring reset synchroniser's second stage is still low at that edge; release 1.1 has the same synchroniser and packet logic. The bench stays in, held to these five failing rows (``tests/eco/ring_stop.miss``): CI fails if a row stops failing or another fails.
+     - miss
    * - EC-5
      - After a restart of ``ring_clk`` that took no reset, a read of DEG_THRESH at the first or second edge returns the value before the stop, which the documents did not list.
      - medium

@@ -513,6 +513,13 @@ target            step                                             output
                   clock reports and views
 ================  ===============================================  ==================================
 
+``make eco-ring-stop`` runs the bench of the reset case with ``ring_clk`` stopped after one or two
+edges with ``rst_n`` low ("Trochus-FEC slice: interface", section "Cases") on the patched RTL, and
+on a copy with the deliberate fault ``tests/eco/faults/ring_stop_keep.diff``, which must fail it;
+``ci-eco`` runs it after ``eco-src``. The bench fails on the patched RTL after a stop of one edge, a
+listed miss (design review, row EC-4): the target holds it to the five rows of
+``tests/eco/ring_stop.miss`` and fails when a row stops failing or another check fails.
+
 Change
 ------
 

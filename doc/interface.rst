@@ -133,7 +133,11 @@ any time after the core domain has left reset.
   core up low, as in the next case. When ``ring_clk`` starts, the ring domain is in reset at the
   second edge (the first too after two edges), clears CTRL, SNAP and DEG_THRESH there, and leaves
   reset after it. A packet whose byte 0 arrives at the first edge is abandoned; the byte sampled
-  at the third edge is the first to pass.
+  at the third edge is the first to pass. Releases 1.1 and 1.2 miss this after a stop of one edge:
+  the byte sampled at the first edge leaves the node, a packet's byte 0 with done set, before the
+  reset at the second edge clears the node; the packet's write has no effect and its later bytes
+  pass unchanged. A controller that starts ``ring_clk`` sends no packet byte 0 at its first two
+  edges (design review, row EC-4).
 - ``ring_clk`` stops before ``rst_n`` falls and starts after the core domain has left reset: the
   ring domain takes no reset, and its acknowledgement stays high. The core domain leaves reset
   with core up low and keeps it low while ``ring_clk`` is stopped. When ``ring_clk`` starts, the ring sees core up low at the second edge and clears CTRL and SNAP
