@@ -16,7 +16,9 @@ for byte from a clean clone with the locked copy beside it): `make signoff`, the
 --release` on the same build, both **SIGNOFF PASS** (30 checks; `runs/signoff-summary.txt`,
 `runs/signoff-release-801ef89.txt`, `runs/signoff.csv`). Power, gated flops, scan flush and reset
 simulation are the project's own checks of that run; layout and clock figures are in
-`runs/layout-summary.txt`. Records of every run are in `runs/runs.rst`.
+`runs/layout-summary.txt`. Records of every run are in `runs/runs.rst`. Release 1.2's release run
+(commit `3eda31a`) rebuilt the same netlist, DEF and SPEF byte for byte and gave the same figures
+(`runs/signoff-release-3eda31a.txt`); its ECO figures are in section "Release 1.2".
 
 | target | requirement | result |
 |---|---|---|
@@ -41,7 +43,7 @@ simulation are the project's own checks of that run; layout and clock figures ar
 | faults of the plan and reviews | each caught by its bench run | 9 of 9 |
 | control outputs after reset | none unknown | 0 unknown samples, RTL and routed netlist (`make reset-sim`) |
 | scan chains | 16, flushed | 16 of 16 flush (`make scan-flush`) |
-| CI | about 20 minutes | 22.9 min (1,373 s) alone from a clean clone of `801ef89` with an empty HOME, 7 stages passed; since then in lanes, not yet timed alone (runs, record "CI in two lanes") |
+| CI | about 20 minutes | 17.4 min (1,042 s): CI's own run of `dfed50f` from a clean checkout with an empty HOME, in three lanes with the ECO stage (release 1.1: 22.9 min); the ring stop bench (about 40 s) joined the ECO stage after it (runs, record "CI in two lanes") |
 
 ## Status
 
@@ -66,6 +68,9 @@ simulation are the project's own checks of that run; layout and clock figures ar
   - The two surviving mutants of release 1.1: `chunk_take` stuck at 1 proved equal on the inner
     buffer and the deinterleaver (`make mutant-proofs`); `v3`'s reset value killed by a unit
     bench of `u_ichien` (`tests/unit/run_ichien_reset.sh`), judged invisible at the slice's ports.
+  - Release run of release 1.2: one `make signoff` from a clean clone beside the locked copy
+    rebuilt release 1.1 byte for byte and built the ECO; `signoff run --release` gave **SIGNOFF
+    PASS** on both configurations (section "Release 1.2").
 - Open:
   - **Clean-line power is 56.8% of full load against the 45% limit: the slice is not signed off
     at that target.** It stands in `signoff/pending`. The floor recomputed from release 1.1's own
@@ -80,18 +85,25 @@ simulation are the project's own checks of that run; layout and clock figures ar
     slice's mean register arrival (`doc/integration.rst`).
   - `v3`'s reset value inverted is caught only at the ports of `u_ichien`; no proof covers it at
     the slice's ports.
-  - CI has not been timed alone on a quiet machine since it runs in lanes with the ECO's stage;
-    clean-clone runs beside other work took 864 to 1,021 s before the ECO stage was added.
+  - After a stop of `ring_clk` one edge into the reset, the ring node sends the byte sampled at
+    the first edge of the restart on as a packet's byte 0 with done set; the interface states that
+    the byte at the third edge is the first to pass. A listed miss of releases 1.1 and 1.2
+    (design review, row EC-4; `tests/eco/ring_stop.miss`); the interface gives the controller's
+    rule: no packet byte 0 at the first two edges of a restarted `ring_clk`.
 
 ## Release 1.2
 
-- Release run: commit `322c1c2` in `/work/rel12`, a clean clone beside the locked copy; later
-  commits change documents and records only. There release 1.1 was rebuilt byte for byte
-  (`make all layout`, 8.5 minutes) and signed off again (`make signoff-base`, 94.5 minutes beside
-  other runs), then the ECO was built (`make eco-prove eco-prove-bad eco-layout`, 8.8 minutes from
-  the derived change) and signed off (`signoff run signoff/tfec_slice_eco.toml --record`, 66
-  minutes), with its own checks and power beside it. The two halves of `make signoff` ran as
-  separate commands in that clone, not as one call.
+- Release commit: `3eda31a`. Release run: one call of `make signoff THREADS=8` in a clean clone
+  beside the locked copy, 3 h 8 min (187.7 minutes), beside only the ring stop bench's builds (2
+  threads) in its first hour.
+  It rebuilt release 1.1's synthesised netlist, DEF, SPEF and routed netlist byte for byte, with
+  its views and clock reports (6.5 minutes), ran `signoff run signoff/tfec_slice.toml --release`
+  (47.5 minutes) and the own checks with power (24.5 minutes), built the ECO (patched copy,
+  resynthesis, derivation, proofs, layout and views, 17 minutes; its DEF, netlist and SPEF equal
+  byte for byte to those of the first ECO sign-off's clone at `322c1c2`), ran `signoff run
+  signoff/tfec_slice_eco.toml --release` (65.5 minutes) and the ECO's own checks with power (26.5
+  minutes). It ends non-zero on the clean-line power ratio alone. Later commits add the ring stop
+  bench (an own check in CI) and records; none changes a sign-off input.
 - What changed: a pre-FEC degrade indication per block, read over the ring. DEG_THRESH (0x04, RW,
   bits 15:0) sets the threshold, 0 turning it off; each received block's degrade count (the
   corrected bits of its 84 inner words, a flagged word counting 9) is compared with it once the
@@ -129,10 +141,13 @@ simulation are the project's own checks of that run; layout and clock figures ar
 | abstract pins | equal to 1.1's | 144 | 144, none differing |
 | faults on the new logic | each caught | - | 7 of 7 |
 
-- Verdicts: the whole ECO sign-off (`signoff run signoff/tfec_slice_eco.toml --record` in `/work/rel12`) gave **SIGNOFF PASS**, 30 checks passed, faults 7 of 7, frozen 6 of 6, goals 8 of 8 (`runs/signoff-eco-summary.txt`, `runs/signoff.csv`); release 1.1's configuration on the rebuilt base gave **SIGNOFF PASS**, 30 checks, lock 3 of 3 (`runs/runs.rst`, record "Release 1.1 rebuilt for release 1.2"). `signoff run --release` was not run on either in this release: that item is open.
+- Verdicts of the release run: `signoff run signoff/tfec_slice_eco.toml --release` gave **SIGNOFF PASS**, 31 checks passed, faults 7 of 7, frozen 6 of 6, goals 8 of 8, record 20 of 20 (`runs/signoff-eco-release-3eda31a.txt`); `signoff run signoff/tfec_slice.toml --release` on the rebuilt base gave **SIGNOFF PASS**, 30 checks passed, lock 3 of 3, faults 9 of 9, record 20 of 20 (`runs/signoff-release-3eda31a.txt`). The figures recorded in `runs/signoff.csv` come from the first ECO sign-off (`--record`, commit `322c1c2`, `runs/signoff-eco-summary.txt`) and release 1.1's run.
 - Listed miss: clean-line power is 56.8% of full load against 45% (`signoff/pending`, rows
   `clean_power_ratio` and `eco_clean_power_ratio`). **The slice is not signed off at that target.**
   The ECO adds 0.014 mW clean: its flops, clock gates and gates, and the ring's new registers.
+- Listed miss: the reset case with `ring_clk` stopped one edge into the reset (section "Status",
+  design review row EC-4). The ring stop bench (`make eco-ring-stop`, in CI) stays in, held to its
+  five failing rows.
 
 ## Release 1.1
 
@@ -154,7 +169,7 @@ simulation are the project's own checks of that run; layout and clock figures ar
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, in lanes: model, scan, report and ECO-derivation tests, the ECO's patched copy with its model tests and its design and bench checks, unit benches, sign-off function checks (design, bench, coverage, mutants; the faults run in `make signoff`), placement with the early sign-off checks, floorplan and scan targets, reset simulation, equivalence of the placed netlist |
+| `make ci` | the test command, in lanes: model, scan, report and ECO-derivation tests, the ECO's patched copy with its ring stop bench (a listed miss held to its rows), its model tests and its design and bench checks, unit benches, sign-off function checks (design, bench, coverage, mutants; the faults run in `make signoff`), placement with the early sign-off checks, floorplan and scan targets, reset simulation, equivalence of the placed netlist |
 | `make signoff` | from a clean checkout: release 1.1's layout to GDS and its views (each read back), its whole sign-off and own checks (floorplan and scan targets, reset simulation, scan flush, gated flops, power ratios) (`signoff-base`); then the release 1.2 ECO, its proof, layout, whole sign-off and the same checks (`signoff-eco`); both sign-off runs hold the release bars (`signoff run --release`; `SIGNOFF_FLAGS=` for plain whole runs); ends non-zero while clean-line power misses |
 | `make eco-src`, `eco-synth`, `eco-derive`, `eco-prove`, `eco-layout` | the ECO's patched copy, its resynthesis, the change against the routed netlist, its proof, and the layout stages to GDS and views |
 | `make mutant-proofs` | the surviving mutant against the RTL on a scope of two units, and a caught one that must fail |
