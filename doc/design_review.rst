@@ -339,8 +339,9 @@ Release 1.2 review
 The degrade indication of release 1.2 ("Trochus-FEC slice: interface", sections "Degrade
 indication" and "Reset"; specification, section "Release 1.2: degrade indication") was reviewed
 twice: DR-15 to DR-18 from the plan, and EC-1 to EC-9 by a reviewer who saw only the requirements
-and those two documents. EC-10 was found by the ECO bench. The bench runs named are those of the ECO bench, the locked bench with
-``eco/bench.patch``; each fault is a ``[[fault]]`` of the ECO's sign-off configuration.
+and those two documents. EC-10 was found by the ECO bench. The bench runs named are those of the
+ECO bench, the locked bench with ``eco/bench.patch``; each fault is a ``[[fault]]`` of the ECO's
+sign-off configuration. EC-4 has a bench of its own, which shows a miss.
 
 .. list-table::
    :header-rows: 1
