@@ -43,7 +43,7 @@ simulation are the project's own checks of that run; layout and clock figures ar
 | faults of the plan and reviews | each caught by its bench run | 9 of 9 |
 | control outputs after reset | none unknown | 0 unknown samples, RTL and routed netlist (`make reset-sim`) |
 | scan chains | 16, flushed | 16 of 16 flush (`make scan-flush`) |
-| CI | about 20 minutes | 17.4 min (1,042 s): CI's own run of `dfed50f` from a clean checkout with an empty HOME, in three lanes with the ECO stage (release 1.1: 22.9 min); the ring stop bench (about 40 s) joined the ECO stage after it (runs, record "CI in two lanes") |
+| CI | about 20 minutes | 12.9 min (772 s) alone from a clean clone of `0c20099` with an empty HOME, 9 of 9 stages passed, the ECO stage and its ring stop bench included; CI's own run of `dfed50f`: 17.4 min (1,042 s); release 1.1: 22.9 min (runs, record "CI in two lanes") |
 
 ## Status
 
