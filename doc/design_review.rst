@@ -363,7 +363,7 @@ sign-off configuration. EC-4 has a bench of its own, which shows a miss.
      - The frozen constraints bound only the release's crossings: DEG_THRESH's 16 bits, the load toggle and the degrade state into STATUS are timed as synchronous and fail setup, and nothing bounds the data against the toggle.
      - high
      - An ECO constraint file, read after each mode's own, bounds the three crossings at one core cycle with their reasons; three ``[[crossing]]`` entries (two synchronisers, qualified data).
-     - ECO sign-off of 322c1c2 (``/work/rel12``): crossings 12 of 12, exceptions, constrained and sdc pass
+     - ECO sign-off of 322c1c2 (``/work/rel12``) and its release run of 3eda31a: crossings 12 of 12, exceptions, constrained and sdc pass
      - shown
    * - DR-17
      - DEG_THRESH 100, block N read back to word 39 with 2 corrected bits a word (count 80), port disabled and N dropped; block M with 30 corrected bits then reads 110 and sets the state. A partial count can also wrap past 1023.
