@@ -438,6 +438,56 @@ sign-off configuration. EC-4 has a bench of its own, which shows a miss.
      - run ``ring``: an abandoned DEG_THRESH write leaves the register unchanged
      - shown
 
+Release 1.3 review
+==================
+
+The first draft of the specification's section "Release 1.3: reset handshake" fixed EC-4 with an
+asynchronous-assert, synchronous-deassert ring reset synchroniser. Its review broke that draft
+(DR-20 to DR-23) and found a fault of releases 1.1 and 1.2 (DR-19), which release 1.3 fixes. The
+bench runs named are those of the release 1.3 bench, the locked bench with ``eco/bench.patch`` and
+``eco13/bench.patch``; each fault is a ``[[fault]]`` of the release 1.3 sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 6 27 29 6
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - state
+   * - DR-19
+     - Power-up with ``ring_clk`` not running: the ring's flops power up with the acknowledgement at 0 and CTRL at 1 (1 power-up in 4). The core leaves reset, sees the acknowledgement low, raises core up in its first cycle, and the port enable follows the unreset CTRL: ``alarm_lol`` rises and the intake opens at the next predicted block start without a write. When ``ring_clk`` starts, the ring sees core up high and never clears CTRL. A powered-up snapshot or DEG_THRESH load toggle acts likewise.
+     - high
+     - The acknowledgement becomes an echo that changes only in a cycle that clears CTRL, SNAP and DEG_THRESH (0 in the ring reset, inverted in each later clearing cycle); the core holds the synchronised echo in its reset and raises core up only after it changes (specification, section "Release 1.3: reset handshake").
+     - Power-up bench (``tests/eco13/tfec_powerup_tb.sv``, ``make eco13-powerup``): the ring's flops started in each of the 16 states of echo, CTRL and the two toggles, ``ring_clk`` starting before, shortly after and long after the core leaves reset; it passes on 1.3's copy and must fail on 1.2's (``make eco13-powerup-before``). Four-state reset simulation with ``ring_clk`` stopped through and after the reset, the echo held at 0 and at 1 (``tools/reset_sim.sh --ring-stopped``): passes on 1.3's RTL and netlist, fails on 1.2's with the echo at 0.
+     - open
+   * - DR-20
+     - The ring stop bench encodes the synchronous synchroniser: with an asynchronous clear, edge 1 of a one-edge stop clears the acknowledgement, so core up rises during the stop; the bench's [core-up] rows fail in all 8 sub-cases and [ring-reset] in the 4 one-edge sub-cases.
+     - high (first draft)
+     - The synchroniser stays as released.
+     - ``make eco13-ring-stop``: the locked ring stop bench on 1.3's copy, held to its five listed rows (``tests/eco/ring_stop.miss``)
+     - open
+   * - DR-21
+     - ``rst_n`` falls 0.2 ns before the last ``ring_clk`` edge ahead of a stop; the asynchronous assertion path (clear to output, reset mux, reset tree, about 0.3 to 0.5 ns at SS) misses that edge, the node serves byte 0 there, and the next node samples it at restart edge 1. A full false path on that path also fails sign-off's constrained check.
+     - medium (first draft)
+     - Not adopted (DR-22).
+     - none: the first draft is not built
+     - closed
+   * - DR-22
+     - Two DFFASRHQNx1 flops without scan twins and with asynchronous clears, against "Full scan, synchronous resets" (requirements, "Clocks and modes"); the scan flush and the floorplan and scan checks report them.
+     - medium (first draft)
+     - The asynchronous synchroniser is dropped. EC-4 stays a listed miss, with the interface's controller rule: no packet byte 0 at the first two edges of a restarted ``ring_clk``.
+     - scan flush and floorplan and scan checks of the 1.3 layout (``make eco13-checks``): no flop without a scan twin
+     - open
+   * - DR-23
+     - The release's dont-use list bars the kit's only asynchronous-clear flop, the edit stage maps every new register to a scan twin, and the change derivation pairs registers by D and clock and reads no clear pin, so a kept register would lose its clear with the derivation's check still passing.
+     - medium (first draft)
+     - Moot with DR-22. A later change to a register's set or clear pins needs the derivation to compare them.
+     - none: 1.3 changes no set or clear pin
+     - closed
+
 Surviving mutants
 =================
 

@@ -65,8 +65,8 @@ is in reset within 2 ``core_clk`` edges (1.86 ns) and the ring domain within 2 `
 
 - The synchronisers between the domains take no reset: port enable, snapshot request toggle,
   snapshot done toggle, the status bits (five from release 1.2), the DEG_THRESH load toggle (from
-  release 1.2), core up and the ring's acknowledgement. Each passes
-  its source's level while either domain is in reset.
+  release 1.2), core up and the ring's acknowledgement (an echo from release 1.3, section "Reset
+  handshake"). Each passes its source's level while either domain is in reset.
 - Port enable: the ring reset clears CTRL, and the core sees the port disabled 2 ``core_clk``
   edges later. While the ring domain is in reset, the core domain runs with the port disabled:
   the intake stays closed, the lock state counts starts and the counters count.
@@ -93,27 +93,41 @@ is in reset within 2 ``core_clk`` edges (1.86 ns) and the ring domain within 2 `
 Reset handshake
 ---------------
 
-The core reset reaches CTRL and SNAP through a handshake, so that it acts on them whether or not
-``ring_clk`` runs during the reset. Both flags cross in a two-flop synchroniser.
+The core reset reaches CTRL, SNAP and DEG_THRESH through a handshake, so that it acts on them
+whether or not ``ring_clk`` runs during the reset. Both flags cross in a two-flop synchroniser.
+From release 1.3 the ring's acknowledgement is an echo, and core up waits for it to change
+(design review, row DR-19).
 
-- Core up: a core-domain flag, low in the core reset. It rises in the ``core_clk`` cycle after
-  the core's synchroniser shows the ring's acknowledgement low; the extra cycle covers the skew
-  between the synchronisers.
-- The ring's acknowledgement: a ring-domain flag, low in the ring reset and in each ``ring_clk``
-  cycle in which the ring sees core up low, high otherwise. It is low only in cycles that clear
-  CTRL and SNAP.
+- Core up: a core-domain flag, low in the core reset. In each cycle of the core reset the core
+  holds the echo that its synchroniser shows. Core up rises in the ``core_clk`` cycle after the
+  synchroniser shows the other value; the extra cycle covers the skew between the synchronisers.
+  Once high, it stays high until the next core reset.
+- Echo: a ring-domain flag that changes only in ``ring_clk`` cycles that clear CTRL, SNAP and
+  DEG_THRESH. The ring reset sets it to 0. Each cycle in which the ring sees core up low, outside
+  its reset, inverts it. It holds otherwise. It powers up in either state.
+- Core up therefore rises only after the ring has run and cleared since the core reset began. An
+  echo change made before the core reset reaches the synchroniser within 3 core edges, inside the
+  core reset of at least 4 cycles, and so is held. A powered-up or stale echo does not change while
+  ``ring_clk`` is stopped, so core up stays low.
+- Releases 1.1 and 1.2 raised core up in the cycle after the synchroniser showed the acknowledgement
+  low, and the acknowledgement was low in each cycle that cleared. At power-up with ``ring_clk``
+  not running, an acknowledgement that powered up low raised core up, and the port enable followed
+  the CTRL that had powered up (section "Cases").
 - While core up is low, the core domain runs with the port disabled (intake closed,
-  ``alarm_lol`` and ``alarm_uncorr`` low) and ignores the snapshot request toggle. The lock state
-  and the counters run.
+  ``alarm_lol`` and ``alarm_uncorr`` low), ignores the snapshot request toggle, and holds the
+  DEG_THRESH copy at 0. The lock state and the counters run.
 - The ring sees core up high at most 3 ``ring_clk`` edges after it rises.
 - A write of CTRL, SNAP or DEG_THRESH lands with byte 5 of its packet, 5 ``ring_clk`` cycles after
-  byte 0. When the ring leaves reset, or when ``ring_clk`` starts, it sees core up high by then, so
-  a write in the first packet served takes effect. The acknowledgement falls at the ring edge that
-  clears (e3), the core's synchroniser shows it within 3 core edges after its 930 ps path, and core
-  up is one register after that synchroniser: core up rises by e3 + 5.58 ns and crosses within
-  930 ps more, so the ring's synchroniser takes it at e4 (e3 + 6.4 ns) and shows it from e5. Byte 5
-  of the first packet served is sampled at e6 or later. Both crossings are bounded at 930 ps in
-  the constraints for this reason.
+  byte 0. Call e3 the first edge at which the ring clears with core up low seen, outside its reset.
+  In every case below the ring samples the first packet byte 0 that it serves at e3 or later, or
+  at e1 or e2 when the ring takes no reset. The echo changes at e3 at the latest. The core's
+  synchroniser shows the change within 3 core edges after its 930 ps path, and core up is one
+  register after the synchroniser: core up rises by e3 + 5.58 ns. It crosses within 930 ps more,
+  so the ring's synchroniser takes it at e4 (e3 + 6.4 ns) and shows it from e5, and e5 is the last
+  edge that clears. Byte 5 of the first packet served is sampled at e6 or later, so its write
+  takes effect. Both crossings are bounded at 930 ps in the constraints for this reason.
+- When the echo changes in the ring reset (it held 1), core up rises earlier and the ring stops
+  clearing earlier, but never before the ring reset ends: the ring reset clears by itself.
 
 Cases
 -----
@@ -121,13 +135,17 @@ Cases
 ``ring_clk`` may stop while ``rst_n`` is low, also from before ``rst_n`` falls, and start again at
 any time after the core domain has left reset.
 
-- Both clocks run through the reset: the ring reset clears CTRL and SNAP and sets the
-  acknowledgement low. The core domain leaves reset first, sees the acknowledgement low and sets
-  core up in its first cycle after reset. The port stays disabled, since CTRL holds 0.
+- Both clocks run through the reset: the ring reset clears CTRL, SNAP and DEG_THRESH and sets the
+  echo to 0, which the core holds in its reset. The core domain leaves reset first with core up
+  low. The ring leaves reset, sees core up low at its third edge after ``rst_n`` rises (e3),
+  clears and inverts the echo there, and the core sets core up. The port stays disabled, since
+  CTRL holds 0. Releases 1.1 and 1.2 set core up in the core's first cycle after reset.
 - ``ring_clk`` stops after the ring domain has entered reset (its third edge with ``rst_n`` low):
-  the ring domain stays in reset with CTRL and SNAP cleared and the acknowledgement low. The core
-  domain leaves reset, sets core up and runs with the port disabled, since CTRL holds 0. When
-  ``ring_clk`` starts, the ring domain leaves reset at its second edge, as after ``rst_n`` rises.
+  the ring domain stays in reset with CTRL, SNAP and DEG_THRESH cleared and the echo at 0. The core
+  domain leaves reset and runs with core up low and the port disabled. When ``ring_clk`` starts,
+  the ring domain leaves reset at its second edge, as after ``rst_n`` rises, and inverts the echo
+  at its third, and the core sets core up. Releases 1.1 and 1.2 set core up during the stop; the
+  port was disabled in both, since CTRL holds 0.
 - ``ring_clk`` stops after one or two edges with ``rst_n`` low, before the ring domain has entered
   reset: its reset synchroniser holds the reset partly taken. The core domain leaves reset with
   core up low, as in the next case. When ``ring_clk`` starts, the ring domain is in reset at the
@@ -139,18 +157,41 @@ any time after the core domain has left reset.
   pass unchanged. A controller that starts ``ring_clk`` sends no packet byte 0 at its first two
   edges (design review, row EC-4).
 - ``ring_clk`` stops before ``rst_n`` falls and starts after the core domain has left reset: the
-  ring domain takes no reset, and its acknowledgement stays high. The core domain leaves reset
-  with core up low and keeps it low while ``ring_clk`` is stopped. When ``ring_clk`` starts, the ring sees core up low at the second edge and clears CTRL and SNAP
-  at the third, as its reset would; a snapshot request pending at the stop is dropped. The ring
+  ring domain takes no reset, and its echo holds. The core domain leaves reset with core up low
+  and keeps it low while ``ring_clk`` is stopped. When ``ring_clk`` starts, the ring sees core up
+  low at the second edge and clears CTRL, SNAP and DEG_THRESH and inverts the echo at the third,
+  as its reset would; a snapshot request pending at the stop is dropped. The ring
   node passes bytes from the first edge; its packet state takes no reset, and the packet whose
   byte 0 is the first byte after the start is served. A read of CTRL, SNAP, STATUS or DEG_THRESH in
   a packet whose byte 0 arrives at the first or second edge may return the value from before the
   stop. A write in such a packet takes effect, since its byte 5 comes at the sixth edge or later,
   when the ring sees core up high again, as section "Reset handshake" derives.
+- Power-up with ``ring_clk`` not running (from release 1.3; design review, row DR-19): the
+  ring's flops take no reset and hold their power-up state, CTRL, the echo, the snapshot request
+  toggle and the DEG_THRESH load toggle included. The core domain leaves reset with core up low,
+  since the echo does not change: the port stays disabled (intake closed, ``alarm_lol`` and
+  ``alarm_uncorr`` low, no client beat), the snapshot request toggle is ignored, and the DEG_THRESH
+  copy stays 0. When ``ring_clk`` starts while ``rst_n`` is still low, the first case applies.
+  When it starts after the core domain has left reset, the ring domain takes no reset, as in the
+  previous case: the ring sees core up low by its second edge and clears CTRL, SNAP and
+  DEG_THRESH and inverts the echo at the third at the latest, and the core sets core up. From the
+  packet whose byte 0 is sampled at the third edge, CTRL, SNAP and DEG_THRESH read 0 until
+  written, and a new write of CTRL enables the port. Releases 1.1 and 1.2 miss this case: when
+  the acknowledgement powered up low, core up rose in the core's first cycle after reset, the
+  port enable followed the CTRL that had powered up, and the ring, seeing core up high, never
+  cleared CTRL; a powered-up snapshot or DEG_THRESH load toggle acted likewise.
+- Power-up with ``ring_clk`` starting after ``rst_n`` has risen also leaves the ring node's own
+  state unreset: its reset synchroniser may hold a reset partly taken, as after a stop of one or
+  two edges (the controller rule of that case applies), and its packet state is its power-up
+  state until the first frame bit. A packet state that powered up inside a write that this node
+  serves may complete a write from the bytes that pass at edges 4 to 6, after the clear; a read
+  so served may change up to four passing bytes. A controller that starts ``ring_clk`` after
+  ``rst_n`` has risen sends a packet byte 0 at the third edge, or starts ``ring_clk`` while
+  ``rst_n`` is low, so that the ring domain takes its reset.
 - ``ring_clk`` runs and only the core domain is reset: this cannot happen. ``rst_n`` is the one
   reset pin, and it is low for at least 4 cycles of each running clock.
-- After ``ring_clk`` starts, in the packet whose byte 0 is sampled at the third edge and in every
-  later one, CTRL, SNAP, DEG_THRESH and the counter snapshots read 0 until they are written, and
+- After ``ring_clk`` starts, in every case above, in the packet whose byte 0 is sampled at the
+  third edge and in every later one, CTRL, SNAP, DEG_THRESH and the counter snapshots read 0 until they are written, and
   STATUS shows the core's state. A port enable written then takes effect as after any reset: the intake opens at the next
   predicted block start. A DEG_THRESH write in that packet loads the core's copy as any later
   write does.

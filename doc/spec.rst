@@ -577,3 +577,72 @@ removed, 0 moved, 688 nets rerouted. The gates are 183 against about 150: the de
 ``rdata`` register's release cone and repairs it with one gate, and the ring fix rebuilds the
 next-state gates of three ring registers. The nets rerouted are 688 against about 350: 216 start
 nets lay over a new cell's pins, and the router moved 51 more.
+
+Release 1.3: reset handshake
+============================
+
+Release 1.3 is an errata ECO on the routed database of release 1.2 (release commit 3eda31a). It
+fixes a fault of the reset handshake of releases 1.1 and 1.2 (design review, row DR-19): at
+power-up with ``ring_clk`` not running, a ring acknowledgement that powered up low raised core up,
+and the port enable followed the CTRL that had powered up. The behaviour at the ports and
+registers is in "Trochus-FEC slice: interface", sections "Reset handshake" and "Cases". There is
+no port, pin, macro, outline, power-grid or register change.
+
+Releases 1.1 and 1.2 stay buildable byte for byte. Release 1.3's RTL and bench changes are
+patches in ``eco13/``, which make applies after release 1.2's to a copy under ``build/eco13``.
+
+Fault
+-----
+
+- The ring's flops take no reset and power up in any state. Releases 1.1 and 1.2 raise core up in
+  the cycle after the core's synchroniser shows the acknowledgement low, which the ring drives low
+  in each cycle that clears CTRL and SNAP. A powered-up low acknowledgement is not told apart from
+  a clear.
+- With CTRL at 1 the port enables itself without a write: ``alarm_lol`` rises and the intake opens
+  at the next predicted block start. When ``ring_clk`` starts, the ring sees core up high and never
+  clears CTRL. A powered-up snapshot request toggle or DEG_THRESH load toggle acts likewise.
+
+Fix
+---
+
+- The acknowledgement becomes an echo that changes only in a cycle that clears CTRL, SNAP and
+  DEG_THRESH: the ring reset sets it to 0, each later clearing cycle inverts it, and it holds
+  otherwise. The ring reset's 0 makes it known after any ring reset, so the four-state
+  simulations resolve it.
+- The core holds the synchronised echo in each cycle of its reset (``ack_seen``) and raises core up
+  in the cycle after the synchronised echo differs from it. The value that core up waits for is
+  the inverse of the echo that the core held: one that the echo does not hold at the end of the
+  core reset. A stale or powered-up echo never changes while ``ring_clk`` is stopped.
+- The request is core up low itself, which the ring already synchronises, and the echo reuses the
+  acknowledgement's flop and synchroniser. The ring stop bench (``tests/eco/tfec_ring_stop_tb.sv``)
+  wires ``tfec_regs`` and ``tfec_ring`` by their ports and runs unchanged, so neither unit gains a
+  port. There is no new crossing: core up and the echo keep their two-flop synchronisers, their
+  bounds in the constraints and their entries in the sign-off configuration.
+- The write in the first packet that the node serves after a reset or a restart still takes
+  effect: the echo changes at the first clearing edge outside the ring reset (e3) at the latest,
+  as the acknowledgement fell there in release 1.2 ("Trochus-FEC slice: interface", section
+  "Reset handshake").
+- ``ack_seen`` loads in reset only. It is clocked by the clock gate of ``u_regs``'s shadow group,
+  which the reset enables, so the new flop is gated as every register of its group is.
+- The ring node's packet state and reset synchroniser take no reset at a power-up with ``ring_clk``
+  starting after ``rst_n`` has risen. The interface states the effect and the controller rule; the
+  fix does not change them.
+- EC-4 stays a listed miss. Its one fix, an asynchronous assertion in the ring's reset
+  synchroniser, is ruled out by "Full scan, synchronous resets" (requirements, "Clocks and modes";
+  design review, row DR-22).
+
+Size and ECO limits
+-------------------
+
+The change derived against release 1.2's ECO netlist (``make eco13-derive``, scope ``u_ring`` and
+``u_regs``): 1 flop (``ack_seen``) and 4 gates added, 2 cells removed (the next-state gate of core
+up and a buffer that fed only it), 2 reconnections (the D pins of core up and of the echo).
+
+Estimate before the first ECO run: 8 cells added (1 scan flop, 4 gates and about 3 buffers or
+delay cells for hold and slew), ceiling 16; 2 cells removed, ceiling 4; 0 cells moved. Nets
+rerouted: about 30, ceiling 60. The count follows release 1.2's record, in which 280 added cells
+rerouted 688 nets: 421 new or changed nets (1.5 a cell), 216 start nets over a new cell's pins
+(0.8 a cell) and 51 that the router moved (8%). Here the 5 derived cells and about 3 buffers give
+about 20 new or changed nets (the 5 new nets, the nets that gain or lose a load, the clock leaf
+and scan-enable nets of the new flop and the two scan nets that it splits), about 7 start nets
+over the new cells' pins and a few that the router moves.
