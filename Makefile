@@ -529,8 +529,11 @@ $(ECO)/src/design.json: $(ECO)/stamps/src.sha256
 # it must fail with exactly those rows), then on a copy with a deliberate fault, which must fail it in
 # the check the fault names; both run whatever the first gives, and the target fails if either does
 .PHONY: eco-ring-stop
+RING_STOP_ENV = RING_STOP_RTL=$(ECO)/src/rtl RING_STOP_MODELS=$(ECO)/src/sim RING_STOP_OUT=$(ECO)/ring_stop \
+  RING_STOP_FAULT_OUT=$(ECO)/ring_stop_fault
 eco-ring-stop: eco-src
-	@status=0; bash tests/eco/run_ring_stop_listed.sh || status=1; bash tests/eco/run_ring_stop_fault.sh || status=1; exit $$status
+	@status=0; $(RING_STOP_ENV) bash tests/eco/run_ring_stop_listed.sh || status=1; \
+	  $(RING_STOP_ENV) bash tests/eco/run_ring_stop_fault.sh || status=1; exit $$status
 
 # the patched RTL with the release synthesis script and settings; the ECO's crossings are read after
 # the frozen constraints, as in the ECO's modes
@@ -549,15 +552,18 @@ $(ECO)/synth/$(TOP).v: $(ECO)/stamps/synth.sha256
 # top); every other unit stays as routed. The patched layout netlist is then proved equal to the
 # resynthesis.
 ECO_SCOPE := u_ring,u_deg,top
+ECO_BASE_DB := $(BUILD)/final/$(TOP).odb
+ECO_BASE_NETLIST := $(BUILD)/final/$(TOP).v
+ECO_BASE_SYNTH := $(BUILD)/synth/$(TOP).v
 .PHONY: eco-derive eco-prove
 eco-derive: $(ECO)/derive/change.json
 
-$(ECO)/stamps/derive.sha256: $(ECO)/synth/$(TOP).v $(BUILD)/final/$(TOP).odb FORCE
-	@$(HASH) $@ eco/derive.py eco/netlist.py $(BUILD)/final/$(TOP).v $(BUILD)/synth/$(TOP).v $(ECO)/synth/$(TOP).v -- $(ECO_SCOPE)
+$(ECO)/stamps/derive.sha256: $(ECO)/synth/$(TOP).v $(ECO_BASE_DB) FORCE
+	@$(HASH) $@ eco/derive.py eco/netlist.py $(ECO_BASE_NETLIST) $(ECO_BASE_SYNTH) $(ECO)/synth/$(TOP).v -- $(ECO_SCOPE)
 
 $(ECO)/derive/change.json: $(ECO)/stamps/derive.sha256
 	mkdir -p $(@D)
-	python3 eco/derive.py --layout $(BUILD)/final/$(TOP).v --synth-release $(BUILD)/synth/$(TOP).v \
+	python3 eco/derive.py --layout $(ECO_BASE_NETLIST) --synth-release $(ECO_BASE_SYNTH) \
 	  --synth-new $(ECO)/synth/$(TOP).v --liberty-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM --scope $(ECO_SCOPE) \
 	  -o $@.new --netlist-out $(@D)/eco.v --report $(@D)/derive.rpt > $(@D)/derive.log 2>&1 || { tail -20 $(@D)/derive.log; exit 1; }
 	@mv $@.new $@
@@ -611,9 +617,13 @@ eco-floorplan: $(ECO)/final/$(TOP).def
 
 ECO_RESET := RESET_RTL=$(ECO)/src/rtl RESET_MODELS=$(ECO)/src/sim RESET_OUT=$(ECO)/reset \
   RESET_NETLIST=$(ECO)/final/$(TOP).v
+# ECO_RESET_RING_STOPPED=1 adds the runs with ring_clk stopped through and after the reset, the
+# echo held at 0 and at 1 (release 1.3; releases 1.1 and 1.2 fail them with the echo at 0)
+ECO_RESET_RING_STOPPED ?=
 eco-reset-sim: $(ECO)/final/$(TOP).v
 	$(ECO_RESET) $(RESET_SIM)
 	$(ECO_RESET) $(RESET_SIM) --fault
+	$(if $(ECO_RESET_RING_STOPPED),$(ECO_RESET) $(RESET_SIM) --ring-stopped)
 
 eco-scan-flush: $(ECO)/final/$(TOP).v
 	mkdir -p $(ECO)/scan
@@ -625,6 +635,47 @@ eco-gated: $(ECO)/final/$(TOP).v
 eco-power: $(ECO)/final/$(TOP).def
 	POWER_DEF=$< POWER_SPEF=$(ECO)/final/$(TOP).spef POWER_OUT=$(ECO)/power/final POWER_DESIGN=$(ECO)/src/design.json \
 	  POWER_LAYOUT_TOOL="$(LAYOUT)" scripts/power_runs.sh
+
+# release 1.3: the errata ECO of the reset handshake on the release 1.2 ECO layout. A second make runs
+# release 1.2's rules and ECO stages with the 1.3 folder, the patches of both releases, the scope of
+# the change (u_ring and u_regs) and release 1.2's ECO layout, netlist and synthesis as the base;
+# make eco13-NAME runs eco-NAME so. Release 1.2's ECO must be built first (make eco-layout).
+ECO12 := build/eco
+ECO13 := build/eco13
+ECO13_PATCHES := eco13/rtl.patch $(wildcard eco13/constraints.patch eco13/model.patch eco13/bench.patch)
+# the bad input of the 1.3 proof: the comparison of core up's next state reads the synchronised
+# echo on both inputs (ack_seen left out), so core up rises whatever the echo does
+ECO13_BAD_PIN := eco_u_regs_2/A=u_regs._0425_
+ECO13_MAKE = $(MAKE) --no-print-directory ECO=$(ECO13) ECO_PATCHES="$(ECO_PATCHES) $(ECO13_PATCHES)" \
+  ECO_SCOPE=u_ring,u_regs ECO_BASE_DB=$(ECO12)/final/$(TOP).def ECO_BASE_NETLIST=$(ECO12)/final/$(TOP).v \
+  ECO_BASE_SYNTH=$(ECO12)/synth/$(TOP).v ECO_BASE=$(ECO12)/final/$(TOP).odb ECO_BASE_DEF=$(ECO12)/final/$(TOP).def \
+  ECO_RELEASE_LEF=$(ECO12)/final/$(TOP).lef ECO_BAD_PIN='$(ECO13_BAD_PIN)' ECO_RESET_RING_STOPPED=1
+
+ECO13_FORWARD := eco13-src eco13-synth eco13-derive eco13-prove eco13-prove-bad eco13-layout eco13-checks eco13-power \
+  eco13-floorplan eco13-reset-sim eco13-scan-flush eco13-gated eco13-picture eco13-clocks eco13-ring-stop
+.PHONY: $(ECO13_FORWARD)
+$(ECO13_FORWARD):
+	$(ECO13_MAKE) $(patsubst eco13-%,eco-%,$@)
+
+# the stopped-clock reset runs on release 1.2's patched RTL and ECO netlist, which they must find at
+# fault with the echo at 0 (design review, row DR-19)
+.PHONY: eco13-reset-before
+eco13-reset-before: $(ECO12)/final/$(TOP).v eco-src
+	bash tests/eco13/run_reset_before.sh
+
+# the power-up case with ring_clk not running (interface, section "Cases"; design review, row DR-19):
+# the directed bench on release 1.3's patched RTL, then on copies with its deliberate faults, each of
+# which must fail it in the check that the fault names; both run whatever the first gives
+.PHONY: eco13-powerup eco13-powerup-faults eco13-powerup-before
+eco13-powerup: eco13-src
+	bash tests/eco13/run_powerup.sh
+
+eco13-powerup-faults: eco13-src
+	bash tests/eco13/run_powerup_fault.sh
+
+# the same bench on release 1.2's patched RTL, held to the failures that the fault gives
+eco13-powerup-before: eco-src
+	bash tests/eco13/run_powerup_v12.sh
 
 # sign-off from a clean checkout: release 1.1's layout to GDS and its views, its whole sign-off run
 # and the project's own checks of what the command does not measure (floorplan and scan targets,

@@ -14,6 +14,7 @@ bad input.
 import argparse
 import json
 import os
+import re
 import sys
 import time
 
@@ -371,15 +372,19 @@ class Layout(View):
 # derivation
 
 class Change:
-    def __init__(self):
+    def __init__(self, taken=frozenset()):
         self.adds = []          # dicts of the contract, names given at the end
         self.connects = []
         self.removes = []
         self.nets = []
         self.counter = 0
+        # names that the layout netlist already holds (an earlier ECO's cells and nets)
+        self.taken = taken
 
     def new_net(self):
         self.counter += 1
+        while f"eco_net_{self.counter}" in self.taken:
+            self.counter += 1
         return f"eco_net_{self.counter}"
 
 
@@ -389,7 +394,7 @@ class Deriver:
         self.scope = scope
         self.args = args
         self.mask = lay.sim.mask
-        self.change = Change()
+        self.change = Change(frozenset(re.findall(r"\beco_\w+", lay.nl.text)))
         self.memo = {}
         self.copied = {}
         self.new_regs = {}
@@ -656,7 +661,8 @@ class Deriver:
             return "clock:" + root
         g = gates[0]
         if g in self.L.icgs:
-            return "net:" + self.L.gclk_net(g)
+            # the gate's output net; the edit stage takes the nearest leaf of the tree below it
+            return "gclock:" + self.L.gclk_net(g)
         return self.add_icg(g)
 
     def add_register(self, base):
@@ -814,6 +820,8 @@ class Deriver:
         for e in adds:
             if e["inst"] is None:
                 count[e["unit"]] = count.get(e["unit"], 0) + 1
+                while f"eco_{e['unit']}_{count[e['unit']]}" in self.change.taken:
+                    count[e["unit"]] += 1
                 e["inst"] = f"eco_{e['unit']}_{count[e['unit']]}"
         for n in self.change.nets:
             n["driver"] = f"{n['driver']['inst']}/{n.get('pin', 'Y')}"
@@ -878,7 +886,7 @@ def ref_net(ref, nl, extra):
         return nl.raw.get(name, name)
     if kind == "new":
         return name
-    if kind == "clock":
+    if kind in ("clock", "gclock"):
         return nl.raw.get(name, name)
     if kind == "tie":
         extra["tie" + name] = True

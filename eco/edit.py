@@ -4,7 +4,8 @@ Removes the listed cells (only these), creates the new cells (registers as their
 flow/scan_swap.tcl maps them: DFFHQNx<d> to SDFHx<d>, DFFLQNx<d> to SDFLx<d>, same threshold voltage),
 creates the new nets, connects the pins and makes the listed reconnections. Clock pins on a clock
 reference take the clock leaf net of their domain nearest to the cell's estimated place (the centroid
-of the cells it connects to); SE pins of new scan flops and clock gates take the nearest net of the
+of the cells it connects to), and clock pins on a gated-clock reference (gclock:NET, a clock gate of
+the layout) the leaf net of that gate's tree nearest to it; SE pins of new scan flops and clock gates take the nearest net of the
 scan_en tree of the same polarity; each tied pin gets a tie cell of its own. SI pins are left for the
 scan stage. A clock gate takes a leaf that feeds clock gates and a register one that feeds registers,
 as in the release's tree (eco_lib.clock_leaves).
@@ -93,9 +94,9 @@ for entry in adds + connects:
     pins = entry["pins"].values() if "pins" in entry else [entry["net"]]
     for ref in pins:
         kind, _, value = ref.partition(":")
-        if kind not in ("net", "new", "clock", "tie"):
+        if kind not in ("net", "new", "clock", "gclock", "tie"):
             fail(f"{entry['inst']}: net reference {ref} is of no known kind")
-        elif kind == "net" and E.find_net(block, value) is None:
+        elif kind in ("net", "gclock") and E.find_net(block, value) is None:
             fail(f"{entry['inst']}: no release net {value}")
         elif kind == "new" and E.escape(value) not in declared:
             fail(f"{entry['inst']}: new net {value} is not in the list's nets")
@@ -193,10 +194,34 @@ def tie_cell(value, point, for_name):
     return net
 
 
+def gated_leaves(root):
+    """The leaf nets of the clock tree that the layout built below a clock gate's output net ROOT: the
+    nets reached from ROOT through repeaters that feed a register; ROOT itself when it has none."""
+    leaves, todo, seen = [], [root], set()
+    while todo:
+        net = todo.pop()
+        if net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        sinks = [i for i in net.getITerms() if i.isInputSignal()]
+        if any(i.getInst().getMaster().getName()[:3] in ("SDF", "DFF") for i in sinks):
+            leaves.append(net)
+        for iterm in sinks:
+            inst = iterm.getInst()
+            if E.is_repeater(inst.getMaster().getName()):
+                todo += [o.getNet() for o in inst.getITerms() if o.isOutputSignal() and o.getNet() is not None]
+    return leaves or [root]
+
+
 def resolve(ref, inst_name, point, sink="register"):
     kind, _, value = ref.partition(":")
     if kind == "clock":
         net, dist = E.nearest_net(leaves[(value, sink)], point)
+        clock_choice[inst_name] = {"net": net.getName(), "distance_um": round(E.um(block, dist), 2)}
+        return net
+    if kind == "gclock":
+        # a register behind a clock gate of the layout joins the nearest leaf of that gate's tree
+        net, dist = E.nearest_net(gated_leaves(E.find_net(block, value)), point)
         clock_choice[inst_name] = {"net": net.getName(), "distance_um": round(E.um(block, dist), 2)}
         return net
     if kind == "tie":

@@ -1,8 +1,8 @@
 #!/bin/bash
 # Builds and runs the directed bench of the reset case "ring_clk stops after one or two edges with
 # rst_n low" (tests/eco/tfec_ring_stop_tb.sv) on the patched slice of release 1.2 (make eco-src).
-# RING_STOP_RTL: the RTL folder (default build/eco/src/rtl); RING_STOP_OUT: the build folder
-# (default build/eco/ring_stop). Verilator on 2 threads, C++ at -O0: the build takes about 18 s,
+# RING_STOP_RTL: the RTL folder (default build/eco/src/rtl); RING_STOP_MODELS: the models folder
+# (default build/eco/src/sim); RING_STOP_OUT: the build folder (default build/eco/ring_stop). Verilator on 2 threads, C++ at -O0: the build takes about 18 s,
 # against 44 s optimised, and the run well under 1 s either way. The bench runs twice, with every flop
 # started at 0 and at a random value (seed 1), since Verilator is two-state.
 # Exit 0 only when both runs print "UNIT PASS"; 2 when the bench does not build.
@@ -10,7 +10,7 @@ set -uo pipefail
 cd "$(dirname "$0")/../.."
 rtl=${RING_STOP_RTL:-build/eco/src/rtl}
 out=${RING_STOP_OUT:-build/eco/ring_stop}
-models=build/eco/src/sim
+models=${RING_STOP_MODELS:-build/eco/src/sim}
 # the reset synchronisers, the ring node, the core registers and the degrade unit
 units=(tfec_sync2.sv tfec_rstsync.sv tfec_cg.sv tfec_regs.sv tfec_ring.sv tfec_degrade.sv)
 if [ ! -f "$rtl/tfec_degrade.sv" ]; then

@@ -2,12 +2,14 @@
 # Runs the ring stop bench (tests/eco/run_ring_stop.sh) on a copy of the patched RTL with the
 # deliberate fault tests/eco/faults/ring_stop_keep.diff applied. Passes only when the copy builds,
 # the bench fails, and a failing check is the one that the diff's first line names after
-# "Caught by check:"; a build error or a bench that passes is a failure.
+# "Caught by check:"; a build error or a bench that passes is a failure. RING_STOP_RTL names the
+# patched RTL (default build/eco/src/rtl), RING_STOP_FAULT_OUT the copy's folder (default
+# build/eco/ring_stop_fault); RING_STOP_MODELS passes through to the bench.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 fault=tests/eco/faults/ring_stop_keep.diff
-src=build/eco/src/rtl
-copy=build/eco/ring_stop_fault
+src=${RING_STOP_RTL:-build/eco/src/rtl}
+copy=${RING_STOP_FAULT_OUT:-build/eco/ring_stop_fault}
 if [ ! -f "$src/tfec_degrade.sv" ]; then
   echo "ring stop fault: FAIL, no patched RTL in $src (make eco-src)"
   exit 1
