@@ -443,9 +443,10 @@ Release 1.3 review
 
 The first draft of the specification's section "Release 1.3: reset handshake" fixed EC-4 with an
 asynchronous-assert, synchronous-deassert ring reset synchroniser. Its review broke that draft
-(DR-20 to DR-23) and found a fault of releases 1.1 and 1.2 (DR-19), which release 1.3 fixes. The
-bench runs named are those of the release 1.3 bench, the locked bench with ``eco/bench.patch`` and
-``eco13/bench.patch``; each fault is a ``[[fault]]`` of the release 1.3 sign-off configuration.
+(DR-20 to DR-23) and found a fault of releases 1.1 and 1.2 (DR-19), which release 1.3 fixes. A
+reviewer who saw only the requirements, the interface and the specification then tried to break
+the change (HS-1 to HS-9). The power-up bench is ``tests/eco13/tfec_powerup_tb.sv``; its faults are
+in ``tests/eco13/faults``.
 
 .. list-table::
    :header-rows: 1
@@ -461,14 +462,14 @@ bench runs named are those of the release 1.3 bench, the locked bench with ``eco
      - Power-up with ``ring_clk`` not running: the ring's flops power up with the acknowledgement at 0 and CTRL at 1 (1 power-up in 4). The core leaves reset, sees the acknowledgement low, raises core up in its first cycle, and the port enable follows the unreset CTRL: ``alarm_lol`` rises and the intake opens at the next predicted block start without a write. When ``ring_clk`` starts, the ring sees core up high and never clears CTRL. A powered-up snapshot or DEG_THRESH load toggle acts likewise.
      - high
      - The acknowledgement becomes an echo that changes only in a cycle that clears CTRL, SNAP and DEG_THRESH (0 in the ring reset, inverted in each later clearing cycle); the core holds the synchronised echo in its reset and raises core up only after it changes (specification, section "Release 1.3: reset handshake").
-     - Power-up bench (``tests/eco13/tfec_powerup_tb.sv``, ``make eco13-powerup``): the ring's flops started in each of the 16 states of echo, CTRL and the two toggles, ``ring_clk`` starting before, shortly after and long after the core leaves reset; it passes on 1.3's copy and must fail on 1.2's (``make eco13-powerup-before``). Four-state reset simulation with ``ring_clk`` stopped through and after the reset, the echo held at 0 and at 1 (``tools/reset_sim.sh --ring-stopped``): passes on 1.3's RTL and netlist, fails on 1.2's with the echo at 0.
-     - open
+     - Power-up bench (``make eco13-powerup``): the ring's flops started in each of the 16 states of echo, CTRL, the snapshot request toggle and the DEG_THRESH load toggle, ``ring_clk`` starting in reset, 5.1 ns and 2 us after the core leaves reset (the last two also with the ring's synchronisers powered up out of reset), six first packets, flops otherwise at 0 and at random: 1,152 runs pass on 1.3's copy. On 1.2's copy (``make eco13-powerup-before``) exactly the 192 runs with the echo at 0 and ``ring_clk`` starting after the reset fail each way, in the expected checks: core up rises before any clear, the port enables itself with CTRL at 1, a snapshot is taken with the toggle at 1, and with the synchronisers out of reset the ring never clears (DEG_THRESH keeps its power-up value). A powered-up DEG_THRESH load toggle does not load 1.2's copy, since the copy's edge reference follows its synchroniser in the first cycle after reset. Four faults (``make eco13-powerup-faults``): ``ack_seen_no_load`` and ``core_up_level`` fail core-up, ``echo_free`` port-off, ``echo_held`` handshake. Four-state reset simulation with ``ring_clk`` stopped through and after the reset, the echo held at 0 and at 1 (``tools/reset_sim.sh --ring-stopped``, run by ``make eco13-reset-sim``): passes on 1.3's RTL and netlist; on 1.2's RTL and ECO netlist the runs with the echo at 0 fail with ``alarm_lol`` and the port enable unknown (``make eco13-reset-before``).
+     - shown
    * - DR-20
      - The ring stop bench encodes the synchronous synchroniser: with an asynchronous clear, edge 1 of a one-edge stop clears the acknowledgement, so core up rises during the stop; the bench's [core-up] rows fail in all 8 sub-cases and [ring-reset] in the 4 one-edge sub-cases.
      - high (first draft)
      - The synchroniser stays as released.
-     - ``make eco13-ring-stop``: the locked ring stop bench on 1.3's copy, held to its five listed rows (``tests/eco/ring_stop.miss``)
-     - open
+     - ``make eco13-ring-stop``: the locked ring stop bench on 1.3's copy fails with exactly its five listed rows (``tests/eco/ring_stop.miss``) in both runs, and its fault ``ring_stop_keep`` is caught
+     - shown
    * - DR-21
      - ``rst_n`` falls 0.2 ns before the last ``ring_clk`` edge ahead of a stop; the asynchronous assertion path (clear to output, reset mux, reset tree, about 0.3 to 0.5 ns at SS) misses that edge, the node serves byte 0 there, and the next node samples it at restart edge 1. A full false path on that path also fails sign-off's constrained check.
      - medium (first draft)
@@ -487,6 +488,60 @@ bench runs named are those of the release 1.3 bench, the locked bench with ``eco
      - Moot with DR-22. A later change to a register's set or clear pins needs the derivation to compare them.
      - none: 1.3 changes no set or clear pin
      - closed
+   * - HS-1
+     - A snapshot request toggle and the echo change in one ring edge (a clear after a power-up with the toggle at 1, or after a stop that followed an odd number of SNAP writes). With the echo's path short and the toggle's near 930 ps, and the toggle's first stage resolving late, the toggle's synchroniser shows the clear two core cycles after the echo's; core up, one register after the echo's, is then high one cycle while the old toggle shows, and the core takes a snapshot nobody requested. The same holds for CTRL bit 0 (a port enable for one cycle).
+     - high
+     - The four ring-to-core synchronisers that one ring edge can change together are bounded at 400 ps, so their arrivals lie less than a core cycle apart less the aperture, and each two show one edge's changes at most one cycle apart, which core up's register covers (constraint patch ``eco13/constraints.patch``; interface, section "Reset handshake"). The design is unchanged. In release 1.2's layout the four paths take 32 to 89 ps at SS (spread 56 ps) and 14 to 40 ps at FF.
+     - ``eco13/crossings.tcl`` on the 1.2 and 1.3 layouts at SS and FF; the release 1.3 sign-off's exceptions and constrained checks on the 400 ps bounds
+     - open
+   * - HS-2
+     - The first-packet derivation said core up rises by e3 + 5.58 ns and then crosses within 930 ps, which lands after e4 (e3 + 6.4 ns) and would lose the write at e6.
+     - medium
+     - The derivation is corrected: the echo's synchroniser shows the change by e3 + 3.72 ns, core up rises by e3 + 4.65 ns and reaches the ring's synchroniser by e3 + 5.58 ns, 0.82 ns before e4; core up is the first register after the echo's synchroniser and its crossing has no further stage.
+     - power-up bench: a write in the first packet served takes effect in every start, state and first packet, the start 5.1 ns after the reset with byte 0 at the first edge included
+     - shown
+   * - HS-3
+     - ``ring_clk`` stops right after the ring reset's first edge sets an echo of 1 to 0, within about 3 core cycles of the core leaving reset: the core holds the old echo and sets core up during the stop, against "the core domain runs with core up low".
+     - medium
+     - The interface states it: core up may rise then, after the ring reset has cleared CTRL, SNAP and DEG_THRESH, so the port stays disabled. The specification says that core up waits for the other value than the one ``ack_seen`` held.
+     - interface, section "Cases"; every echo change is a clear (power-up bench, check handshake)
+     - shown
+   * - HS-4
+     - A ring of several nodes at power-up with ``ring_clk`` starting after ``rst_n`` has risen: a node whose packet state powered up inside a write that it serves completes it from the bytes that pass after its clear; the first frame bit reaches later nodes one edge later each, so no controller timing protects every node, and a port can enable without a write.
+     - high
+     - Not fixed in the design: abandoning the packet in every clearing cycle would lose the first-packet write after a restart without a reset, which the interface keeps. The interface states the effect and the rule: the slice needs a ring reset before the ring carries packets (``ring_clk`` runs at least 4 cycles with ``rst_n`` low at power-up, or ``rst_n`` is applied again once it runs). Releases 1.1 and 1.2 have the same packet logic.
+     - interface, section "Cases"; no bench: the case needs a system of several nodes
+     - miss
+   * - HS-5
+     - A powered-up read served at power-up replaces passing bytes; if it replaced the controller's byte 0, the frame byte would become a write with an arbitrary hop count.
+     - low
+     - The node never replaces a byte with the frame bit: its output takes read data only for bytes without it, and changes a frame byte's done bit and hop count only, as for every packet. The interface states it.
+     - read in ``u_ring``'s output multiplexer (``out_nx``): read data replaces only bytes without the frame bit
+     - shown
+   * - HS-6
+     - The documents did not decide a ``ring_clk`` start between ``rst_n`` rising and the core leaving reset, a stop after ``rst_n`` has risen, or how a clock that starts or stops in the reset pulse counts toward its 4 cycles.
+     - low
+     - The interface decides them: such a start acts as a start after reset, no stop after ``rst_n`` rises until the next reset, and the 4 cycles count a clock that runs through the whole pulse.
+     - interface, section "Cases"
+     - shown
+   * - HS-7
+     - Exact edge counts after ``rst_n`` changes are one edge longer when the change falls in a synchroniser's setup window; "the core sees the port disabled 2 edges later" disagreed with "3 to 5 edges" for the same CTRL crossing.
+     - low
+     - The interface states the extra edge and gives the CTRL crossing one figure, 3 to 5 core edges.
+     - interface, sections "Reset" and "One domain in reset"
+     - shown
+   * - HS-8
+     - The specification said the four-state simulations resolve the echo; with ``ring_clk`` stopped through the reset the echo stays unknown, and core up's next state with it.
+     - low
+     - The specification states that the stopped-clock runs hold the echo at 0 and at 1 in turn; the four-state run with both clocks running resolves it through the ring reset.
+     - ``make eco13-reset-sim``: both-clocks run and the four stopped-clock runs on the 1.3 RTL and netlist
+     - shown
+   * - HS-9
+     - At power-up the outputs hold their power-up values until the core's reset synchroniser asserts the reset, up to 2.79 ns.
+     - low
+     - The interface states that outputs are defined from the third edge of their clock with ``rst_n`` low.
+     - interface, section "Reset"; four-state reset simulation checks from the third core edge
+     - shown
 
 Surviving mutants
 =================

@@ -54,6 +54,10 @@ Reset
 - After reset: the port is disabled, the lock state is HUNT, the counters are zero,
   all outputs are low, and ``client_valid`` stays low until the first complete block is delivered.
 - In scan mode (``scan_mode`` = 1) the reset pin drives the internal resets directly.
+- Edge counts after ``rst_n`` changes hold when it changes outside a synchroniser's setup window;
+  a change inside it may be taken one edge later, and every count from it then grows by one edge
+  (design review, row HS-7). At power-up the outputs hold their power-up values until the third
+  edge of their clock with ``rst_n`` low (design review, row HS-9).
 
 One domain in reset
 -------------------
@@ -67,8 +71,8 @@ is in reset within 2 ``core_clk`` edges (1.86 ns) and the ring domain within 2 `
   snapshot done toggle, the status bits (five from release 1.2), the DEG_THRESH load toggle (from
   release 1.2), core up and the ring's acknowledgement (an echo from release 1.3, section "Reset
   handshake"). Each passes its source's level while either domain is in reset.
-- Port enable: the ring reset clears CTRL, and the core sees the port disabled 2 ``core_clk``
-  edges later. While the ring domain is in reset, the core domain runs with the port disabled:
+- Port enable: the ring reset clears CTRL, and the core sees the port disabled 3 to 5 ``core_clk``
+  edges after that ``ring_clk`` edge, its 930 ps path included, as it sees a CTRL write. While the ring domain is in reset, the core domain runs with the port disabled:
   the intake stays closed, the lock state counts starts and the counters count.
 - The core reset clears core up. While the ring sees core up low, it holds CTRL and SNAP cleared
   as its own reset does, and a write to either has no effect. A port enable written before or
@@ -76,7 +80,7 @@ is in reset within 2 ``core_clk`` edges (1.86 ns) and the ring domain within 2 `
 - Snapshot: the ring reset and core up low clear the request toggle, busy and done in the ring;
   the core reset clears the done toggle. A snapshot request pending when the core reset begins is
   dropped, and busy falls when the ring sees core up low.
-- Status bits: the core reset clears them, and STATUS reads 0 two ``ring_clk`` edges later. The
+- Status bits: the core reset clears them, and STATUS reads 0 two ``ring_clk`` edges later, or three with a late first stage. The
   ring's status synchronisers keep sampling through the ring reset, so STATUS shows the core from
   the first ring cycle after it.
 - Counter shadows: the core reset clears them, so a counter snapshot read while the core domain is
@@ -120,12 +124,21 @@ From release 1.3 the ring's acknowledgement is an echo, and core up waits for it
 - A write of CTRL, SNAP or DEG_THRESH lands with byte 5 of its packet, 5 ``ring_clk`` cycles after
   byte 0. Call e3 the first edge at which the ring clears with core up low seen, outside its reset.
   In every case below the ring samples the first packet byte 0 that it serves at e3 or later, or
-  at e1 or e2 when the ring takes no reset. The echo changes at e3 at the latest. The core's
-  synchroniser shows the change within 3 core edges after its 930 ps path, and core up is one
-  register after the synchroniser: core up rises by e3 + 5.58 ns. It crosses within 930 ps more,
-  so the ring's synchroniser takes it at e4 (e3 + 6.4 ns) and shows it from e5, and e5 is the last
-  edge that clears. Byte 5 of the first packet served is sampled at e6 or later, so its write
-  takes effect. Both crossings are bounded at 930 ps in the constraints for this reason.
+  at e1 or e2 when the ring takes no reset. The echo changes at e3 at the latest. It reaches the
+  core's synchroniser within 0.93 ns (its bound is 400 ps from release 1.3), which shows it within
+  3 core edges (2.79 ns, one edge for a late first stage included): by e3 + 3.72 ns. Core up is the
+  first register after that synchroniser, with no further stage on its crossing: it rises by
+  e3 + 4.65 ns and reaches the ring's synchroniser within 930 ps more, by e3 + 5.58 ns, 0.82 ns
+  before e4 (e3 + 6.4 ns). The ring takes it at e4 and shows it from e5, and e5 is the last edge
+  that clears. Byte 5 of the first packet served is sampled at e6 or later, so its write takes
+  effect, with no ring cycle to spare when byte 0 is sampled at e1. The core-up crossing is bounded
+  at 930 ps in the constraints for this reason.
+- The four ring-to-core synchronisers that one ring edge can change together (the echo, CTRL bit 0,
+  the snapshot request toggle and the DEG_THRESH load toggle) are bounded at 400 ps from release
+  1.3, so their arrivals lie less than a core cycle apart, less the first stage's aperture: each two
+  show one ring edge's changes at most one core cycle apart. Core up rises one cycle after the echo
+  shows its change, so from then on the core sees CTRL and the toggles as the ring cleared them
+  (design review, row HS-1).
 - When the echo changes in the ring reset (it held 1), core up rises earlier and the ring stops
   clearing earlier, but never before the ring reset ends: the ring reset clears by itself.
 
@@ -133,7 +146,10 @@ Cases
 -----
 
 ``ring_clk`` may stop while ``rst_n`` is low, also from before ``rst_n`` falls, and start again at
-any time after the core domain has left reset.
+any time after the core domain has left reset. It does not stop after ``rst_n`` has risen until the
+next reset. A start between ``rst_n`` rising and the core domain leaving reset acts as a start after
+it. "At least 4 cycles of each running clock" counts the cycles of a clock that runs through the
+whole low pulse; a clock that stops or starts during the pulse is one of the cases below.
 
 - Both clocks run through the reset: the ring reset clears CTRL, SNAP and DEG_THRESH and sets the
   echo to 0, which the core holds in its reset. The core domain leaves reset first with core up
@@ -144,7 +160,10 @@ any time after the core domain has left reset.
   the ring domain stays in reset with CTRL, SNAP and DEG_THRESH cleared and the echo at 0. The core
   domain leaves reset and runs with core up low and the port disabled. When ``ring_clk`` starts,
   the ring domain leaves reset at its second edge, as after ``rst_n`` rises, and inverts the echo
-  at its third, and the core sets core up. Releases 1.1 and 1.2 set core up during the stop; the
+  at its third, and the core sets core up. When the ring reset's first edge sets an echo of 1 to 0
+  within about 3 core cycles of the core leaving reset, the core holds the old echo and sets core
+  up during the stop; the ring reset has cleared CTRL, SNAP and DEG_THRESH by then, so the port
+  stays disabled (design review, row HS-3). Releases 1.1 and 1.2 set core up during the stop; the
   port was disabled in both, since CTRL holds 0.
 - ``ring_clk`` stops after one or two edges with ``rst_n`` low, before the ring domain has entered
   reset: its reset synchroniser holds the reset partly taken. The core domain leaves reset with
@@ -182,12 +201,15 @@ any time after the core domain has left reset.
   cleared CTRL; a powered-up snapshot or DEG_THRESH load toggle acted likewise.
 - Power-up with ``ring_clk`` starting after ``rst_n`` has risen also leaves the ring node's own
   state unreset: its reset synchroniser may hold a reset partly taken, as after a stop of one or
-  two edges (the controller rule of that case applies), and its packet state is its power-up
-  state until the first frame bit. A packet state that powered up inside a write that this node
-  serves may complete a write from the bytes that pass at edges 4 to 6, after the clear; a read
-  so served may change up to four passing bytes. A controller that starts ``ring_clk`` after
-  ``rst_n`` has risen sends a packet byte 0 at the third edge, or starts ``ring_clk`` while
-  ``rst_n`` is low, so that the ring domain takes its reset.
+  two edges, and its packet state is its power-up state until the first frame bit that reaches it.
+  A packet state that powered up inside a write that this node serves may complete a write from
+  the bytes that pass after the clear; on a ring of several nodes the first frame bit reaches the
+  later nodes one edge later each, so no controller timing protects every node. A read so served
+  may change up to four passing bytes; a byte with the frame bit is never changed but for its done
+  bit and hop count, as at every node (section "Packet"). The slice therefore needs a ring reset
+  before the ring carries packets: at power-up ``ring_clk`` runs for at least 4 cycles while
+  ``rst_n`` is low, or, when it starts later, ``rst_n`` is applied again once it runs (design
+  review, row HS-4). The port stays disabled in either order, as this case states.
 - ``ring_clk`` runs and only the core domain is reset: this cannot happen. ``rst_n`` is the one
   reset pin, and it is low for at least 4 cycles of each running clock.
 - After ``ring_clk`` starts, in every case above, in the packet whose byte 0 is sampled at the

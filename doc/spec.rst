@@ -607,17 +607,25 @@ Fix
 
 - The acknowledgement becomes an echo that changes only in a cycle that clears CTRL, SNAP and
   DEG_THRESH: the ring reset sets it to 0, each later clearing cycle inverts it, and it holds
-  otherwise. The ring reset's 0 makes it known after any ring reset, so the four-state
-  simulations resolve it.
+  otherwise. The ring reset's 0 makes it known after a ring reset, so the four-state reset
+  simulation with both clocks running resolves it. With ``ring_clk`` stopped through and after the
+  reset it stays unknown in four states; those runs hold it at 0 and at 1 in turn.
 - The core holds the synchronised echo in each cycle of its reset (``ack_seen``) and raises core up
   in the cycle after the synchronised echo differs from it. The value that core up waits for is
-  the inverse of the echo that the core held: one that the echo does not hold at the end of the
-  core reset. A stale or powered-up echo never changes while ``ring_clk`` is stopped.
+  the other value than the one that ``ack_seen`` held in the last cycle of the core reset. A stale
+  or powered-up echo never changes while ``ring_clk`` is stopped.
 - The request is core up low itself, which the ring already synchronises, and the echo reuses the
   acknowledgement's flop and synchroniser. The ring stop bench (``tests/eco/tfec_ring_stop_tb.sv``)
   wires ``tfec_regs`` and ``tfec_ring`` by their ports and runs unchanged, so neither unit gains a
-  port. There is no new crossing: core up and the echo keep their two-flop synchronisers, their
-  bounds in the constraints and their entries in the sign-off configuration.
+  port. There is no new crossing: core up and the echo keep their two-flop synchronisers and their
+  entries in the sign-off configuration.
+- The four ring-to-core synchronisers that one ring edge can change together (the echo, CTRL bit 0,
+  the snapshot request toggle and the DEG_THRESH load toggle) are bounded at 400 ps in place of
+  930 ps, in a constraint patch of release 1.3 (``eco13/constraints.patch``). Their arrivals then
+  lie less than a core cycle apart, less the first stage's aperture, so each two show one ring
+  edge's changes at most one core cycle apart, which the register of core up after the echo's
+  synchroniser covers (design review, row HS-1). The 930 ps bounds allowed two cycles with a late
+  first stage. The layout of release 1.2 has these paths at 47 to 89 ps at SS.
 - The write in the first packet that the node serves after a reset or a restart still takes
   effect: the echo changes at the first clearing edge outside the ring reset (e3) at the latest,
   as the acknowledgement fell there in release 1.2 ("Trochus-FEC slice: interface", section
@@ -625,8 +633,10 @@ Fix
 - ``ack_seen`` loads in reset only. It is clocked by the clock gate of ``u_regs``'s shadow group,
   which the reset enables, so the new flop is gated as every register of its group is.
 - The ring node's packet state and reset synchroniser take no reset at a power-up with ``ring_clk``
-  starting after ``rst_n`` has risen. The interface states the effect and the controller rule; the
-  fix does not change them.
+  starting after ``rst_n`` has risen. The interface states the effect and the rule that follows:
+  a ring reset before the ring carries packets. A node that abandons its packet in every clearing
+  cycle would remove the effect, but would lose the write of the first packet served after a
+  restart that took no reset, which the interface keeps (design review, row HS-4).
 - EC-4 stays a listed miss. Its one fix, an asynchronous assertion in the ring's reset
   synchroniser, is ruled out by "Full scan, synchronous resets" (requirements, "Clocks and modes";
   design review, row DR-22).
