@@ -346,15 +346,16 @@ scan-flush:
 # the test command (continuous integration): model tests and the scan-flush test, unit benches,
 # the sign-off function checks on the RTL and its bench, then placement and the early sign-off checks.
 # Three lanes on the 15 cores: the function checks on 8 (their bench builds of 4 threads and the
-# mutants' proofs), the ECO's checks on 4 (one bench build), and the other stages on the rest, one
+# mutants' proofs), the ECOs' checks on 4 (one bench build; release 1.3's after release 1.2's), and
+# the other stages on the rest, one
 # after another in the order of CI_AFTER (early and equivalence side by side) on CI_THREADS threads
 # each. A stage's output stands in
 # build/ci/log/STAGE.log and is printed when it ends; a failure stops the stages that run.
 # A new stage: a target ci-NAME, NAME in CI_STAGES, and NAME:STAGE in CI_AFTER to run it after STAGE.
-.PHONY: ci ci-tests ci-eco ci-units ci-function ci-flow ci-early ci-floorplan ci-reset ci-equivalence
+.PHONY: ci ci-tests ci-eco ci-eco13 ci-units ci-function ci-flow ci-early ci-floorplan ci-reset ci-equivalence
 CI_LOG := build/ci/log
-CI_STAGES := tests eco units function flow early equivalence floorplan reset
-CI_AFTER := units:tests flow:units early:flow equivalence:flow floorplan:early floorplan:equivalence reset:floorplan
+CI_STAGES := tests eco eco13 units function flow early equivalence floorplan reset
+CI_AFTER := eco13:eco units:tests flow:units early:flow equivalence:flow floorplan:early floorplan:equivalence reset:floorplan
 CI_FUNCTION_CORES := 8
 CI_THREADS := 2
 # the stages on the placed design take it as the flow stage built it
@@ -396,6 +397,15 @@ ci-eco:
 	$(MAKE) eco-ring-stop
 	cd $(ECO)/src && python3 -m pytest -q tests/test_model.py
 	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench --out build/ci/eco -j 4
+
+# release 1.3, after release 1.2's stage in its lane: the patched copy, the ring stop bench with its
+# listed miss, the power-up bench on 1.3's copy and on 1.2's, and the ECO's design and bench checks
+ci-eco13:
+	$(MAKE) eco13-src
+	$(MAKE) eco13-ring-stop
+	$(MAKE) eco13-powerup
+	$(MAKE) eco13-powerup-before
+	signoff run signoff/$(TOP)_eco13.toml --only lock,design,bench --out build/ci/eco13 -j 4
 
 ci-units:
 	for bench in tests/unit/run_*.sh; do echo "== $$bench"; bash $$bench > build/unit_$$(basename $$bench .sh).log 2>&1 || { tail -30 build/unit_$$(basename $$bench .sh).log; exit 1; }; tail -1 build/unit_$$(basename $$bench .sh).log; done
@@ -677,17 +687,64 @@ eco13-powerup-faults: eco13-src
 eco13-powerup-before: eco-src
 	bash tests/eco13/run_powerup_v12.sh
 
-# sign-off from a clean checkout: release 1.1's layout to GDS and its views, its whole sign-off run
-# and the project's own checks of what the command does not measure (floorplan and scan targets,
-# reset simulation, scan flush, gated-flop share, power ratios); then the release 1.2 ECO on that
-# database, its sign-off run and the same checks on the ECO layout. The ECO runs whatever the
-# release's checks gave, and the target ends non-zero while any check fails; the clean-line power
-# ratio fails today in both and stands in signoff/pending. Both sign-off runs hold the release bars
-# (--release: every check, the record against runs/signoff.csv, no item left open); SIGNOFF_FLAGS= makes
-# them plain whole runs.
+# delays of the four ring-to-core synchroniser paths that one ring edge launches together, on the
+# layouts of releases 1.2 and 1.3 at SS and FF, each corner in a session of its own on its SPEF
+# (design review, row HS-1); the constraints bound them at 400 ps from release 1.3
+.PHONY: eco13-crossings
+eco13-crossings: $(ECO13)/final/$(TOP).def
+	@mkdir -p $(ECO13)/crossings
+	for release in 12 13; do for corner in SS FF; do \
+	  eco=$(ECO12); [ $$release = 12 ] || eco=$(ECO13); \
+	  ECO_IN=$$eco/final/$(TOP).def ECO_CORNER=$$corner ECO_SPEF_IN=$$eco/final/$(TOP)_$$corner.spef ECO_SDC_DIR=constraints \
+	    ECO_SDC=$$eco/src/constraints/$(TOP).eco.sdc ECO_OUT=$(ECO13)/crossings/$${release}_$$corner.rpt \
+	    $(LAYOUT) eco13/crossings.tcl > $(ECO13)/crossings/$${release}_$$corner.log 2>&1 \
+	    || { tail -5 $(ECO13)/crossings/$${release}_$$corner.log; exit 1; }; \
+	  echo "release 1.$${release#1}:"; cat $(ECO13)/crossings/$${release}_$$corner.rpt; \
+	done; done
+
+# sign-off from a clean checkout, release 1.3: release 1.1's layout with its views and clock reports and
+# release 1.2's ECO layout are rebuilt and compared byte for byte with their record
+# (runs/releases.sha256, make releases-check); then release 1.3's ECO on release 1.2's layout, its
+# proof and bad input, its whole sign-off and the project's own checks of what the command does not
+# measure (floorplan and scan targets, reset simulation with both clocks and with ring_clk stopped,
+# scan flush, gated-flop share, the power-up bench with its faults and its run on release 1.2, the
+# ring stop bench with its listed miss, power ratios). The own checks run whatever the sign-off
+# gives, and the target ends non-zero while any check fails; the clean-line power ratio fails today
+# and stands in signoff/pending. The sign-off holds the release bars (--release: every check, the
+# record against runs/signoff.csv, no item left open); SIGNOFF_FLAGS= makes it a plain whole run.
+# The sign-offs of releases 1.1 and 1.2 stay runnable: make signoff-base, make signoff-eco.
 SIGNOFF_FLAGS ?= --release
-.PHONY: signoff signoff-base signoff-eco
+RELEASE_FILES := $(BUILD)/synth/$(TOP).v $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).spef $(BUILD)/final/$(TOP).v \
+  $(ECO12)/synth/$(TOP).v $(ECO12)/final/$(TOP).def $(ECO12)/final/$(TOP).v $(ECO12)/final/$(TOP).spef \
+  $(ECO12)/final/$(TOP)_SS.spef $(ECO12)/final/$(TOP)_FF.spef
+.PHONY: signoff signoff-base signoff-eco signoff-eco13 releases releases-check releases-record eco13-own
 signoff:
+	@$(MAKE) releases && $(MAKE) signoff-eco13
+
+releases: all layout views clocks
+	$(MAKE) eco-layout
+	$(MAKE) releases-check
+
+# the rebuilt files of releases 1.1 and 1.2 against the record; releases-record writes the record
+releases-check:
+	sha256sum -c runs/releases.sha256
+
+releases-record:
+	sha256sum $(RELEASE_FILES) > runs/releases.sha256
+
+signoff-eco13: eco13-prove eco13-prove-bad eco13-layout
+	@status=0; signoff run signoff/$(TOP)_eco13.toml $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) eco13-own || status=1; exit $$status
+
+# the project's own checks of release 1.3; each runs whatever the others give
+ECO13_OWN := eco13-checks eco13-ring-stop eco13-powerup eco13-powerup-faults eco13-powerup-before eco13-reset-before \
+  eco13-crossings eco13-power
+eco13-own:
+	@status=0; for check in $(ECO13_OWN); do echo "== $$check"; $(MAKE) --no-print-directory $$check || { status=1; \
+	  echo "== $$check: FAIL"; }; done; exit $$status
+
+# release 1.2's sign-off (make signoff of release 1.2): its base and its ECO
+signoff-12:
 	@status=0; $(MAKE) signoff-base || status=1; $(MAKE) signoff-eco || status=1; exit $$status
 
 signoff-base: all layout views clocks

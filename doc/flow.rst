@@ -562,3 +562,26 @@ Layout stages
   its paths near the release's worst slack.
 - final: fill, supplies, DRC, DEF, netlist, SPEF of each corner, the abstract compared pin by pin
   with release 1.1's, GDS with ``flow/gds.py``; the views with ``flow/views.tcl``.
+
+ECO of release 1.3
+==================
+
+Release 1.3 is made on the routed ECO layout of release 1.2 with the same rules and stages. ``make
+eco13-NAME`` runs ``eco-NAME`` in a second make with the 1.3 folder ``build/eco13``, the patches of
+both releases (release 1.2's, then ``eco13/rtl.patch`` and ``eco13/constraints.patch``), the scope
+``u_ring`` and ``u_regs``, and release 1.2's final DEF, netlist, synthesis and LEF as the base.
+Release 1.2's ECO must be built first (``make eco-layout``).
+
+- Names: the derivation takes new cell and net names that the base netlist does not hold, since
+  release 1.2's ECO already used ``eco_net_N`` and ``eco_u_ring_N``.
+- A new register behind a clock gate that the layout already has gets the gate's output net as a
+  gated-clock reference; the edit stage puts its clock pin on the nearest leaf of the tree below
+  that gate, as an ungated flop goes on the nearest leaf of its domain. The first 1.3 run connected
+  ``ack_seen`` to the gate's output itself, ahead of the tree: the flow's clock report at SS gave a
+  core register skew of 63.9 ps against its limit of 40 ps (runs, record "Release 1.3 ECO").
+- Both changes leave release 1.2's change list and edited database byte for byte as they were.
+- ``make eco13-crossings`` reports the four ring-to-core synchroniser paths that one ring edge can
+  launch together, at SS and FF on each corner's SPEF, for the layouts of 1.2 and 1.3 (design
+  review, row HS-1).
+- ``make releases-check`` compares the rebuilt files of releases 1.1 and 1.2 with
+  ``runs/releases.sha256``, which ``make releases-record`` writes.

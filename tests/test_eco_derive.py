@@ -64,3 +64,18 @@ def test_changed_gate_is_derived(tmp_path):
     assert [a["master"] for a in change["add"]] == ["OR3x1_ASAP7_75t_R"]
     assert [r["inst"] for r in change["remove"]] == ["u_ring.g"]
     assert "PASS" in (tmp_path / "derive.rpt").read_text()
+
+
+def test_names_of_an_earlier_eco_are_not_reused(tmp_path):
+    # the layout carries a gate and a net that an earlier ECO named; the new ones take other names
+    earlier = AND.replace("\\u_ring.g ", "eco_u_ring_1").replace("\\u_ring.n1 ", "eco_net_1")
+    path = tmp_path / "layout.v"
+    path.write_text(HEAD.replace("  wire \\u_ring.n1 ;\n", "  wire eco_net_1;\n") + earlier
+                    + FLOP.replace("\\u_ring.n1 ", "eco_net_1") + OUT)
+    new = netlist(tmp_path, "new.v", OR3)
+    release = netlist(tmp_path, "release.v", AND)
+    run, out = derive(tmp_path, str(path), release, new)
+    assert run.returncode == 0, run.stdout + run.stderr
+    change = json.loads(out.read_text())
+    assert [a["inst"] for a in change["add"]] == ["eco_u_ring_2"]
+    assert [n["name"] for n in change["nets"]] == ["eco_net_2"]
