@@ -667,6 +667,11 @@ ECO13_FORWARD := eco13-src eco13-synth eco13-derive eco13-prove eco13-prove-bad 
 $(ECO13_FORWARD):
 	$(ECO13_MAKE) $(patsubst eco13-%,eco-%,$@)
 
+# the README's picture of release 1.3's ECO region, 800 pixels wide
+.PHONY: doc-picture13
+doc-picture13: eco13-picture
+	convert $(ECO13)/final/eco_region.png -resize 800x doc/img/eco13_region.png
+
 # the stopped-clock reset runs on release 1.2's patched RTL and ECO netlist, which they must find at
 # fault with the echo at 0 (design review, row DR-19)
 .PHONY: eco13-reset-before

@@ -588,8 +588,12 @@ and the port enable followed the CTRL that had powered up. The behaviour at the 
 registers is in "Trochus-FEC slice: interface", sections "Reset handshake" and "Cases". There is
 no port, pin, macro, outline, power-grid or register change.
 
-Releases 1.1 and 1.2 stay buildable byte for byte. Release 1.3's RTL and bench changes are
-patches in ``eco13/``, which make applies after release 1.2's to a copy under ``build/eco13``.
+Releases 1.1 and 1.2 stay buildable byte for byte. Release 1.3's RTL and constraint changes are
+patches in ``eco13/`` (``rtl.patch``, ``constraints.patch``), which make applies after release 1.2's
+to a copy under ``build/eco13``. Release 1.3 has no model or slice bench patch: the bit-accurate
+model has no reset handshake, and the slice bench resets both domains with both clocks running,
+where releases 1.2 and 1.3 behave alike. The power-up case is a bench of its own
+(``tests/eco13/tfec_powerup_tb.sv``), which runs the patched ``tfec_regs`` and ``tfec_ring``.
 
 Fault
 -----
@@ -625,7 +629,8 @@ Fix
   lie less than a core cycle apart, less the first stage's aperture, so each two show one ring
   edge's changes at most one core cycle apart, which the register of core up after the echo's
   synchroniser covers (design review, row HS-1). The 930 ps bounds allowed two cycles with a late
-  first stage. The layout of release 1.2 has these paths at 47 to 89 ps at SS.
+  first stage. At SS these paths take 32 to 89 ps in the layout of release 1.2 and 47 to 89 ps in
+  that of release 1.3 (``make eco13-crossings``).
 - The write in the first packet that the node serves after a reset or a restart still takes
   effect: the echo changes at the first clearing edge outside the ring reset (e3) at the latest,
   as the acknowledgement fell there in release 1.2 ("Trochus-FEC slice: interface", section

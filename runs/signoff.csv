@@ -35,3 +35,21 @@ tfec_slice_eco,setup_slack_ns,0.057638
 tfec_slice_eco,synth_cells,50792
 tfec_slice_eco,timed_endpoints,36168
 tfec_slice_eco,wire_length_um,392025
+tfec_slice_eco13,bench_client_gbps,40.281
+tfec_slice_eco13,bench_cycles,39767
+tfec_slice_eco13,bench_power_from_ns,12468
+tfec_slice_eco13,bench_power_to_ns,32123.6
+tfec_slice_eco13,cell_area_um2,7184.72
+tfec_slice_eco13,core_area_um2,50194.4
+tfec_slice_eco13,core_aspect,1.6
+tfec_slice_eco13,die_area_um2,52222.1
+tfec_slice_eco13,excepted_endpoints,4874
+tfec_slice_eco13,exceptions,36
+tfec_slice_eco13,hold_slack_ns,0.001272
+tfec_slice_eco13,max_delays_ns,9.53
+tfec_slice_eco13,period_ns,0.93
+tfec_slice_eco13,power_mw,53.4299
+tfec_slice_eco13,setup_slack_ns,0.057719
+tfec_slice_eco13,synth_cells,50902
+tfec_slice_eco13,timed_endpoints,36172
+tfec_slice_eco13,wire_length_um,392340
