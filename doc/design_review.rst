@@ -480,8 +480,8 @@ in ``tests/eco13/faults``.
      - Two DFFASRHQNx1 flops without scan twins and with asynchronous clears, against "Full scan, synchronous resets" (requirements, "Clocks and modes"); the scan flush and the floorplan and scan checks report them.
      - medium (first draft)
      - The asynchronous synchroniser is dropped. EC-4 stays a listed miss, with the interface's controller rule: no packet byte 0 at the first two edges of a restarted ``ring_clk``.
-     - scan flush and floorplan and scan checks of the 1.3 layout (``make eco13-checks``): no flop without a scan twin
-     - open
+     - scan flush and floorplan and scan checks of the 1.3 layout (``make eco13-checks``): 7,775 scan flops, all on the 16 chains and flushed, none without a scan twin; floorplan and scan targets 8 of 8
+     - shown
    * - DR-23
      - The release's dont-use list bars the kit's only asynchronous-clear flop, the edit stage maps every new register to a scan twin, and the change derivation pairs registers by D and clock and reads no clear pin, so a kept register would lose its clear with the derivation's check still passing.
      - medium (first draft)
@@ -492,8 +492,8 @@ in ``tests/eco13/faults``.
      - A snapshot request toggle and the echo change in one ring edge (a clear after a power-up with the toggle at 1, or after a stop that followed an odd number of SNAP writes). With the echo's path short and the toggle's near 930 ps, and the toggle's first stage resolving late, the toggle's synchroniser shows the clear two core cycles after the echo's; core up, one register after the echo's, is then high one cycle while the old toggle shows, and the core takes a snapshot nobody requested. The same holds for CTRL bit 0 (a port enable for one cycle).
      - high
      - The four ring-to-core synchronisers that one ring edge can change together are bounded at 400 ps, so their arrivals lie less than a core cycle apart less the aperture, and each two show one edge's changes at most one cycle apart, which core up's register covers (constraint patch ``eco13/constraints.patch``; interface, section "Reset handshake"). The design is unchanged. In release 1.2's layout the four paths take 32 to 89 ps at SS (spread 56 ps) and 14 to 40 ps at FF.
-     - ``eco13/crossings.tcl`` on the 1.2 and 1.3 layouts at SS and FF; the release 1.3 sign-off's exceptions and constrained checks on the 400 ps bounds
-     - open
+     - ``make eco13-crossings`` (``eco13/crossings.tcl``) on the 1.2 and 1.3 layouts at SS and FF: in 1.3, 47 to 89 ps at SS (spread 42 ps) and 21 to 40 ps at FF, each under its 400 ps bound; the release 1.3 sign-off's exceptions (36, each with its reason, none matching no path), constrained (every path between clocks timed or bounded) and slack checks pass with the bounds in both modes
+     - shown
    * - HS-2
      - The first-packet derivation said core up rises by e3 + 5.58 ns and then crosses within 930 ps, which lands after e4 (e3 + 6.4 ns) and would lose the write at e6.
      - medium

@@ -101,28 +101,30 @@ def signoff_summary(folder, commit):
     return out
 
 
-def eco_summary(commit):
-    eco = Path("build/eco")
+def eco_summary(commit, eco=Path("build/eco"), release="1.2", base="release 1.1", base_power="build/power/final",
+                base_name="release 1.1"):
     derive = need(eco / "derive/derive.rpt")
     change = derive[derive.index("Change"):derive.index("Reconnections")] if "Reconnections" in derive else None
     if change is None:
         sys.exit("runs_excerpts: no change section in derive.rpt")
     layout = "\n".join(line for line in need(eco / "final/report.rpt").splitlines()
                         if not line.startswith("  moved by the router"))
-    out = header("Release 1.2 ECO: change, proof, layout, timing, clocks and power",
-                 f"{eco}/derive, final/report.rpt, clocks/*.rpt, power/final against build/power/final", commit)
-    out += "## Change (make eco-derive)\n" + change + "\n"
+    target = "eco" if release == "1.2" else "eco" + release.replace(".", "")
+    out = header(f"Release {release} ECO: change, proof, layout, timing, clocks and power",
+                 f"{eco}/derive, final/report.rpt, clocks/*.rpt, power/final against {base_power}", commit)
+    out += f"## Change (make {target}-derive)\n" + change + "\n"
     # the summary's first word names the checker's command; the excerpt names its role
     proof = re.sub(r"^\S+ exit", "equivalence checker exit", need(eco / "derive/eq/summary.txt"), flags=re.M)
-    out += "## Proof (make eco-prove)\n" + proof + "\n"
-    out += "## Layout against release 1.1 (make eco-layout)\n" + layout + "\n"
+    out += f"## Proof (make {target}-prove)\n" + proof + "\n"
+    out += f"## Layout against {base} (make {target}-layout)\n" + layout + "\n"
     for corner in ("SS", "FF"):
         out += f"\n## Clocks, {corner}\n" + need(eco / f"clocks/{corner}.rpt")
-    compare = subprocess.run([sys.executable, "scripts/power_compare.py", "build/power/final", str(eco / "power/final")],
+    compare = subprocess.run([sys.executable, "scripts/power_compare.py", base_power, str(eco / "power/final")],
                              capture_output=True, text=True)
     if compare.returncode != 0:
         sys.exit("runs_excerpts: power comparison failed: " + compare.stderr.strip())
-    out += "\n## Power, release 1.1 against the ECO (make power, make eco-power)\n" + compare.stdout
+    base_make = "make power" if release == "1.2" else "make eco-power"
+    out += (f"\n## Power, {base_name} against the ECO ({base_make}, make {target}-power)\n" + compare.stdout)
     return out
 
 
@@ -134,11 +136,22 @@ def main():
     parser.add_argument("--checks", action="store_true", help="also equivalence, power, gated flops, scan flush")
     parser.add_argument("--eco", action="store_true", help="only the ECO's reports")
     parser.add_argument("--eco-signoff", help="the ECO's sign-off run folder")
+    parser.add_argument("--eco13", action="store_true", help="only release 1.3's ECO reports")
+    parser.add_argument("--eco13-signoff", help="release 1.3's sign-off run folder")
+    parser.add_argument("--name", help="the sign-off excerpt's file under runs/ (default by release)")
     args = parser.parse_args()
     commit = args.commit or subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True,
                                            text=True, check=True).stdout.strip()
     runs = Path("runs")
     runs.mkdir(exist_ok=True)
+    if args.eco13 or args.eco13_signoff:
+        if args.eco13:
+            (runs / "eco13-summary.txt").write_text(
+                eco_summary(commit, Path("build/eco13"), "1.3", "release 1.2's ECO layout", "build/eco/power/final",
+                            "release 1.2"))
+        if args.eco13_signoff:
+            (runs / (args.name or "signoff-eco13-summary.txt")).write_text(signoff_summary(args.eco13_signoff, commit))
+        return
     if args.eco or args.eco_signoff:
         if args.eco:
             (runs / "eco-summary.txt").write_text(eco_summary(commit))
