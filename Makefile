@@ -345,9 +345,9 @@ scan-flush:
 
 # the test command (continuous integration): model tests and the scan-flush test, unit benches,
 # the sign-off function checks on the RTL and its bench, then placement and the early sign-off checks.
-# Three lanes on the 15 cores: the function checks on 8 (their bench builds of 4 threads and the
-# mutants' proofs), the ECOs' checks on 4 (one bench build; release 1.3's after release 1.2's), and
-# the other stages on the rest, one
+# Four lanes on the 15 cores: the function checks on 8 (their bench builds of 4 threads and the
+# mutants' proofs), each ECO's checks on 4 (one bench build each; releases 1.2 and 1.3 side by side,
+# in folders of their own), and the other stages, one
 # after another in the order of CI_AFTER (early and equivalence side by side) on CI_THREADS threads
 # each. A stage's output stands in
 # build/ci/log/STAGE.log and is printed when it ends; a failure stops the stages that run.
@@ -355,7 +355,7 @@ scan-flush:
 .PHONY: ci ci-tests ci-eco ci-eco13 ci-units ci-function ci-flow ci-early ci-floorplan ci-reset ci-equivalence
 CI_LOG := build/ci/log
 CI_STAGES := tests eco eco13 units function flow early equivalence floorplan reset
-CI_AFTER := eco13:eco units:tests flow:units early:flow equivalence:flow floorplan:early floorplan:equivalence reset:floorplan
+CI_AFTER := units:tests flow:units early:flow equivalence:flow floorplan:early floorplan:equivalence reset:floorplan
 CI_FUNCTION_CORES := 8
 CI_THREADS := 2
 # the stages on the placed design take it as the flow stage built it
@@ -391,20 +391,21 @@ $(CI_LOG)/%.pass:
 ci-tests:
 	python3 -m pytest -q tests/test_model.py tests/scan tests/test_power_causes.py tests/test_eco_derive.py
 
-# release 1.2: the ECO's patched copy, the ring stop bench, its design description and its bench
+# release 1.2: the ECO's patched copy, the ring stop bench, release 1.3's power-up bench on this copy
+# (which must fail), its design description and its bench
 ci-eco:
 	$(MAKE) eco-src
 	$(MAKE) eco-ring-stop
+	$(MAKE) eco13-powerup-before
 	cd $(ECO)/src && python3 -m pytest -q tests/test_model.py
 	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench --out build/ci/eco -j 4
 
-# release 1.3, after release 1.2's stage in its lane: the patched copy, the ring stop bench with its
-# listed miss, the power-up bench on 1.3's copy and on 1.2's, and the ECO's design and bench checks
+# release 1.3, in a lane of its own (its copy and builds lie under build/eco13): the patched copy,
+# the ring stop bench with its listed miss, the power-up bench, and the ECO's design and bench checks
 ci-eco13:
 	$(MAKE) eco13-src
 	$(MAKE) eco13-ring-stop
 	$(MAKE) eco13-powerup
-	$(MAKE) eco13-powerup-before
 	signoff run signoff/$(TOP)_eco13.toml --only lock,design,bench --out build/ci/eco13 -j 4
 
 ci-units:
@@ -737,8 +738,19 @@ releases-check:
 releases-record:
 	sha256sum $(RELEASE_FILES) > runs/releases.sha256
 
+# release 1.3's synthesised netlist, DEF, netlist and SPEFs against its record (runs/release13.sha256,
+# written by release13-record from the record run of c279936; the release run of 9f0ddbf built the same)
+RELEASE13_FILES := $(ECO13)/synth/$(TOP).v $(ECO13)/final/$(TOP).def $(ECO13)/final/$(TOP).v $(ECO13)/final/$(TOP).spef \
+  $(ECO13)/final/$(TOP)_SS.spef $(ECO13)/final/$(TOP)_FF.spef
+.PHONY: release13-check release13-record
+release13-check:
+	sha256sum -c runs/release13.sha256
+
+release13-record:
+	sha256sum $(RELEASE13_FILES) > runs/release13.sha256
+
 signoff-eco13: eco13-prove eco13-prove-bad eco13-layout
-	@status=0; signoff run signoff/$(TOP)_eco13.toml $(SIGNOFF_FLAGS) || status=1; \
+	@status=0; $(MAKE) --no-print-directory release13-check || status=1; signoff run signoff/$(TOP)_eco13.toml $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) eco13-own || status=1; exit $$status
 
 # the project's own checks of release 1.3; each runs whatever the others give

@@ -661,3 +661,9 @@ rerouted 688 nets: 421 new or changed nets (1.5 a cell), 216 start nets over a n
 about 20 new or changed nets (the 5 new nets, the nets that gain or lose a load, the clock leaf
 and scan-enable nets of the new flop and the two scan nets that it splits), about 7 start nets
 over the new cells' pins and a few that the router moves.
+
+Outcome (sign-off's goals in the record run of c279936 and the release run of 9f0ddbf): 9 cells
+added (1 scan flop, 4 gates, 4 buffers for setup, one buffer more than estimated), 2 removed, 0
+moved; 36 nets rerouted, 6 over the estimate and within the ceiling of 60. The layout tool counts
+25 start nets rerouted (14 with changed pins, 11 in the way of new cells); the count by which
+sign-off reaches 36 is its own and was not broken down here.
