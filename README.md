@@ -5,45 +5,47 @@ BCH(2047,1959) inner decoder, a 16-way deinterleaver in six SRAMs, an RS(1023,10
 with erasures, and a ring node with correction counters. It is hardened flat in ASAP7 at 930 ps
 (1.0755 GHz) with nine SRAM macros, register-level clock gating and operand isolation. Release 1.2
 adds a pre-FEC degrade indication per block (DEG_THRESH, STATUS bit 4) as a functional ECO on the
-routed database of release 1.1.
+routed database of release 1.1. Release 1.3 is an errata ECO on release 1.2's routed database: the
+reset handshake no longer enables the port at power-up with `ring_clk` not running.
 
 ![routed layout](doc/img/layout.png)
 
 ## Targets and results
 
-All figures are from the release run of commit `801ef89` (the layout of `eab2f68`, rebuilt byte
-for byte from a clean clone with the locked copy beside it): `make signoff`, then `signoff run
---release` on the same build, both **SIGNOFF PASS** (30 checks; `runs/signoff-summary.txt`,
-`runs/signoff-release-801ef89.txt`, `runs/signoff.csv`). Power, gated flops, scan flush and reset
-simulation are the project's own checks of that run; layout and clock figures are in
-`runs/layout-summary.txt`. Records of every run are in `runs/runs.rst`. Release 1.2's release run
-(commit `3eda31a`) rebuilt the same netlist, DEF and SPEF byte for byte and gave the same figures
-(`runs/signoff-release-3eda31a.txt`); its ECO figures are in section "Release 1.2".
+The figures are release 1.3's, the newest release (section "Release 1.3"): the release run of
+commit `9f0ddbf`, one `make signoff` in a clean clone beside the locked copy, which rebuilt
+releases 1.1 and 1.2 byte for byte, built release 1.3's ECO and gave **SIGNOFF PASS** on `signoff
+run signoff/tfec_slice_eco13.toml --release` (31 checks, record 20 of 20) (`runs/signoff-eco13-release-9f0ddbf.txt`). The
+figures recorded in `runs/signoff.csv` come from the record run of the same layout (main
+checkout at `c279936`, final DEF equal byte for byte). Power, gated flops, scan flush, reset
+simulation and clock-tree figures are the project's own checks of that run. Records of every
+run are in `runs/runs.rst`. The picture above is release 1.1's layout; releases 1.2 and 1.3 add 289
+cells to it and remove 14 (sections "Release 1.3" and "Release 1.2").
 
-| target | requirement | result |
+| target | requirement | result (release 1.3) |
 |---|---|---|
 | core clock at SS, setup with 5% OCV | 930 ps | +57.7 ps worst setup slack (func, SS) |
-| hold at SS and FF | no violation | +1.3 ps worst (FF), +17.3 ps (SS); 325 hold buffers |
-| port budgets (line 420, client 465, alarm 510 ps; ring 2.6 ns) | met | met; port skew 9.0 ps |
-| scan shift | 100 MHz | met (+725 ps setup at SS) |
+| hold at SS and FF | no violation | +1.3 ps worst (FF, a scan path), +17.0 ps (SS); 325 hold buffers |
+| port budgets (line 420, client 465, alarm 510 ps; ring 2.6 ns) | met | met; port skew 11.1 ps |
+| scan shift | 100 MHz | met (shift mode at every corner; worst setup +166 ps, a bounded ring-to-core crossing) |
 | clock slew at register pins | 60 ps (sign-off, TT) | 44.6 ps |
-| register skew / insertion at SS | 40 ps / 400 ps (flow report) | 23.7 ps / 246.6 ps |
-| cells | about 55,000 placed (corrected at freeze) | 50,555 synthesised, 55,917 placed (CHIEN_P = 42) |
+| register skew / insertion at SS | 40 ps / 400 ps (flow report) | 25.5 ps / 246.9 ps mean, 258.5 ps max |
+| cells | about 55,000 placed (corrected at freeze) | 50,902 synthesised, 56,192 placed (CHIEN_P = 42) |
 | outline | core 283.392 x 177.120 um, die 287.820 x 181.440 um, fixed | same (die 52,222.1 um2, core 1.60:1) |
-| SLVT share | at most 28% | 2.2% |
-| flops behind clock gates | at least 90% | 99.3% (7,663 of 7,717) |
-| idle power (no lock) | at most 15% of full load | 8.0% (0.848 of 10.607 mW) |
-| clean-line power (BER 1e-6) | at most 45% of full load | **56.8% (6.022 of 10.607 mW): missed** |
+| SLVT share | at most 28% | 2.3% |
+| flops behind clock gates | at least 90% | 99.3% (7,717 of 7,775) |
+| idle power (no lock) | at most 15% of full load | 8.1% (0.863 of 10.623 mW) |
+| clean-line power (BER 1e-6) | at most 45% of full load | **56.8% (6.037 of 10.623 mW): missed** |
 | static IR drop | 2% per rail | 1.64% |
 | throughput | at least 40.0 Gb/s | 40.281 Gb/s (bench workload) |
 | DRC, LVS, routing | clean | pass; 0 router markers |
-| equivalence | netlists equal to the RTL | synthesised and routed proved (`make equivalence`, scan held off) |
-| coverage | 90% lines and branches | 99.7% lines, 97.2% branches |
+| equivalence | netlists equal to the RTL | ECO netlist proved equal to the resynthesis (`make eco13-prove`); sign-off equiv and rtl pass |
+| coverage | 90% lines and branches | 99.7% lines, 97.4% branches |
 | mutants | 85% of 30, 70% of 20 control | 96.7%, 95.0% |
-| faults of the plan and reviews | each caught by its bench run | 9 of 9 |
-| control outputs after reset | none unknown | 0 unknown samples, RTL and routed netlist (`make reset-sim`) |
-| scan chains | 16, flushed | 16 of 16 flush (`make scan-flush`) |
-| CI | about 20 minutes | 12.9 min (772 s) alone from a clean clone of `0c20099` with an empty HOME, 9 of 9 stages passed, the ECO stage and its ring stop bench included; CI's own run of `dfed50f`: 17.4 min (1,042 s); release 1.1: 22.9 min (runs, record "CI in two lanes") |
+| faults on release 1.3's logic | each caught | 4 of 4 (power-up bench); release 1.2's 7 and the plan's 9 in their releases' runs |
+| control outputs after reset | none unknown | 0 unknown samples, RTL and routed netlist, both clocks and `ring_clk` stopped (`make eco13-reset-sim`) |
+| scan chains | 16, flushed | 16 of 16 flush (`make eco13-scan-flush`) |
+| CI | about 20 minutes | 15.5 min (930 s) alone from a clean clone of `504b047` with an empty HOME, 10 of 10 stages passed, releases 1.2's and 1.3's ECO lanes side by side (runs, record "CI of release 1.3") |
 
 ## Status
 
@@ -60,36 +62,139 @@ simulation are the project's own checks of that run; layout and clock figures ar
   - Leakage swaps stop at 70 ps of setup slack (`make leakage`): below that they saved
     0.014 mW at SS and cost 45 ps.
   - Hand-off views built and read back (`make views`), the power report (`doc/power.rst`).
-  - Sign-off: SIGNOFF PASS in both modes at every corner, in the release run of `801ef89`.
   - Release 1.2, the degrade indication as an ECO on release 1.1's routed database (section
-    "Release 1.2"): behaviour in the interface and specification, reviewed (DR-15 to DR-18, EC-1
-    to EC-10, each with its test or run), RTL, model, bench and constraint patches, the change
-    derived and proved, scripted layout stages, its own sign-off configuration and checks.
+    "Release 1.2"), with its release run: SIGNOFF PASS on both configurations.
   - The two surviving mutants of release 1.1: `chunk_take` stuck at 1 proved equal on the inner
     buffer and the deinterleaver (`make mutant-proofs`); `v3`'s reset value killed by a unit
     bench of `u_ichien` (`tests/unit/run_ichien_reset.sh`), judged invisible at the slice's ports.
-  - Release run of release 1.2: one `make signoff` from a clean clone beside the locked copy
-    rebuilt release 1.1 byte for byte and built the ECO; `signoff run --release` gave **SIGNOFF
-    PASS** on both configurations (section "Release 1.2").
+  - Release 1.3, the reset handshake fixed as an ECO on release 1.2's routed database (section
+    "Release 1.3"): the fault (design review, row DR-19), the behaviour in the interface and
+    specification before the patches, one review (HS-1 to HS-9), the patches, the change derived
+    and proved, the scripted layout stages from release 1.2's ECO layout, its own sign-off
+    configuration with a frozen table and goals, the power-up bench with its run on release 1.2
+    and four faults, reset simulation with `ring_clk` stopped, and the release run.
+  - `make signoff` rebuilds releases 1.1 and 1.2 byte for byte (`make releases-check` against
+    `runs/releases.sha256`) and signs off release 1.3; the earlier sign-offs stay runnable
+    (`make signoff-12`, `make signoff-base`, `make signoff-eco`).
 - Open:
   - **Clean-line power is 56.8% of full load against the 45% limit: the slice is not signed off
-    at that target.** It stands in `signoff/pending`. The floor recomputed from release 1.1's own
-    attribution is 4.17 mW clean, 47.6% of full: the 571 flops a cycle that the function must
-    clock (860 are clocked), the syndrome networks, the clock to the gates and the streams that
-    cross the floorplan (specification, section "Power plan of release 1.1").
+    at that target.** It stands in `signoff/pending` (rows `clean_power_ratio`,
+    `eco_clean_power_ratio` and `eco13_clean_power_ratio`). The floor recomputed from release
+    1.1's own attribution is 4.17 mW clean, 47.6% of full: the 571 flops a cycle that the function
+    must clock (860 are clocked), the syndrome networks, the clock to the gates and the streams
+    that cross the floorplan (specification, section "Power plan of release 1.1").
   - Measured and not adopted: the outer syndromes two beats a step (58.2%), a pair-level clock
     gate in the deinterleaver channels (57.1%; 0.074 mW less clean, but full load fell more).
-  - Hold at FF is met with +1.3 ps, on a scan path.
-  - Cells: 55,917 placed against about 55,000.
+  - Hold at FF is met with +1.27 ps, on a scan path (`u_dintl.d_first` to `u_dintl.dr_sym[25]`
+    SI), the block's thinnest margin; releases 1.2 and 1.3 leave it unchanged.
+  - Cells: 56,192 placed against about 55,000.
   - Port timing assumes that the chip's clock tree clocks the registers beyond the ports at the
     slice's mean register arrival (`doc/integration.rst`).
   - `v3`'s reset value inverted is caught only at the ports of `u_ichien`; no proof covers it at
     the slice's ports.
   - After a stop of `ring_clk` one edge into the reset, the ring node sends the byte sampled at
     the first edge of the restart on as a packet's byte 0 with done set; the interface states that
-    the byte at the third edge is the first to pass. A listed miss of releases 1.1 and 1.2
-    (design review, row EC-4; `tests/eco/ring_stop.miss`); the interface gives the controller's
-    rule: no packet byte 0 at the first two edges of a restarted `ring_clk`.
+    the byte at the third edge is the first to pass. A listed miss of releases 1.1 to 1.3 (design
+    review, row EC-4; `tests/eco/ring_stop.miss`); the interface gives the controller's rule: no
+    packet byte 0 at the first two edges of a restarted `ring_clk`. Its one fix, an asynchronous
+    assertion in the ring's reset synchroniser, is ruled out by "Full scan, synchronous resets"
+    (design review, row DR-22).
+  - At power-up with `ring_clk` starting after `rst_n` has risen, a node of a multi-node ring
+    whose packet state powered up inside a write can complete it from later bytes; the interface
+    requires a ring reset before the ring carries packets. No bench covers it: it needs a system
+    of several nodes (design review, row HS-4).
+  - Release 1.1's sign-off configuration was not run whole on this machine's rebuild: the run was
+    killed for memory beside the release run's sign-off, after 28 checks had passed (section
+    "Release 1.3", verdicts). Release 1.2's passed whole on the same rebuild.
+  - Release 1.3 has no slice bench patch: the power-up case is a bench of its own
+    (`tests/eco13/tfec_powerup_tb.sv`), since the locked slice bench resets both domains with
+    both clocks running.
+
+## Release 1.3
+
+- Release commit: `9f0ddbf`. Release run: one call of `make signoff THREADS=8` in a clean clone
+  beside the locked copy, 2 h 17 min (137.5 minutes; release 1.2's took 187.7). It rebuilt
+  release 1.1's synthesised netlist, DEF, SPEF and routed netlist with its views and clock reports
+  (9 minutes) and release 1.2's ECO (18 minutes), all 10 files equal byte for byte to
+  `runs/releases.sha256`; built release 1.3's ECO (patched copy, resynthesis, derivation, proof and
+  bad input, layout, GDS and views, 15 minutes; DEF, netlist and SPEFs equal byte for byte to the
+  record run's); ran `signoff run signoff/tfec_slice_eco13.toml --release` (56 minutes; its first 7
+  minutes beside a sign-off and a power build in another checkout, stopped then) and release 1.3's
+  own checks (37 minutes). It ends non-zero on the clean-line power ratio alone. The sign-offs of
+  releases 1.1 and 1.2 are no longer part of `make signoff`; they ran on the rebuilt bases in the
+  main checkout (below).
+- Fault (design review, row DR-19): at power-up with `ring_clk` not running, the ring's flops
+  take no reset and power up in any state. With the acknowledgement at 0, releases 1.1 and 1.2
+  took it for the ring's clear: core up rose in the core's first cycle after reset and the port
+  enable followed the CTRL that had powered up. With CTRL at 1 the port enabled itself without a
+  write (`alarm_lol` rose, the intake opened at the next predicted block start) and stayed enabled
+  once `ring_clk` started, since the ring then saw core up high and never cleared CTRL. A
+  powered-up snapshot or DEG_THRESH load toggle acted likewise.
+- Fix: the acknowledgement becomes an echo that changes only in a ring cycle that clears CTRL, SNAP
+  and DEG_THRESH (0 in the ring reset, inverted in each later clearing cycle). The core holds the
+  synchronised echo in its reset (`ack_seen`) and raises core up only after it changes. A stale or
+  powered-up echo cannot change while `ring_clk` is stopped. The four ring-to-core synchronisers
+  that one ring edge can change together are bounded at 400 ps (`eco13/constraints.patch`), so the
+  core sees CTRL and the toggles as cleared once core up rises (row HS-1). A write in the first
+  packet served after a reset or a restart still takes effect ("Trochus-FEC slice: interface",
+  section "Reset handshake"). No port, pin, macro, outline, power-grid or register-map change.
+- How: the patches are `eco13/rtl.patch` and `eco13/constraints.patch`, applied after release
+  1.2's to a copy under `build/eco13`. `make eco13-synth` resynthesises it with the release
+  settings, `make eco13-derive` derives the change against release 1.2's ECO netlist in `u_ring`
+  and `u_regs`, `make eco13-prove` proves it equal to the resynthesis (18,706 points; the bad input
+  of `make eco13-prove-bad` is not equal), and `make eco13-layout` runs release 1.2's scripted ECO
+  stages from release 1.2's ECO layout (`doc/flow.rst`, section "ECO of release 1.3"). No model
+  or slice bench patch: the model has no reset handshake and the slice bench runs both clocks
+  through the reset. Sign-off configuration: `signoff/tfec_slice_eco13.toml`, with the locked
+  limits, a `[frozen]` table from release 1.2's final DEF (the two removed cells excepted, each
+  with its reason), goals and four faults of its own.
+
+![ECO region of release 1.3](doc/img/eco13_region.png)
+
+| figure | ECO goal or limit | release 1.2 | release 1.3 (ECO) |
+|---|---|---|---|
+| cells added | at most 16 (twice the estimate of 8) | - | 9 (1 scan flop `ack_seen`, 4 gates, 4 setup buffers) |
+| cells removed | at most 4 (estimate 2) | - | 2 (core up's next-state gate and the buffer that fed only it; listed in the frozen table) |
+| cells moved | 0 | - | 0 |
+| nets rerouted | at most 60 (estimate 30) | - | 36 (sign-off's count; 25 start nets in the layout tool's) |
+| setup, func, SS | met | +57.6 ps | +57.7 ps |
+| setup, func, FF | met | +317.5 ps | +295.0 ps (the CTRL crossing under its new 400 ps bound) |
+| hold, FF | met; the ECO must not take the scan path's margin | +1.273 ps | +1.272 ps (the same scan path, 0.001 ps less in the new extraction; no ECO cell lies on it) |
+| hold, SS | met | +17.0 ps | +17.0 ps |
+| ring-to-core crossings bounded at 400 ps, SS | met | 32 to 89 ps (930 ps bound) | 47 to 89 ps |
+| idle / clean / full power | 15% / 45% of full | 0.8626 / 6.0365 / 10.6223 mW (release run of `3eda31a`) | 0.8627 / 6.0371 / 10.6229 mW (idle 8.1%) |
+| clean / full | at most 45% | 56.83% | **56.83%: missed** |
+| gated flops | at least 90% | 99.3% (7,716 of 7,774) | 99.3% (7,717 of 7,775; `ack_seen` behind the shadow group's gate) |
+| scan chains | 16, flushed | 16 of 16 | 16 of 16 (chain 7 grows from 509 to 510 flops) |
+| floorplan and scan targets | pass | 8 of 8 | 8 of 8 |
+| control outputs after reset | none unknown | 0 unknown with both clocks; **unknown port enable and `alarm_lol` with `ring_clk` stopped and the echo at 0** | 0 unknown with both clocks and with `ring_clk` stopped, echo at 0 and at 1 (RTL and ECO netlist) |
+| power-up case, `ring_clk` not running (1,152 runs) | port stays disabled until a CTRL write | **192 runs fail** (`make eco13-powerup-before`) | all pass (`make eco13-powerup`) |
+| ring stop bench | its five listed rows | 5 rows (EC-4) | the same 5 rows (`make eco13-ring-stop`) |
+| equivalence | ECO netlist equal to the resynthesis | proved | proved (`make eco13-prove`; sign-off equiv and rtl) |
+| abstract pins | equal to 1.2's | 144 | 144, none differing |
+| faults on the new logic | each caught | - | 4 of 4 |
+
+- Verdicts: the release run's `signoff run signoff/tfec_slice_eco13.toml --release` gave **SIGNOFF
+  PASS**, 31 checks passed, lock 2 of 2, frozen 6 of 6 (the two removed cells excepted), goals 8 of
+  8, faults 4 of 4, crossings 12 of 12, exceptions 36 with reasons, record 20 of 20
+  (`runs/signoff-eco13-release-9f0ddbf.txt`). Its figures equal the record run's
+  (`--record`, main checkout at `c279936`, `runs/signoff-eco13-summary.txt`), and its DEF, netlist
+  and SPEFs equal that run's byte for byte (`runs/release13.sha256`, `make release13-check`).
+  On the bases rebuilt in the main checkout (build of `c279936`, equal byte for byte to
+  `runs/releases.sha256`), `signoff run signoff/tfec_slice_eco.toml --release` gave **SIGNOFF
+  PASS**, 31 checks, faults 7 of 7, record 20 of 20 (96 minutes, alone but for the last 20
+  minutes of the release run's own checks; `runs/signoff-eco-rebuilt-c279936.txt`). Release
+  1.1's configuration was not signed off whole this time: its run was killed for memory after
+  28 checks had passed and before its faults and record ran (`runs/runs.rst`, record "Release 1.1
+  sign-off on the rebuilt base"); its last whole SIGNOFF PASS is release 1.2's release run
+  (`3eda31a`) on files that the rebuild equals byte for byte.
+- Power: `ack_seen` is clocked only while the shadow group's gate opens (reset and snapshots),
+  and the echo changes only in clearing cycles; the change in power is the four setup buffers and
+  the new gates.
+- Listed miss: clean-line power (`signoff/pending`, row `eco13_clean_power_ratio`). **The slice is
+  not signed off at that target.** This release does no power work.
+- Listed miss: EC-4, the reset case with `ring_clk` stopped one edge into the reset (section
+  "Status"); the ring stop bench keeps its five failing rows on release 1.3's copy.
 
 ## Release 1.2
 
@@ -158,6 +263,34 @@ simulation are the project's own checks of that run; layout and clock figures ar
   PASS**, 30 checks, record 20 of 20 (`runs/runs.rst`, record "Release 1.1 run").
 - Listed miss: clean-line power is 56.8% of full load against the 45% limit (`signoff/pending`).
   **The slice is not signed off at that target.** `make signoff` ends non-zero on it.
+- Figures of the release run of `801ef89` (`runs/signoff-summary.txt`,
+  `runs/signoff-release-801ef89.txt`, `runs/layout-summary.txt`); release 1.2's release run
+  rebuilt the same netlist, DEF and SPEF byte for byte and gave the same figures:
+
+| target | requirement | result |
+|---|---|---|
+| core clock at SS, setup with 5% OCV | 930 ps | +57.7 ps worst setup slack (func, SS) |
+| hold at SS and FF | no violation | +1.3 ps worst (FF), +17.3 ps (SS); 325 hold buffers |
+| port budgets (line 420, client 465, alarm 510 ps; ring 2.6 ns) | met | met; port skew 9.0 ps |
+| scan shift | 100 MHz | met (+725 ps setup at SS) |
+| clock slew at register pins | 60 ps (sign-off, TT) | 44.6 ps |
+| register skew / insertion at SS | 40 ps / 400 ps (flow report) | 23.7 ps / 246.6 ps |
+| cells | about 55,000 placed (corrected at freeze) | 50,555 synthesised, 55,917 placed (CHIEN_P = 42) |
+| outline | core 283.392 x 177.120 um, die 287.820 x 181.440 um, fixed | same (die 52,222.1 um2, core 1.60:1) |
+| SLVT share | at most 28% | 2.2% |
+| flops behind clock gates | at least 90% | 99.3% (7,663 of 7,717) |
+| idle power (no lock) | at most 15% of full load | 8.0% (0.848 of 10.607 mW) |
+| clean-line power (BER 1e-6) | at most 45% of full load | **56.8% (6.022 of 10.607 mW): missed** |
+| static IR drop | 2% per rail | 1.64% |
+| throughput | at least 40.0 Gb/s | 40.281 Gb/s (bench workload) |
+| DRC, LVS, routing | clean | pass; 0 router markers |
+| equivalence | netlists equal to the RTL | synthesised and routed proved (`make equivalence`, scan held off) |
+| coverage | 90% lines and branches | 99.7% lines, 97.2% branches |
+| mutants | 85% of 30, 70% of 20 control | 96.7%, 95.0% |
+| faults of the plan and reviews | each caught by its bench run | 9 of 9 |
+| control outputs after reset | none unknown | 0 unknown samples, RTL and routed netlist (`make reset-sim`) |
+| scan chains | 16, flushed | 16 of 16 flush (`make scan-flush`) |
+| CI | about 20 minutes | 12.9 min (772 s) alone from a clean clone of `0c20099` with an empty HOME, 9 of 9 stages passed, the ECO stage and its ring stop bench included; CI's own run of `dfed50f`: 17.4 min (1,042 s); release 1.1: 22.9 min (runs, record "CI in two lanes") |
 
 ## Release 1.0
 
@@ -169,8 +302,11 @@ simulation are the project's own checks of that run; layout and clock figures ar
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, in lanes: model, scan, report and ECO-derivation tests, the ECO's patched copy with its ring stop bench (a listed miss held to its rows), its model tests and its design and bench checks, unit benches, sign-off function checks (design, bench, coverage, mutants; the faults run in `make signoff`), placement with the early sign-off checks, floorplan and scan targets, reset simulation, equivalence of the placed netlist |
-| `make signoff` | from a clean checkout: release 1.1's layout to GDS and its views (each read back), its whole sign-off and own checks (floorplan and scan targets, reset simulation, scan flush, gated flops, power ratios) (`signoff-base`); then the release 1.2 ECO, its proof, layout, whole sign-off and the same checks (`signoff-eco`); both sign-off runs hold the release bars (`signoff run --release`; `SIGNOFF_FLAGS=` for plain whole runs); ends non-zero while clean-line power misses |
+| `make ci` | the test command, in lanes: model, scan, report and ECO-derivation tests, release 1.2's patched copy with its ring stop bench (a listed miss held to its rows), its model tests and its design and bench checks, release 1.3's patched copy with the ring stop bench, the power-up bench on releases 1.3 and 1.2 and its design and bench checks, unit benches, sign-off function checks (design, bench, coverage, mutants; the faults run in `make signoff`), placement with the early sign-off checks, floorplan and scan targets, reset simulation, equivalence of the placed netlist |
+| `make signoff` | from a clean checkout: release 1.1's layout to GDS with its views (each read back) and clock reports, release 1.2's ECO layout, both compared byte for byte with `runs/releases.sha256` (`make releases`, `releases-check`); then release 1.3's ECO, its proof and bad input, layout, whole sign-off with the release bars (`signoff run --release`; `SIGNOFF_FLAGS=` for a plain whole run) and its own checks (floorplan and scan targets, reset simulation with both clocks and with `ring_clk` stopped, scan flush, gated flops, ring stop bench, power-up bench with its faults and its run on release 1.2, crossing delays, power ratios) (`signoff-eco13`, `eco13-own`); ends non-zero while clean-line power misses |
+| `make signoff-12`, `signoff-base`, `signoff-eco` | release 1.2's sign-off: release 1.1's whole sign-off and own checks, then release 1.2's ECO sign-off and own checks |
+| `make eco13-src`, `eco13-synth`, `eco13-derive`, `eco13-prove`, `eco13-layout` | release 1.3's patched copy, resynthesis, change against release 1.2's ECO netlist, proof, and layout stages from release 1.2's ECO layout to GDS and views |
+| `make eco13-powerup`, `eco13-powerup-before`, `eco13-powerup-faults`, `eco13-reset-sim`, `eco13-reset-before`, `eco13-ring-stop`, `eco13-crossings`, `eco13-checks`, `eco13-power` | the power-up bench on release 1.3 and on 1.2 (which must fail), its faults, reset simulation with `ring_clk` stopped on 1.3 and 1.2, the ring stop bench on 1.3's copy, crossing delays of both layouts, the layout's own checks, power |
 | `make eco-src`, `eco-synth`, `eco-derive`, `eco-prove`, `eco-layout` | the ECO's patched copy, its resynthesis, the change against the routed netlist, its proof, and the layout stages to GDS and views |
 | `make mutant-proofs` | the surviving mutant against the RTL on a scope of two units, and a caught one that must fail |
 | `make results` | the same results without the sign-off run, and equivalence |
@@ -180,7 +316,8 @@ simulation are the project's own checks of that run; layout and clock figures ar
 
 `build/` holds every result and is not committed. `make THREADS=N` sets the threads of each
 layout run (8 by default; a run repeats exactly at one count). `make doc-picture` writes the
-picture above from the routed layout.
+pictures of the routed layout and of release 1.2's ECO region, `make doc-picture13` that of
+release 1.3's.
 
 ## Tools
 
