@@ -104,8 +104,9 @@ cells to it and remove 14 (sections "Release 1.3" and "Release 1.2").
     requires a ring reset before the ring carries packets. No bench covers it: it needs a system
     of several nodes (design review, row HS-4).
   - Release 1.1's sign-off configuration was not run whole on this machine's rebuild: the run was
-    killed for memory beside the release run's sign-off, after 28 checks had passed (section
-    "Release 1.3", verdicts). Release 1.2's passed whole on the same rebuild.
+    killed for memory beside the release run's sign-off, after 28 checks had passed; faults then
+    passed 9 of 9 in a partial run, and record was not judged (section "Release 1.3", verdicts).
+    Release 1.2's passed whole on the same rebuild.
   - Release 1.3 has no slice bench patch: the power-up case is a bench of its own
     (`tests/eco13/tfec_powerup_tb.sv`), since the locked slice bench resets both domains with
     both clocks running.
@@ -184,10 +185,11 @@ cells to it and remove 14 (sections "Release 1.3" and "Release 1.2").
   `runs/releases.sha256`), `signoff run signoff/tfec_slice_eco.toml --release` gave **SIGNOFF
   PASS**, 31 checks, faults 7 of 7, record 20 of 20 (96 minutes, alone but for the last 20
   minutes of the release run's own checks; `runs/signoff-eco-rebuilt-c279936.txt`). Release
-  1.1's configuration was not signed off whole this time: its run was killed for memory after
-  28 checks had passed and before its faults and record ran (`runs/runs.rst`, record "Release 1.1
-  sign-off on the rebuilt base"); its last whole SIGNOFF PASS is release 1.2's release run
-  (`3eda31a`) on files that the rebuild equals byte for byte.
+  1.1's configuration was not signed off whole this time: its whole run was killed for memory after
+  28 checks had passed, and a later `--only faults,record` run passed faults 9 of 9 (a partial run;
+  record cannot be judged without the other checks' figures and errs there) (`runs/runs.rst`, record
+  "Release 1.1 sign-off on the rebuilt base"). Its last whole SIGNOFF PASS is release 1.2's release
+  run (`3eda31a`) on files that the rebuild equals byte for byte.
 - Power: `ack_seen` is clocked only while the shadow group's gate opens (reset and snapshots),
   and the echo changes only in clearing cycles; the change in power is the four setup buffers and
   the new gates.
