@@ -75,7 +75,9 @@ cells to it and remove 14 (sections "Release 1.3" and "Release 1.2").
     and four faults, reset simulation with `ring_clk` stopped, and the release run.
   - `make signoff` rebuilds releases 1.1 and 1.2 byte for byte (`make releases-check` against
     `runs/releases.sha256`) and signs off release 1.3; the earlier sign-offs stay runnable
-    (`make signoff-12`, `make signoff-base`, `make signoff-eco`).
+    (`make signoff-12`, `make signoff-base`, `make signoff-eco`). On the rebuilt bases, release
+    1.1's configuration and release 1.2's each gave SIGNOFF PASS with the release bars (section
+    "Release 1.3", verdicts).
 - Open:
   - **Clean-line power is 56.8% of full load against the 45% limit: the slice is not signed off
     at that target.** It stands in `signoff/pending` (rows `clean_power_ratio`,
@@ -103,10 +105,6 @@ cells to it and remove 14 (sections "Release 1.3" and "Release 1.2").
     whose packet state powered up inside a write can complete it from later bytes; the interface
     requires a ring reset before the ring carries packets. No bench covers it: it needs a system
     of several nodes (design review, row HS-4).
-  - Release 1.1's sign-off configuration was not run whole on this machine's rebuild: the run was
-    killed for memory beside the release run's sign-off, after 28 checks had passed; faults then
-    passed 9 of 9 in a partial run, and record was not judged (section "Release 1.3", verdicts).
-    Release 1.2's passed whole on the same rebuild.
   - Release 1.3 has no slice bench patch: the power-up case is a bench of its own
     (`tests/eco13/tfec_powerup_tb.sv`), since the locked slice bench resets both domains with
     both clocks running.
@@ -184,12 +182,13 @@ cells to it and remove 14 (sections "Release 1.3" and "Release 1.2").
   On the bases rebuilt in the main checkout (build of `c279936`, equal byte for byte to
   `runs/releases.sha256`), `signoff run signoff/tfec_slice_eco.toml --release` gave **SIGNOFF
   PASS**, 31 checks, faults 7 of 7, record 20 of 20 (96 minutes, alone but for the last 20
-  minutes of the release run's own checks; `runs/signoff-eco-rebuilt-c279936.txt`). Release
-  1.1's configuration was not signed off whole this time: its whole run was killed for memory after
-  28 checks had passed, and a later `--only faults,record` run passed faults 9 of 9 (a partial run;
-  record cannot be judged without the other checks' figures and errs there) (`runs/runs.rst`, record
-  "Release 1.1 sign-off on the rebuilt base"). Its last whole SIGNOFF PASS is release 1.2's release
-  run (`3eda31a`) on files that the rebuild equals byte for byte.
+  minutes of the release run's own checks; `runs/signoff-eco-rebuilt-c279936.txt`). On the same
+  base, `signoff run signoff/tfec_slice.toml --release` gave **SIGNOFF PASS**, 30 checks, lock 3
+  of 3, faults 9 of 9, record 20 of 20 (48.5 minutes, alone, main checkout at `d5b1c48`;
+  `runs/signoff-rebuilt-d5b1c48.txt`); its figures equal those of release 1.2's release run
+  (`runs/signoff-release-3eda31a.txt`) but for the bench's run time. Its first whole run had been
+  killed for memory beside the release run's sign-off (`runs/runs.rst`, record "Release 1.1
+  sign-off on the rebuilt base").
 - Power: `ack_seen` is clocked only while the shadow group's gate opens (reset and snapshots),
   and the echo changes only in clearing cycles; the change in power is the four setup buffers and
   the new gates.
