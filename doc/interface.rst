@@ -169,12 +169,15 @@ whole low pulse; a clock that stops or starts during the pulse is one of the cas
   reset: its reset synchroniser holds the reset partly taken. The core domain leaves reset with
   core up low, as in the next case. When ``ring_clk`` starts, the ring domain is in reset at the
   second edge (the first too after two edges), clears CTRL, SNAP and DEG_THRESH there, and leaves
-  reset after it. A packet whose byte 0 arrives at the first edge is abandoned; the byte sampled
-  at the third edge is the first to pass. Releases 1.1 and 1.2 miss this after a stop of one edge:
-  the byte sampled at the first edge leaves the node, a packet's byte 0 with done set, before the
-  reset at the second edge clears the node; the packet's write has no effect and its later bytes
-  pass unchanged. A controller that starts ``ring_clk`` sends no packet byte 0 at its first two
-  edges (design review, row EC-4).
+  reset after it. After a stop of two edges, a packet whose byte 0 arrives at the first edge is
+  abandoned, and the byte sampled at the third edge is the first to pass. After a stop of one edge,
+  the node is not yet in reset at the first edge and handles the byte sampled there as outside
+  reset, since a synchronous reset cannot tell that edge from the second edge of a normal reset
+  entry (design review, row DR-22). A packet byte 0 for this node leaves with done set, and the
+  reset at the second edge abandons the packet, so its write has no effect and its bytes from the
+  third edge pass unchanged. The outputs are low after the second edge, and the byte sampled at
+  the third edge is the next to pass. A controller that starts ``ring_clk`` sends no packet byte 0
+  at its first two edges, so no packet starts at the first edge (design review, row EC-4).
 - ``ring_clk`` stops before ``rst_n`` falls and starts after the core domain has left reset: the
   ring domain takes no reset, and its echo holds. The core domain leaves reset with core up low
   and keeps it low while ``ring_clk`` is stopped. When ``ring_clk`` starts, the ring sees core up
@@ -302,8 +305,9 @@ Per codeword, with e erasures (e as counted above):
 - All 16 syndromes zero: the codeword is passed unchanged, flag 0, no corrected symbols.
 - Otherwise the errata locator Ψ(x) = Γ(x) Λ(x) (Γ the erasure locator) and the errata evaluator
   Ω(x) are found with the erasures known. With ν = deg Ψ - e:
-  the codeword is flagged uncorrectable when e + 2ν > 16, or when the number of distinct roots of Ψ
-  among the 1023 positions differs from deg Ψ. Otherwise each root position gets its errata value
+  the codeword is flagged uncorrectable when e + 2ν > 16, when deg Ψ differs from the
+  Berlekamp-Massey register length, or when the number of distinct roots of Ψ among the 1023
+  positions differs from deg Ψ. Otherwise each root position gets its errata value
   by Forney's formula (generator roots β^0 to β^15), and the values are added.
 - A flagged codeword goes out uncorrected (its symbols as received after the inner decoder),
   with ``client_uncorr`` high on each beat that holds one of its information symbols.
@@ -364,11 +368,11 @@ Output
   drain ends then. After the port is enabled it stays low until the next delivered block ends.
   A disable in the cycle in which a block ends wins, so the alarm goes low.
 - Latency: a block's first beat leaves about 1.2 block periods after the block's first beat arrives.
-- Latency bound: for a block without inner bit errors, the first beat leaves at most 620 cycles
-  after the block's last beat arrives. Worst case measured in the slice bench: 602 cycles, with 8
-  outer errors at the end of codeword 0 (the longest decode of codeword 0); the margin is 3%.
-  An inner word with errors adds about 70 cycles of key equation and Chien search, so the bound
-  excludes such blocks.
+- Latency bound: for a block whose 84 BCH codewords arrive without bit errors (errors in fill bits
+  do not count), the first beat leaves at most 620 cycles after the block's last beat arrives.
+  Worst case measured in the slice bench: 602 cycles, with 8 outer errors at the end of codeword 0
+  (the longest decode of codeword 0); the margin is 3%. A BCH codeword with bit errors adds about
+  70 cycles of key equation and Chien search, so the bound excludes such blocks.
 - Throughput: 4028 beats per 4301 cycles; 40.28 Gb/s of information at 930 ps.
 
 Degrade indication
@@ -482,8 +486,8 @@ addr     name         type   content
 0x03     STATUS       RO     bit 0: LOCKED; bit 1: ``alarm_lol``; bit 2: ``alarm_uncorr``;
                              bit 3: intake open; bit 4: degrade state (from release 1.2)
                              (each synchronised from the core, 2 flops)
-0x04     DEG_THRESH   RW     bits 15:0: degrade threshold, 0 turns the indication off;
-                             bits 31:16 read 0 (from release 1.2; reset 0)
+0x04     DEG_THRESH   RW     bits 15:0: degrade threshold, 0 turns the indication off
+                             (from release 1.2; reset 0)
 0x10     IN_CORR      RO     snapshot: inner corrected bits
 0x11     IN_UNCORR    RO     snapshot: inner uncorrectable words
 0x12     OUT_CORR     RO     snapshot: outer corrected symbols
@@ -492,6 +496,7 @@ addr     name         type   content
 0x15     LOCK_LOSS    RO     snapshot: lock losses
 =======  ===========  =====  =========================================================
 
+- Bits that the table does not list read 0, and writes to them are ignored.
 - CTRL and DEG_THRESH clear at the ring reset and while the ring sees core up low, as section
   "Reset" states; a write to them then has no effect.
 - Counters count in the core domain, saturate at 2^32 - 1, and clear at reset.

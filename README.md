@@ -94,13 +94,12 @@ cells to it and remove 14 (sections "Release 1.3" and "Release 1.2").
     slice's mean register arrival (`doc/integration.rst`).
   - `v3`'s reset value inverted is caught only at the ports of `u_ichien`; no proof covers it at
     the slice's ports.
-  - After a stop of `ring_clk` one edge into the reset, the ring node sends the byte sampled at
-    the first edge of the restart on as a packet's byte 0 with done set; the interface states that
-    the byte at the third edge is the first to pass. A listed miss of releases 1.1 to 1.3 (design
-    review, row EC-4; `tests/eco/ring_stop.miss`); the interface gives the controller's rule: no
-    packet byte 0 at the first two edges of a restarted `ring_clk`. Its one fix, an asynchronous
-    assertion in the ring's reset synchroniser, is ruled out by "Full scan, synchronous resets"
-    (design review, row DR-22).
+  - After a stop of `ring_clk` one edge into the reset, the ring node handles the byte sampled at
+    the first edge of the restart as outside reset, so a packet byte 0 for it leaves with done
+    set, and the byte sampled at the third edge is the next to pass (interface, section "Cases",
+    and design review, rows EC-4 and DR-22). A controller that starts `ring_clk` sends no packet
+    byte 0 at its first two edges, and the ring stop bench lists the case's five failing rows
+    (`tests/eco/ring_stop.miss`).
   - At power-up with `ring_clk` starting after `rst_n` has risen, a node of a multi-node ring
     whose packet state powered up inside a write can complete it from later bytes; the interface
     requires a ring reset before the ring carries packets. No bench covers it: it needs a system
