@@ -268,8 +268,7 @@ $(BUILD)/views/$(TOP).func.sdc $(BUILD)/views/$(TOP).shift.sdc: $(BUILD)/views/$
 # abstract LEF and each corner's Liberty load and a top that instantiates the block times through it.
 # A warning or an error in any read-back stops the target.
 VIEW_CHECKS := netlist_func netlist_shift block_SS block_FF
-$(BUILD)/views/check.rpt: $(BUILD)/views/$(TOP)_SS.lib $(BUILD)/views/$(TOP)_FF.lib $(BUILD)/views/$(TOP).v \
-  $(BUILD)/views/$(TOP).func.sdc $(BUILD)/views/$(TOP).shift.sdc flow/views_check.tcl
+define view_checks
 	@rm -f $@.new
 	@for check in $(VIEW_CHECKS); do \
 	  FLOW_VIEWS=$(@D) FLOW_OUT=$(@D) FLOW_CHECK="$${check/_/ }" $(LAYOUT) flow/views_check.tcl > $(@D)/check_$$check.log 2>&1 \
@@ -286,6 +285,11 @@ $(BUILD)/views/check.rpt: $(BUILD)/views/$(TOP)_SS.lib $(BUILD)/views/$(TOP)_FF.
 	@echo "unmatched: an SDC naming a missing cell fails the read-back, as it must" >> $@.new
 	@mv $@.new $@
 	@cat $@
+endef
+
+$(BUILD)/views/check.rpt: $(BUILD)/views/$(TOP)_SS.lib $(BUILD)/views/$(TOP)_FF.lib $(BUILD)/views/$(TOP).v \
+  $(BUILD)/views/$(TOP).func.sdc $(BUILD)/views/$(TOP).shift.sdc flow/views_check.tcl
+	$(view_checks)
 
 # layout figures and picture of the routed slice
 $(BUILD)/layout/layout.rpt: $(BUILD)/final/$(TOP).odb scripts/flow_layout_report.py scripts/flow_vt_share.py
@@ -352,9 +356,9 @@ scan-flush:
 # each. A stage's output stands in
 # build/ci/log/STAGE.log and is printed when it ends; a failure stops the stages that run.
 # A new stage: a target ci-NAME, NAME in CI_STAGES, and NAME:STAGE in CI_AFTER to run it after STAGE.
-.PHONY: ci ci-tests ci-eco ci-eco13 ci-units ci-function ci-flow ci-early ci-floorplan ci-reset ci-equivalence
+.PHONY: ci ci-tests ci-eco ci-eco14 ci-units ci-function ci-flow ci-early ci-floorplan ci-reset ci-equivalence
 CI_LOG := build/ci/log
-CI_STAGES := tests eco eco13 units function flow early equivalence floorplan reset
+CI_STAGES := tests eco eco14 units function flow early equivalence floorplan reset
 CI_AFTER := units:tests flow:units early:flow equivalence:flow floorplan:early floorplan:equivalence reset:floorplan
 CI_FUNCTION_CORES := 8
 CI_THREADS := 2
@@ -400,13 +404,17 @@ ci-eco:
 	cd $(ECO)/src && python3 -m pytest -q tests/test_model.py
 	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench --out build/ci/eco -j 4
 
-# release 1.3, in a lane of its own (its copy and builds lie under build/eco13): the patched copy,
-# the ring stop bench with its listed miss, the power-up bench, and the ECO's design and bench checks
-ci-eco13:
+# release 1.4, the delivered release, in a lane of its own (its copy and builds lie under
+# build/eco14): the patched copy, the ring stop bench with its listed miss, the power-up bench, the
+# two new slice bench runs on release 1.3's RTL (which must fail them), and the ECO's design and
+# bench checks. Release 1.3's copy stays built for the runs on its RTL.
+ci-eco14:
 	$(MAKE) eco13-src
-	$(MAKE) eco13-ring-stop
-	$(MAKE) eco13-powerup
-	signoff run signoff/$(TOP)_eco13.toml --only lock,design,bench --out build/ci/eco13 -j 4
+	$(MAKE) eco14-src
+	$(MAKE) eco14-ring-stop
+	$(MAKE) eco14-powerup
+	$(MAKE) eco14-before
+	signoff run signoff/$(TOP)_eco14.toml --only lock,design,bench --out build/ci/eco14 -j 4
 
 ci-units:
 	for bench in tests/unit/run_*.sh; do echo "== $$bench"; bash $$bench > build/unit_$$(basename $$bench .sh).log 2>&1 || { tail -30 build/unit_$$(basename $$bench .sh).log; exit 1; }; tail -1 build/unit_$$(basename $$bench .sh).log; done
@@ -566,16 +574,19 @@ ECO_SCOPE := u_ring,u_deg,top
 ECO_BASE_DB := $(BUILD)/final/$(TOP).odb
 ECO_BASE_NETLIST := $(BUILD)/final/$(TOP).v
 ECO_BASE_SYNTH := $(BUILD)/synth/$(TOP).v
+# release 1.4 derives with --local-first (its new gates read the copy of a signal that their own unit
+# reads, so that the edit stage places them near it); releases 1.2 and 1.3 were derived without it
+ECO_DERIVE_FLAGS ?=
 .PHONY: eco-derive eco-prove
 eco-derive: $(ECO)/derive/change.json
 
 $(ECO)/stamps/derive.sha256: $(ECO)/synth/$(TOP).v $(ECO_BASE_DB) FORCE
-	@$(HASH) $@ eco/derive.py eco/netlist.py $(ECO_BASE_NETLIST) $(ECO_BASE_SYNTH) $(ECO)/synth/$(TOP).v -- $(ECO_SCOPE)
+	@$(HASH) $@ eco/derive.py eco/netlist.py $(ECO_BASE_NETLIST) $(ECO_BASE_SYNTH) $(ECO)/synth/$(TOP).v -- $(ECO_SCOPE) $(ECO_DERIVE_FLAGS)
 
 $(ECO)/derive/change.json: $(ECO)/stamps/derive.sha256
 	mkdir -p $(@D)
 	python3 eco/derive.py --layout $(ECO_BASE_NETLIST) --synth-release $(ECO_BASE_SYNTH) \
-	  --synth-new $(ECO)/synth/$(TOP).v --liberty-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM --scope $(ECO_SCOPE) \
+	  --synth-new $(ECO)/synth/$(TOP).v --liberty-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM --scope $(ECO_SCOPE) $(ECO_DERIVE_FLAGS) \
 	  -o $@.new --netlist-out $(@D)/eco.v --report $(@D)/derive.rpt > $(@D)/derive.log 2>&1 || { tail -20 $(@D)/derive.log; exit 1; }
 	@mv $@.new $@
 	@grep -E "^cells (added|removed)|^reconnections" $(@D)/derive.rpt
@@ -603,7 +614,8 @@ eco-layout: $(ECO)/derive/change.json
 	$(MAKE) eco eco-views
 
 ECO_VIEWS := $(ECO)/views
-eco-views: $(ECO_VIEWS)/$(TOP)_SS.lib $(ECO_VIEWS)/$(TOP)_FF.lib $(ECO_VIEWS)/$(TOP).spef $(ECO_VIEWS)/$(TOP).gds
+eco-views: $(ECO_VIEWS)/$(TOP)_SS.lib $(ECO_VIEWS)/$(TOP)_FF.lib $(ECO_VIEWS)/$(TOP).spef $(ECO_VIEWS)/$(TOP).gds \
+  $(ECO_VIEWS)/$(TOP).v $(ECO_VIEWS)/$(TOP).func.sdc $(ECO_VIEWS)/$(TOP).shift.sdc $(ECO_VIEWS)/check.rpt
 
 $(ECO_VIEWS)/$(TOP).nodrive.sdc: $(FUNC_SDC) $(ECO_SDC)
 	@mkdir -p $(@D)
@@ -616,6 +628,18 @@ $(ECO_VIEWS)/$(TOP)_%.lib: $(ECO)/final/$(TOP).def $(ECO_VIEWS)/$(TOP).nodrive.s
 $(ECO_VIEWS)/$(TOP).spef $(ECO_VIEWS)/$(TOP).gds: $(ECO_VIEWS)/$(TOP).%: $(ECO)/final/$(TOP).%
 	@mkdir -p $(@D)
 	cp $< $@
+
+$(ECO_VIEWS)/$(TOP).v: $(ECO_VIEWS)/$(TOP)_SS.lib
+
+# each mode's SDC as the ECO's sign-off reads it: the mode's file, then the ECO's constraints
+$(ECO_VIEWS)/$(TOP).func.sdc $(ECO_VIEWS)/$(TOP).shift.sdc: $(ECO_VIEWS)/$(TOP).%.sdc: constraints/$(TOP).%.sdc $(ECO_SDC)
+	@mkdir -p $(@D)
+	cat $^ > $@
+
+# the ECO's views read back as the release's are
+$(ECO_VIEWS)/check.rpt: $(ECO_VIEWS)/$(TOP)_SS.lib $(ECO_VIEWS)/$(TOP)_FF.lib $(ECO_VIEWS)/$(TOP).v \
+  $(ECO_VIEWS)/$(TOP).func.sdc $(ECO_VIEWS)/$(TOP).shift.sdc flow/views_check.tcl
+	$(view_checks)
 
 # the project's own checks on the ECO layout, as on the release's: floorplan and scan targets, the
 # four-state reset simulation of the patched RTL and the ECO netlist, scan flush, gated flops and
@@ -708,6 +732,59 @@ eco13-crossings: $(ECO13)/final/$(TOP).def
 	  echo "release 1.$${release#1}:"; cat $(ECO13)/crossings/$${release}_$$corner.rpt; \
 	done; done
 
+# release 1.4: the intake ECO on the release 1.3 ECO layout (a port enable seen just before a predicted
+# start, a drop seen just after a received block's last window). A third make runs release 1.2's rules
+# and ECO stages with the 1.4 folder, the patches of the three releases, the scope of the change
+# (u_front and u_ibuf) and release 1.3's ECO layout, netlist and synthesis as the base; make
+# eco14-NAME runs eco-NAME so. Release 1.3's ECO must be built first (make eco13-layout). The setup
+# margin of its repair is 60 ps, above release 1.3's worst setup slack at SS (59.5 ps in the layout
+# tool), so that the repair gives none of it away: a release path that the ECO's nets slow is
+# repaired too.
+ECO14 := build/eco14
+ECO14_PATCHES := eco14/rtl.patch $(wildcard eco14/constraints.patch eco14/model.patch eco14/bench.patch)
+# the bad input of the 1.4 proof: the new next-state gate of the window stage's valid bit reads the
+# consume term in place of the core reset, so reset no longer clears it. A bad input in the drop
+# terms is found different only at states that the checker reaches by no trace from reset (verdict
+# INCONCLUSIVE), so this one differs in the first cycle after reset.
+ECO14_BAD_PIN := eco_u_ibuf_52/B=u_ibuf._3240_
+ECO14_MAKE = $(MAKE) --no-print-directory ECO=$(ECO14) ECO_PATCHES="$(ECO_PATCHES) $(ECO13_PATCHES) $(ECO14_PATCHES)" \
+  ECO_SCOPE=u_front,u_ibuf ECO_BASE_DB=$(ECO13)/final/$(TOP).def ECO_BASE_NETLIST=$(ECO13)/final/$(TOP).v \
+  ECO_BASE_SYNTH=$(ECO13)/synth/$(TOP).v ECO_BASE=$(ECO13)/final/$(TOP).odb ECO_BASE_DEF=$(ECO13)/final/$(TOP).def \
+  ECO_RELEASE_LEF=$(ECO13)/final/$(TOP).lef ECO_BAD_PIN='$(ECO14_BAD_PIN)' ECO_RESET_RING_STOPPED=1 \
+  ECO_DERIVE_FLAGS=--local-first ECO_SETUP_MARGIN_PS=60
+
+ECO14_FORWARD := eco14-src eco14-synth eco14-derive eco14-prove eco14-prove-bad eco14-layout eco14-checks eco14-power \
+  eco14-floorplan eco14-reset-sim eco14-scan-flush eco14-gated eco14-picture eco14-clocks eco14-ring-stop eco14-views
+.PHONY: $(ECO14_FORWARD)
+$(ECO14_FORWARD):
+	$(ECO14_MAKE) $(patsubst eco14-%,eco-%,$@)
+
+# the README's picture of release 1.4's ECO region, 800 pixels wide
+.PHONY: doc-picture14
+doc-picture14: eco14-picture
+	convert $(ECO14)/final/eco_region.png -resize 800x doc/img/eco14_region.png
+
+# release 1.3's power-up bench on release 1.4's patched RTL
+.PHONY: eco14-powerup eco14-before eco14-crossings
+eco14-powerup: eco14-src
+	POWERUP_RTL=$(ECO14)/src/rtl POWERUP_MODELS=$(ECO14)/src/sim POWERUP_OUT=$(ECO14)/powerup bash tests/eco13/run_powerup.sh
+
+# release 1.4's two new slice bench runs on release 1.3's RTL, which they must fail
+eco14-before: eco13-src eco14-src
+	bash tests/eco14/run_before.sh
+
+# the four ring-to-core synchroniser paths of release 1.3's 400 ps bound on release 1.4's layout, at
+# SS and FF, each corner in a session of its own on its SPEF
+eco14-crossings: $(ECO14)/final/$(TOP).def
+	@mkdir -p $(ECO14)/crossings
+	for corner in SS FF; do \
+	  ECO_IN=$(ECO14)/final/$(TOP).def ECO_CORNER=$$corner ECO_SPEF_IN=$(ECO14)/final/$(TOP)_$$corner.spef ECO_SDC_DIR=constraints \
+	    ECO_SDC=$(ECO14)/src/constraints/$(TOP).eco.sdc ECO_OUT=$(ECO14)/crossings/$$corner.rpt \
+	    $(LAYOUT) eco13/crossings.tcl > $(ECO14)/crossings/$$corner.log 2>&1 \
+	    || { tail -5 $(ECO14)/crossings/$$corner.log; exit 1; }; \
+	  echo "$$corner:"; cat $(ECO14)/crossings/$$corner.rpt; \
+	done
+
 # sign-off from a clean checkout, release 1.3: release 1.1's layout with its views and clock reports and
 # release 1.2's ECO layout are rebuilt and compared byte for byte with their record
 # (runs/releases.sha256, make releases-check); then release 1.3's ECO on release 1.2's layout, its
@@ -725,7 +802,7 @@ RELEASE_FILES := $(BUILD)/synth/$(TOP).v $(BUILD)/final/$(TOP).def $(BUILD)/fina
   $(ECO12)/final/$(TOP)_SS.spef $(ECO12)/final/$(TOP)_FF.spef
 .PHONY: signoff signoff-base signoff-eco signoff-eco13 releases releases-check releases-record eco13-own
 signoff:
-	@$(MAKE) releases && $(MAKE) signoff-eco13
+	@$(MAKE) releases && $(MAKE) eco13-layout && $(MAKE) release13-check && $(MAKE) signoff-eco14
 
 releases: all layout views clocks
 	$(MAKE) eco-layout
@@ -758,6 +835,17 @@ ECO13_OWN := eco13-checks eco13-ring-stop eco13-powerup eco13-powerup-faults eco
   eco13-crossings eco13-power
 eco13-own:
 	@status=0; for check in $(ECO13_OWN); do echo "== $$check"; $(MAKE) --no-print-directory $$check || { status=1; \
+	  echo "== $$check: FAIL"; }; done; exit $$status
+
+# release 1.4's sign-off and the project's own checks of release 1.4; each runs whatever the others give
+signoff-eco14: eco14-prove eco14-prove-bad eco14-layout
+	@status=0; signoff run signoff/$(TOP)_eco14.toml $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) eco14-own || status=1; exit $$status
+
+ECO14_OWN := eco14-checks eco14-ring-stop eco14-powerup eco14-before eco14-crossings eco14-power
+.PHONY: signoff-eco14 eco14-own
+eco14-own:
+	@status=0; for check in $(ECO14_OWN); do echo "== $$check"; $(MAKE) --no-print-directory $$check || { status=1; \
 	  echo "== $$check: FAIL"; }; done; exit $$status
 
 # release 1.2's sign-off (make signoff of release 1.2): its base and its ECO

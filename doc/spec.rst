@@ -109,18 +109,25 @@ signal                    direction      scheme
 port enable               ring to core   level, ``tfec_sync2``
 snapshot request          ring to core   toggle, ``tfec_sync2``, edge detected in the core
 snapshot done             core to ring   toggle, ``tfec_sync2``, edge detected in the ring node
-status (4 bits)           core to ring   levels, ``tfec_sync2`` each
-core up                   core to ring   level, ``tfec_sync2``; low from the core reset until the ring
-                                         acknowledges it; the ring clears CTRL and SNAP while it is low
-ring's acknowledgement    ring to core   level, ``tfec_sync2``; the ring's echo of core up; the core
-                                         sets core up once it reads low
+STATUS bits 0 to 3        core to ring   levels, ``tfec_sync2`` each
+core up                   core to ring   level, ``tfec_sync2``. Low from the core reset until the
+                                         cycle after the synchronised echo differs from the value
+                                         held in the core reset (``ack_seen``). The ring clears CTRL,
+                                         SNAP and DEG_THRESH while it sees core up low.
+ring's acknowledgement    ring to core   level, ``tfec_sync2``. An echo that changes only in a ring
+                                         cycle that clears CTRL, SNAP and DEG_THRESH. The ring reset
+                                         sets it to 0, and each clearing cycle outside the ring reset
+                                         inverts it.
 counter shadows           core to ring   held stable between snapshots; read only while no snapshot is
                                          busy (qualified by the synchronised done toggle)
 ``rst_n``                 pin            ``tfec_rstsync`` per domain
 ========================  =============  ============================================================
 
+- The DEG_THRESH load toggle, DEG_THRESH and the degrade state (STATUS bit 4) cross as section
+  "Crossings of release 1.2" states.
 - Each crossing is bounded in the constraints by ``set_max_delay -ignore_clock_latency`` with
-  ``set_false_path -hold``.
+  ``set_false_path -hold``, the four ring-to-core synchronisers that one ring edge can change
+  together (the echo, port enable, snapshot request toggle and DEG_THRESH load toggle) at 400 ps.
 
 Scan
 ====
@@ -667,3 +674,66 @@ added (1 scan flop, 4 gates, 4 buffers for setup, one buffer more than estimated
 moved; 36 nets rerouted, 6 over the estimate and within the ceiling of 60. The layout tool counts
 25 start nets rerouted (14 with changed pins, 11 in the way of new cells); the count by which
 sign-off reaches 36 is its own and was not broken down here.
+
+Release 1.4: intake errata
+==========================
+
+Release 1.4 is an errata ECO on the routed database of release 1.3 (release commit 9f0ddbf). It
+fixes two faults of the intake that releases 1.1 to 1.3 share, in ``u_front`` and ``u_ibuf``.
+The rules at the ports are unchanged ("Trochus-FEC slice: interface", section "Intake and drain"):
+a block is taken from its first beat or not at all, and a drop clears only the dropped block's
+data. There is no port, pin, macro, outline, power-grid, register or constraint change.
+
+Releases 1.1 to 1.3 stay buildable byte for byte. Release 1.4's RTL change and its slice bench
+runs are patches in ``eco14/`` (``rtl.patch``, ``bench.patch``), which make applies after release
+1.3's to a copy under ``build/eco14``.
+
+Faults
+------
+
+- Port enable seen just before a predicted start. The front end clocked its line data register
+  for a predicted start with the port enable of the cycle before (``data_due``) and took the start
+  with the enable of its own cycle (``accept_start``). An enable that rose between the two took
+  the block with the register's old content as beat 0. Inner word 0 was then flagged, and its 12
+  or 13 erasures reached every codeword of the block.
+- Drop seen just after a received block's last window. A drop that met an open read-back of the
+  dropped block aborted the packer of ``u_ibuf`` and, one cycle later, the chunk in flight, the
+  staging slot, the write strobe, the write pointer and the flag set being written in ``u_dintl``,
+  whichever block their data belonged to. A drop in the cycle in which the packer's window stage
+  held the previous block's last window lost that block's last chunk. The block never became
+  full, and the deinterleaver was left inside a block.
+
+Fix
+---
+
+- ``data_due`` leaves the port enable out. The line data register is clocked at every predicted
+  start in PRE2 and LOCKED, so a start is taken on its own cycle's enable alone. With the port
+  disabled and the line locked this clocks the register at each block's last beat and in each
+  cycle of its expected start, 2 cycles a block without line gaps.
+- A drop that meets a window of the block before it in the packer's window stage (``hold``)
+  keeps that window there one cycle longer and packs it in the cycle after the drop, when the
+  abort has passed. Only that case can occur: the read-back is in order, so the dropped block's
+  read-back is open only once the block before it has sent its last window. The packer clears its
+  held bits at a drop only without such a window. A received block leaves no bits in the packer,
+  since its 163,680 information bits are 4092 chunks exactly, so bits held then are the dropped
+  block's. The chunk register, its enable and its valid flag keep release 1.3's logic.
+- ``u_ibuf`` passes the abort to ``u_dintl`` only once the dropped block has sent a chunk
+  (``chunk_sent``: set by a block's first chunk, cleared by its last chunk and by the abort). The
+  write side of ``u_dintl`` then holds the dropped block, and no chunk is in flight. Two
+  assertions in ``tfec_dintl`` check both (``a_abort_outside``, ``a_abort_with_chunk``).
+- The read-back of the dropped block stops and its inner slots are voided as before. A word start
+  of a received block that meets a drop waits one cycle, as before, and moves no data.
+
+Size and ECO limits
+-------------------
+
+The change derived against release 1.3's ECO netlist (``make eco14-derive``, scope ``u_front`` and
+``u_ibuf``): 1 flop (``chunk_sent``) and 54 gates added, 36 cells removed, 13 reconnections (the D
+pins of ``w1_valid``, the six ``pack_fill`` bits, the two ``prev_size`` bits and ``ib_abort``, and
+the enables of the clock gates of the line data register, the fill and the output flags).
+
+Estimate before the first ECO run, from that derivation: 65 cells added (the 55 derived cells and
+about 10 buffers for setup, hold and slew), ceiling 130; 36 cells removed, ceiling 72; 0 cells
+moved. Nets rerouted: about 200 (about 70 new nets, about 50 nets that lose or gain a pin, about 50
+start nets over a new cell's pins at release 1.2's 0.8 a cell, and some that the router moves),
+ceiling 400.

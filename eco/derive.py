@@ -286,6 +286,9 @@ class Layout(View):
         self.reads = {}
         self.units = {unit_of(i) for i in nl.insts}
         self.index = {}
+        # prefer a net that the unit's own cells read (where the layout put it near them) to one of
+        # the same signal that only other units read
+        self.local_first = False
         M = sim.mask
         for net, v in sim.value.items():
             if net in self.clock_nets or net.startswith("1'b") or net not in nl.driver:
@@ -357,7 +360,11 @@ class Layout(View):
             if not self.allowed(net, unit):
                 continue
             # prefer the synthesised net over a copy made by a buffer, then the unit's own
-            found.append(((self.root(net) == net, self.driver_unit(net) == unit, net), net))
+            key = (self.root(net) == net, self.driver_unit(net) == unit, net)
+            if self.local_first:
+                readers = {unit_of(i) for i, _ in self.nl.loads.get(net, ()) if i != "@port"}
+                key = (unit in readers or self.driver_unit(net) == unit,) + key
+            found.append((key, net))
         for _, net in sorted(found, reverse=True):
             if probe is None:
                 return net
@@ -1010,6 +1017,8 @@ def main():
     ap.add_argument("--no-patch", action="store_true", help="repair a register by copying its whole new cone")
     ap.add_argument("--exhaustive", type=int, default=27, help="leaves up to which a match is proved by all patterns")
     ap.add_argument("--rounds", type=int, default=6, help="derivations at most, each with the last check's patterns")
+    ap.add_argument("--local-first", action="store_true",
+                    help="reuse first the nets that the cells of the new gate's own unit read")
     args = ap.parse_args()
     try:
         return run(args)
@@ -1040,6 +1049,7 @@ def run(args):
         # each round adds the previous round's check patterns to the derivation's
         leaves = Joined(parts)
         lay = Layout(lay_nl, Sim(lay_nl, leaves, hold), set(s0_nl.insts))
+        lay.local_first = args.local_first
         if rnd == 0:
             # the release synthesis against its own layout: nothing may need changing
             s0 = View(s0_nl, Sim(s0_nl, leaves, hold))

@@ -129,6 +129,7 @@ fix_cells = []
 rounds = []
 last_setup = None
 for round_no in range(1, MAX_ROUNDS + 1):
+    round_def = current_def
     setup_targets = eco_endpoints(current_reports["SS_func"], before["SS_func"], "setup", setup_margin)
     worst_setup = min([s for s, _ in setup_targets.values()], default=None)
     if setup_targets and last_setup is not None and worst_setup < last_setup + 2:
@@ -210,7 +211,9 @@ for round_no in range(1, MAX_ROUNDS + 1):
         unique[cell["inst"]] = cell
     cells = list(unique.values())
     if not cells:
+        # the repair's DEF is not taken: the tool may drop the wires of nets that it looked at
         print(f"timing: round {round_no} changed nothing")
+        current_def = round_def
         break
     record["added_fix"] = cells
     record["touched_nets_fix"] = sorted(nets)
