@@ -123,3 +123,16 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 400
+
+# faults on the release 1.4 logic, each built into the patched copy; the bench run named must fail
+[[fault]]
+patch = "tests/eco14/faults/data_due_enable.diff"
+fails = "bench:run/test=lock"
+
+[[fault]]
+patch = "tests/eco14/faults/window_not_held.diff"
+fails = "bench:run/test=drain"
+
+[[fault]]
+patch = "tests/eco14/faults/abort_passed_on.diff"
+fails = "bench:run/test=drain"
