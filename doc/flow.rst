@@ -585,3 +585,25 @@ Release 1.2's ECO must be built first (``make eco-layout``).
   review, row HS-1).
 - ``make releases-check`` compares the rebuilt files of releases 1.1 and 1.2 with
   ``runs/releases.sha256``, which ``make releases-record`` writes.
+
+ECO of release 1.4
+==================
+
+Release 1.4 is made on the routed ECO layout of release 1.3 in the same way. ``make eco14-NAME``
+runs ``eco-NAME`` in a third make with the folder ``build/eco14``, the patches of the three
+releases and ``eco14/rtl.patch`` and ``eco14/bench.patch``, the scope ``u_front`` and ``u_ibuf``,
+and release 1.3's final DEF, netlist, synthesis and LEF as the base. Release 1.3's ECO must be built
+first (``make eco13-layout``).
+
+- The derivation runs with ``--local-first``: a new gate reuses first the copy of a signal that
+  its own unit's cells read. Without it, ten new gates of ``u_ibuf`` read the copy of the core
+  reset that ``u_ochien`` drives, 80 um east, and the edit stage placed them between the two
+  (runs, record "Release 1.4 ECO"). Releases 1.2 and 1.3 derive without it, so their change lists
+  stay as they were.
+- The setup repair margin is 60 ps (``ECO_SETUP_MARGIN_PS``), above release 1.3's worst setup slack
+  at SS in the layout tool (59.47 ps). A release path that the ECO's nets slow is then repaired
+  too; with 40 ps the repair left ``u_ibuf.read_byte[6]`` at 52.96 ps.
+- The timing stage keeps the routed DEF of the last round when a repair round changes nothing.
+  That round's DEF can lack the wires of nets that the repair looked at.
+- The ECO views carry each mode's SDC (the mode's file, then the ECO constraint file) and are read
+  back as release 1.1's are (``check.rpt``), for releases 1.2, 1.3 and 1.4 alike.

@@ -11,11 +11,16 @@ What chip integration needs to place eight slices in the framer. Port behaviour 
 Hand-off views
 ==============
 
-``make views`` writes them under ``build/flow/views/`` from the routed slice and reads each back
-once, as a user reads it (``check.rpt``): the netlist links against the kit's slow views and the
-macros', and each mode's SDC applies to it; the LEF abstract and each Liberty model load, and a top
-with one instance of the slice links against the model and times through its arcs. A warning or an
-error in any read-back stops the target; an SDC that names a missing cell is seen to stop it.
+The delivered release is release 1.4. ``make eco14-layout`` writes its views under
+``build/eco14/views/`` from release 1.4's routed ECO layout and reads each back once, as a user
+reads it (``check.rpt``): the netlist links against the kit's slow views and the macros', and each
+mode's SDC applies to it; the LEF abstract and each Liberty model load, and a top with one instance
+of the slice links against the model and times through its arcs. A warning or an error in any
+read-back stops the target; an SDC that names a missing cell is seen to stop it. Each mode's SDC
+is the mode's constraint file followed by the ECO constraints of releases 1.2 and 1.3 (the
+DEG_THRESH crossings and the 400 ps bound on the four ring-to-core synchronisers that one ring edge
+launches together), as the release's sign-off reads them. ``make views`` writes release 1.1's views
+under ``build/flow/views/`` the same way.
 
 ==========================  ==================================================  ======================================
 view                        models                                              leaves out
@@ -30,8 +35,9 @@ view                        models                                              
 ``tfec_slice.v``            gate-level netlist, scan chains stitched            taps and fill, which have no function
 ``tfec_slice.spef``         parasitics of the routed wires; one set of RC       coupling to wires outside the slice
                             rules serves every corner
-``tfec_slice.func.sdc``     functional constraints, ps and fF                   -
-``tfec_slice.shift.sdc``    scan-shift constraints                              -
+``tfec_slice.func.sdc``     functional constraints, ps and fF, with the ECO     -
+                            constraints
+``tfec_slice.shift.sdc``    scan-shift constraints, with the ECO constraints    -
 ==========================  ==================================================  ======================================
 
 - The timing models come from an SDC without ``set_driving_cell``, so the clock port's driver is not
