@@ -53,3 +53,21 @@ tfec_slice_eco13,setup_slack_ns,0.057719
 tfec_slice_eco13,synth_cells,50902
 tfec_slice_eco13,timed_endpoints,36172
 tfec_slice_eco13,wire_length_um,392340
+tfec_slice_eco14,bench_client_gbps,40.281
+tfec_slice_eco14,bench_cycles,39767
+tfec_slice_eco14,bench_power_from_ns,12468
+tfec_slice_eco14,bench_power_to_ns,32123.6
+tfec_slice_eco14,cell_area_um2,7189.91
+tfec_slice_eco14,core_area_um2,50194.4
+tfec_slice_eco14,core_aspect,1.6
+tfec_slice_eco14,die_area_um2,52222.1
+tfec_slice_eco14,excepted_endpoints,4876
+tfec_slice_eco14,exceptions,36
+tfec_slice_eco14,hold_slack_ns,0.001384
+tfec_slice_eco14,max_delays_ns,9.53
+tfec_slice_eco14,period_ns,0.93
+tfec_slice_eco14,power_mw,53.4333
+tfec_slice_eco14,setup_slack_ns,0.05752
+tfec_slice_eco14,synth_cells,50832
+tfec_slice_eco14,timed_endpoints,36176
+tfec_slice_eco14,wire_length_um,393020
