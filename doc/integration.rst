@@ -87,15 +87,16 @@ side of the line, client and alarm paths at the slice's mean register arrival, w
 to the slice's ``core_clk`` pin plus the slice's own insertion delay. Sign-off holds every port
 register close to that mean (its clocks check).
 
-Mean register arrival after the ``core_clk`` pin, routed layout of the RTL freeze (commit
-``3a01919``), from the whole sign-off run recorded in ``runs/signoff.csv``:
+Mean register arrival after the ``core_clk`` pin, release 1.4's routed ECO layout, from its whole
+sign-off run (record run, main checkout at ``cb8bc73``, ``runs/signoff-eco14-summary.txt``; read by
+``scripts/port_slack.py`` from that run's timing reports):
 
 ======  ==============
 corner  mean arrival
 ======  ==============
-SS      211 ps
-TT      155 ps
-FF      124 ps
+SS      242.5 ps
+TT      178.0 ps
+FF      142.9 ps
 ======  ==============
 
 Port slack against the budgets in the same run. A far-side register clocked x ps before the
@@ -105,17 +106,18 @@ x ps after it, x from the output hold slack and from the input setup slack.
 =================  ==============  ==============  ==============
 ports              slack           SS              FF
 =================  ==============  ==============  ==============
-``line_*``         input setup     266 ps          381 ps
-``line_*``         input hold      19 ps           1 ps
-``client_*``       output setup    196 ps          323 ps
-``client_*``       output hold     158 ps          75 ps
-``alarm_*``        output setup    174 ps          289 ps
-``alarm_*``        output hold     170 ps          80 ps
+``line_*``         input setup     135.7 ps        316.9 ps
+``line_*``         input hold      37.6 ps         8.3 ps
+``client_*``       output setup    189.3 ps        326.7 ps
+``client_*``       output hold     137.7 ps        57.9 ps
+``alarm_*``        output setup    96.2 ps         265.7 ps
+``alarm_*``        output hold     228.5 ps        99.1 ps
 =================  ==============  ==============  ==============
 
-The aligner's registers must not be clocked before the slice's mean arrival at FF (1 ps of input
-hold). A tree that clocked the deframer and the alarm block at the slice's pin time, 211 ps early
-at SS, would miss the alarm outputs' setup by about 37 ps.
+The aligner's registers may be clocked at most 8 ps before the slice's mean arrival at FF (8.3 ps
+of input hold). A tree that clocked the deframer and the alarm block at the slice's pin time,
+242.5 ps early at SS, would miss the client outputs' setup by about 53 ps and the alarm outputs'
+by about 146 ps.
 
 Reset
 =====

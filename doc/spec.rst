@@ -737,3 +737,11 @@ about 10 buffers for setup, hold and slew), ceiling 130; 36 cells removed, ceili
 moved. Nets rerouted: about 200 (about 70 new nets, about 50 nets that lose or gain a pin, about 50
 start nets over a new cell's pins at release 1.2's 0.8 a cell, and some that the router moves),
 ceiling 400.
+
+Outcome (sign-off's goals in the record run of cb8bc73): 108 cells added (1 scan flop, 54 gates and
+53 setup buffers, 43 more than estimated), 36 removed, 0 moved; 318 nets rerouted, 118 over the
+estimate and within the ceiling of 400. The layout tool counts 174 start nets rerouted (77 with
+changed pins, 61 in the way of new cells, 36 moved by the router). Before repair the routed change
+missed setup at SS by up to 101.6 ps at the enables of the output-flag and fill clock gates, and by
+up to 30.2 ps at the chunk register bits, whose nets the new gates load. The setup buffers repair
+them up to the 60 ps margin that keeps release 1.3's worst setup slack.

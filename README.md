@@ -6,46 +6,49 @@ with erasures, and a ring node with correction counters. It is hardened flat in 
 (1.0755 GHz) with nine SRAM macros, register-level clock gating and operand isolation. Release 1.2
 adds a pre-FEC degrade indication per block (DEG_THRESH, STATUS bit 4) as a functional ECO on the
 routed database of release 1.1. Release 1.3 is an errata ECO on release 1.2's routed database: the
-reset handshake no longer enables the port at power-up with `ring_clk` not running.
+reset handshake no longer enables the port at power-up with `ring_clk` not running. Release 1.4,
+the delivered release, is an errata ECO on release 1.3's routed database: a port enable just before
+a block start no longer takes the block with a stale first beat, and a drop just after a received
+block's last window no longer loses that block.
 
 ![routed layout](doc/img/layout.png)
 
 ## Targets and results
 
-The figures are release 1.3's, the newest release (section "Release 1.3"): the release run of
-commit `9f0ddbf`, one `make signoff` in a clean clone beside the locked copy, which rebuilt
-releases 1.1 and 1.2 byte for byte, built release 1.3's ECO and gave **SIGNOFF PASS** on `signoff
-run signoff/tfec_slice_eco13.toml --release` (31 checks, record 20 of 20) (`runs/signoff-eco13-release-9f0ddbf.txt`). The
-figures recorded in `runs/signoff.csv` come from the record run of the same layout (main
-checkout at `c279936`, final DEF equal byte for byte). Power, gated flops, scan flush, reset
-simulation and clock-tree figures are the project's own checks of that run. Records of every
-run are in `runs/runs.rst`. The picture above is release 1.1's layout; releases 1.2 and 1.3 add 289
-cells to it and remove 14 (sections "Release 1.3" and "Release 1.2").
+The figures are release 1.4's, the delivered release (section "Release 1.4"): the whole sign-off
+of release 1.4's ECO layout in the main checkout, `signoff run signoff/tfec_slice_eco14.toml
+--record` at commit `cb8bc73`, **SIGNOFF PASS** (30 checks; `runs/signoff-eco14-summary.txt`),
+whose figures stand in `runs/signoff.csv`, and the release-bar run recorded in section "Release
+1.4". That build holds releases 1.1 to 1.3 rebuilt from the committed files, equal byte for byte
+to `runs/releases.sha256` and `runs/release13.sha256`. Power, gated flops, scan flush, reset
+simulation and clock-tree figures are the project's own checks of the same layout. Records of
+every run are in `runs/runs.rst`. The picture above is release 1.1's layout; releases 1.2 to 1.4
+add 397 cells to it and remove 50 (sections "Release 1.4" to "Release 1.2").
 
-| target | requirement | result (release 1.3) |
+| target | requirement | result (release 1.4) |
 |---|---|---|
-| core clock at SS, setup with 5% OCV | 930 ps | +57.7 ps worst setup slack (func, SS) |
-| hold at SS and FF | no violation | +1.3 ps worst (FF, a scan path), +17.0 ps (SS); 325 hold buffers |
+| core clock at SS, setup with 5% OCV | 930 ps | +57.5 ps worst setup slack (func, SS) |
+| hold at SS and FF | no violation | +1.4 ps worst (FF, a scan path), +17.0 ps (SS); 325 hold buffers |
 | port budgets (line 420, client 465, alarm 510 ps; ring 2.6 ns) | met | met; port skew 11.1 ps |
 | scan shift | 100 MHz | met (shift mode at every corner; worst setup +166 ps, a bounded ring-to-core crossing) |
 | clock slew at register pins | 60 ps (sign-off, TT) | 44.6 ps |
 | register skew / insertion at SS | 40 ps / 400 ps (flow report) | 25.5 ps / 246.9 ps mean, 258.5 ps max |
-| cells | about 55,000 placed (corrected at freeze) | 50,902 synthesised, 56,192 placed (CHIEN_P = 42) |
+| cells | about 55,000 placed (corrected at freeze) | 50,832 synthesised, 56,264 placed (CHIEN_P = 42) |
 | outline | core 283.392 x 177.120 um, die 287.820 x 181.440 um, fixed | same (die 52,222.1 um2, core 1.60:1) |
 | SLVT share | at most 28% | 2.3% |
-| flops behind clock gates | at least 90% | 99.3% (7,717 of 7,775) |
-| idle power (no lock) | at most 15% of full load | 8.1% (0.863 of 10.623 mW) |
-| clean-line power (BER 1e-6) | at most 45% of full load | **56.8% (6.037 of 10.623 mW): missed** |
+| flops behind clock gates | at least 90% | 99.3% (7,718 of 7,776) |
+| idle power (no lock) | at most 15% of full load | 8.1% (0.863 of 10.626 mW) |
+| clean-line power (BER 1e-6) | at most 45% of full load | **56.8% (6.038 of 10.626 mW): missed** |
 | static IR drop | 2% per rail | 1.64% |
 | throughput | at least 40.0 Gb/s | 40.281 Gb/s (bench workload) |
 | DRC, LVS, routing | clean | pass; 0 router markers |
-| equivalence | netlists equal to the RTL | ECO netlist proved equal to the resynthesis (`make eco13-prove`); sign-off equiv and rtl pass |
-| coverage | 90% lines and branches | 99.7% lines, 97.4% branches |
+| equivalence | netlists equal to the RTL | ECO netlist proved equal to the resynthesis (`make eco14-prove`); sign-off equiv and rtl pass |
+| coverage | 90% lines and branches | 99.7% lines, 97.6% branches |
 | mutants | 85% of 30, 70% of 20 control | 96.7%, 95.0% |
-| faults on release 1.3's logic | each caught | 4 of 4 (power-up bench); release 1.2's 7 and the plan's 9 in their releases' runs |
-| control outputs after reset | none unknown | 0 unknown samples, RTL and routed netlist, both clocks and `ring_clk` stopped (`make eco13-reset-sim`) |
-| scan chains | 16, flushed | 16 of 16 flush (`make eco13-scan-flush`) |
-| CI | about 20 minutes | 15.5 min (930 s) alone from a clean clone of `504b047` with an empty HOME, 10 of 10 stages passed, releases 1.2's and 1.3's ECO lanes side by side (runs, record "CI of release 1.3") |
+| faults on release 1.4's logic | each caught | 3 of 3 (slice bench); the earlier releases' in their releases' runs |
+| control outputs after reset | none unknown | 0 unknown samples, RTL and routed netlist, both clocks and `ring_clk` stopped (`make eco14-reset-sim`) |
+| scan chains | 16, flushed | 16 of 16 flush (`make eco14-scan-flush`) |
+| CI | about 20 minutes | 13.0 min (778 s) from a clean clone of `ff75aeb` with an empty HOME, 10 of 10 stages passed, beside the last minutes of a whole sign-off; release 1.4's lane the longest (runs, record "CI of release 1.4") |
 
 ## Status
 
@@ -73,22 +76,29 @@ cells to it and remove 14 (sections "Release 1.3" and "Release 1.2").
     and proved, the scripted layout stages from release 1.2's ECO layout, its own sign-off
     configuration with a frozen table and goals, the power-up bench with its run on release 1.2
     and four faults, reset simulation with `ring_clk` stopped, and the release run.
+  - Release 1.4, two intake faults of releases 1.1 to 1.3 fixed as an ECO on release 1.3's routed
+    database (section "Release 1.4"): the RTL patch, one slice bench case for each fault inside the
+    `lock` and `drain` runs (both fail on release 1.3's RTL), three faults, the change derived and
+    proved, the scripted layout stages from release 1.3's ECO layout with release 1.3's worst setup
+    slack kept, its own sign-off configuration, and hand-off views with each mode's SDC read back.
   - `make signoff` rebuilds releases 1.1 and 1.2 byte for byte (`make releases-check` against
-    `runs/releases.sha256`) and signs off release 1.3; the earlier sign-offs stay runnable
-    (`make signoff-12`, `make signoff-base`, `make signoff-eco`). On the rebuilt bases, release
-    1.1's configuration and release 1.2's each gave SIGNOFF PASS with the release bars (section
-    "Release 1.3", verdicts).
+    `runs/releases.sha256`) and release 1.3 (`make release13-check` against
+    `runs/release13.sha256`), and signs off release 1.4; the earlier sign-offs stay runnable
+    (`make signoff-eco13`, `make signoff-12`, `make signoff-base`, `make signoff-eco`). On the
+    rebuilt bases, release 1.1's configuration and release 1.2's each gave SIGNOFF PASS with the
+    release bars (section "Release 1.3", verdicts).
 - Open:
   - **Clean-line power is 56.8% of full load against the 45% limit: the slice is not signed off
     at that target.** It stands in `signoff/pending` (rows `clean_power_ratio`,
-    `eco_clean_power_ratio` and `eco13_clean_power_ratio`). The floor recomputed from release
+    `eco_clean_power_ratio`, `eco13_clean_power_ratio` and `eco14_clean_power_ratio`). The floor recomputed from release
     1.1's own attribution is 4.17 mW clean, 47.6% of full: the 571 flops a cycle that the function
     must clock (860 are clocked), the syndrome networks, the clock to the gates and the streams
     that cross the floorplan (specification, section "Power plan of release 1.1").
   - Measured and not adopted: the outer syndromes two beats a step (58.2%), a pair-level clock
     gate in the deinterleaver channels (57.1%; 0.074 mW less clean, but full load fell more).
-  - Hold at FF is met with +1.27 ps, on a scan path (`u_dintl.d_first` to `u_dintl.dr_sym[25]`
-    SI), the block's thinnest margin; releases 1.2 and 1.3 leave it unchanged.
+  - Hold at FF is met with +1.38 ps, on a scan path (`u_dintl.d_first` to `u_dintl.dr_sym[25]`
+    SI), the block's thinnest margin; releases 1.2 and 1.3 left it at +1.27 ps, and no cell of
+    release 1.4 lies on it.
   - Cells: 56,192 placed against about 55,000.
   - Port timing assumes that the chip's clock tree clocks the registers beyond the ports at the
     slice's mean register arrival (`doc/integration.rst`).
@@ -106,7 +116,88 @@ cells to it and remove 14 (sections "Release 1.3" and "Release 1.2").
     of several nodes (design review, row HS-4).
   - Release 1.3 has no slice bench patch: the power-up case is a bench of its own
     (`tests/eco13/tfec_powerup_tb.sv`), since the locked slice bench resets both domains with
-    both clocks running.
+    both clocks running. Release 1.4's bench patch adds the intake cases only.
+  - The slice bench's design description allows 12 runs, and all 12 are taken, so release 1.4's
+    two cases run inside `lock` and `drain` (each also alone as `+test=enable_start` and
+    `+test=drop_window`, which `make eco14-before` uses).
+
+## Release 1.4
+
+- Release commit: `8fc4f55`. The layout was built in the main checkout from the committed files
+  (`make eco14-layout` on releases 1.1 to 1.3 rebuilt byte for byte), and its whole sign-off
+  (`signoff run signoff/tfec_slice_eco14.toml --record`, 111 minutes, at `cb8bc73`, whose sign-off
+  inputs equal `8fc4f55`'s) gave SIGNOFF PASS.
+- Faults, in `u_front` and `u_ibuf`, shared by releases 1.1 to 1.3 (found at `CHIEN_P` = 42 and 64,
+  nominal clocks, legal input):
+  - A port enable seen just before a predicted block start took the block with the line data
+    register's old content as beat 0: `data_due` opened that register's clock gate with the enable
+    of the cycle before, and `accept_start` took the block with the enable of its own cycle. Inner
+    word 0 was flagged and its erasures reached every codeword, which then came out flagged or
+    miscorrected.
+  - A port disable seen just after a received block's last window lost that block: the abort of
+    the next block's read-back also blocked the packer's last chunk of the block before, and one
+    cycle later reset the deinterleaver's chunk slot, write strobe, write pointer and flag set,
+    which still held that block. It never started on the client port, and the deinterleaver was
+    left inside a block.
+- Fix (specification, section "Release 1.4: intake errata"): `data_due` leaves the port enable
+  out, so a start is taken on its own cycle's enable alone; a drop that meets the previous block's
+  last window holds it one cycle in the window stage and packs it after the drop; the abort
+  reaches the deinterleaver only once the dropped block has sent it a chunk (`chunk_sent`). The
+  rules at the ports are unchanged ("Trochus-FEC slice: interface", section "Intake and drain").
+  No port, pin, macro, outline, power-grid, register or constraint change.
+- How: `eco14/rtl.patch` and `eco14/bench.patch`, applied after release 1.3's to a copy under
+  `build/eco14`. `make eco14-derive` derives the change against release 1.3's ECO netlist in
+  `u_front` and `u_ibuf` (its new gates reuse their own unit's copy of a signal, `--local-first`),
+  `make eco14-prove` proves it equal to the resynthesis (18,708 points; the bad input of `make
+  eco14-prove-bad` is not equal), and `make eco14-layout` runs the scripted ECO stages from release
+  1.3's ECO layout, with a setup repair margin of 60 ps so that release 1.3's worst setup slack is
+  kept. Its views (`build/eco14/views`) carry each mode's SDC, the mode's file followed by the ECO
+  constraints, and are read back (`check.rpt`). The slice bench's `lock` run adds `enable_start`
+  (a CTRL write swept across three kinds of predicted start) and its `drain` run adds
+  `drop_window` (a disable swept after a block with errors in word 81, 82 or 83, 59 drops); both
+  fail on release 1.3's RTL (`make eco14-before`). Sign-off configuration:
+  `signoff/tfec_slice_eco14.toml`, with the locked limits, a `[frozen]` table from release 1.3's
+  final DEF (the 36 removed cells excepted), goals and three faults of its own, one for each part
+  of the mend.
+
+![ECO region of release 1.4](doc/img/eco14_region.png)
+
+| figure | ECO goal or limit | release 1.3 | release 1.4 (ECO) |
+|---|---|---|---|
+| cells added | at most 130 (twice the estimate of 65) | - | 108 (1 scan flop `chunk_sent`, 54 gates, 53 setup buffers) |
+| cells removed | at most 72 (estimate 36) | - | 36 (the old next-state gates of `w1_valid`, `pack_fill`, `prev_size` and `ib_abort`, the old gate enables, and the buffers that fed only them; listed in the frozen table) |
+| cells moved | 0 | - | 0 |
+| nets rerouted | at most 400 (estimate 200) | - | 318 (sign-off's count; 174 start nets in the layout tool's) |
+| setup, func, SS | met, not below release 1.3's | +57.7 ps | +57.5 ps (a release path in `u_dintl`; layout tool +59.57 against +59.47) |
+| hold, FF | met, not below release 1.3's | +1.272 ps | +1.384 ps (the same scan path; no ECO cell on it) |
+| hold, SS | met | +17.0 ps | +17.0 ps |
+| idle / clean / full power | 15% / 45% of full | 0.8627 / 6.0371 / 10.6229 mW | 0.8634 / 6.0384 / 10.6257 mW (idle 8.1%) |
+| clean / full | at most 45% | 56.83% | **56.83%: missed** |
+| gated flops | at least 90% | 99.3% (7,717 of 7,775) | 99.3% (7,718 of 7,776; `chunk_sent` behind the output-flag gate) |
+| scan chains | 16, flushed | 16 of 16 | 16 of 16 (chain 2 grows from 510 to 511 flops) |
+| floorplan and scan targets | pass | 8 of 8 | 8 of 8 |
+| control outputs after reset | none unknown | 0 unknown | 0 unknown, both clocks and `ring_clk` stopped (RTL and ECO netlist) |
+| a port enable just before a predicted start (3 kinds of start, 4 write times) | block taken from its first beat or not at all | **taken with a stale first beat at d = 1** | as the rule (`lock` run) |
+| a drop just after a received block's last window (words 81 to 83, 59 drops) | block delivered whole | **block lost; `a_first_parity` fails later** | delivered (`drain` run) |
+| power-up bench, ring stop bench | as in release 1.3 | 1,152 of 1,152; 5 listed rows | the same (`make eco14-powerup`, `make eco14-ring-stop`) |
+| ring-to-core crossings bounded at 400 ps, SS | met | 47 to 89 ps | 47 to 89 ps (`make eco14-crossings`) |
+| equivalence | ECO netlist equal to the resynthesis | proved | proved (`make eco14-prove`; sign-off equiv and rtl) |
+| abstract pins | equal to 1.3's | 144 | 144, none differing |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | no SDC, no read-back | all six, read back (`build/eco14/views/check.rpt`) |
+| faults on the new logic | each caught | - | 3 of 3 |
+
+- Verdicts: the record run gave **SIGNOFF PASS**, 30 checks passed, lock 2 of 2, frozen 6 of 6
+  (the 36 removed cells excepted), goals 8 of 8, faults 3 of 3, crossings 12 of 12, exceptions 36
+  with reasons, bench 16 of 16 (`runs/signoff-eco14-summary.txt`). Own checks: floorplan 8 of 8,
+  reset simulation PASS in its six runs with the fault caught, scan flush 16 of 16, gated 99.3%,
+  power-up bench 1,152 of 1,152, ring stop bench with its five listed rows and its fault caught,
+  `eco14-before` PASS, crossings as above; power FAIL on the clean ratio alone, the listed miss.
+- Figures kept: throughput 4028 beats per 4301 cycles (40.281 Gb/s); the latency bound of 620
+  cycles, which the slice bench checks on every block without inner bit errors (worst 602
+  cycles, as in release 1.3); setup and hold as above; power within 0.003 mW; the listed misses'
+  figures unchanged.
+- Listed miss: clean-line power (`signoff/pending`, row `eco14_clean_power_ratio`). **The slice is
+  not signed off at that target.** This release does no power work.
 
 ## Release 1.3
 
@@ -302,8 +393,11 @@ cells to it and remove 14 (sections "Release 1.3" and "Release 1.2").
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, in lanes: model, scan, report and ECO-derivation tests, release 1.2's patched copy with its ring stop bench (a listed miss held to its rows), its model tests and its design and bench checks, release 1.3's patched copy with the ring stop bench, the power-up bench on releases 1.3 and 1.2 and its design and bench checks, unit benches, sign-off function checks (design, bench, coverage, mutants; the faults run in `make signoff`), placement with the early sign-off checks, floorplan and scan targets, reset simulation, equivalence of the placed netlist |
-| `make signoff` | from a clean checkout: release 1.1's layout to GDS with its views (each read back) and clock reports, release 1.2's ECO layout, both compared byte for byte with `runs/releases.sha256` (`make releases`, `releases-check`); then release 1.3's ECO, its proof and bad input, layout, whole sign-off with the release bars (`signoff run --release`; `SIGNOFF_FLAGS=` for a plain whole run) and its own checks (floorplan and scan targets, reset simulation with both clocks and with `ring_clk` stopped, scan flush, gated flops, ring stop bench, power-up bench with its faults and its run on release 1.2, crossing delays, power ratios) (`signoff-eco13`, `eco13-own`); ends non-zero while clean-line power misses |
+| `make ci` | the test command, in lanes: model, scan, report and ECO-derivation tests, release 1.2's patched copy with its ring stop bench (a listed miss held to its rows), its model tests and its design and bench checks, release 1.4's patched copy with the ring stop bench, the power-up bench on releases 1.4 and 1.2, release 1.4's intake cases on release 1.3's RTL and its design and bench checks, unit benches, sign-off function checks (design, bench, coverage, mutants; the faults run in `make signoff`), placement with the early sign-off checks, floorplan and scan targets, reset simulation, equivalence of the placed netlist |
+| `make signoff` | from a clean checkout: release 1.1's layout to GDS with its views (each read back) and clock reports, release 1.2's ECO layout, both compared byte for byte with `runs/releases.sha256` (`make releases`, `releases-check`), release 1.3's ECO layout, compared with `runs/release13.sha256`; then release 1.4's ECO, its proof and bad input, layout and views, whole sign-off with the release bars (`signoff run --release`; `SIGNOFF_FLAGS=` for a plain whole run) and its own checks (floorplan and scan targets, reset simulation with both clocks and with `ring_clk` stopped, scan flush, gated flops, ring stop bench, power-up bench, the two intake cases on release 1.3's RTL, crossing delays, power ratios) (`signoff-eco14`, `eco14-own`); ends non-zero while clean-line power misses |
+| `make signoff-eco13` | release 1.3's sign-off and its own checks on the rebuilt release 1.3 layout |
+| `make eco14-src`, `eco14-synth`, `eco14-derive`, `eco14-prove`, `eco14-layout` | release 1.4's patched copy, resynthesis, change against release 1.3's ECO netlist, proof, and layout stages from release 1.3's ECO layout to GDS and views with SDC |
+| `make eco14-before`, `eco14-powerup`, `eco14-ring-stop`, `eco14-crossings`, `eco14-checks`, `eco14-power` | release 1.4's two intake cases on release 1.3's RTL (which must fail), the power-up and ring stop benches on release 1.4's copy, crossing delays, the layout's own checks, power |
 | `make signoff-12`, `signoff-base`, `signoff-eco` | release 1.2's sign-off: release 1.1's whole sign-off and own checks, then release 1.2's ECO sign-off and own checks |
 | `make eco13-src`, `eco13-synth`, `eco13-derive`, `eco13-prove`, `eco13-layout` | release 1.3's patched copy, resynthesis, change against release 1.2's ECO netlist, proof, and layout stages from release 1.2's ECO layout to GDS and views |
 | `make eco13-powerup`, `eco13-powerup-before`, `eco13-powerup-faults`, `eco13-reset-sim`, `eco13-reset-before`, `eco13-ring-stop`, `eco13-crossings`, `eco13-checks`, `eco13-power` | the power-up bench on release 1.3 and on 1.2 (which must fail), its faults, reset simulation with `ring_clk` stopped on 1.3 and 1.2, the ring stop bench on 1.3's copy, crossing delays of both layouts, the layout's own checks, power |
@@ -316,8 +410,8 @@ cells to it and remove 14 (sections "Release 1.3" and "Release 1.2").
 
 `build/` holds every result and is not committed. `make THREADS=N` sets the threads of each
 layout run (8 by default; a run repeats exactly at one count). `make doc-picture` writes the
-pictures of the routed layout and of release 1.2's ECO region, `make doc-picture13` that of
-release 1.3's.
+pictures of the routed layout and of release 1.2's ECO region, `make doc-picture13` and `make
+doc-picture14` those of releases 1.3 and 1.4.
 
 ## Tools
 
