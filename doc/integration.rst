@@ -88,8 +88,9 @@ to the slice's ``core_clk`` pin plus the slice's own insertion delay. Sign-off h
 register close to that mean (its clocks check).
 
 Mean register arrival after the ``core_clk`` pin, release 1.4's routed ECO layout, from its whole
-sign-off run (record run, main checkout at ``cb8bc73``, ``runs/signoff-eco14-summary.txt``; read by
-``scripts/port_slack.py`` from that run's timing reports):
+sign-off run with the release bars (main checkout at ``8fc4f55``,
+``runs/signoff-eco14-release-8fc4f55.txt``; read by ``scripts/port_slack.py`` from that run's timing
+reports, equal to those of the record run at ``cb8bc73``):
 
 ======  ==============
 corner  mean arrival

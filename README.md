@@ -16,10 +16,10 @@ block's last window no longer loses that block.
 ## Targets and results
 
 The figures are release 1.4's, the delivered release (section "Release 1.4"): the whole sign-off
-of release 1.4's ECO layout in the main checkout, `signoff run signoff/tfec_slice_eco14.toml
---record` at commit `cb8bc73`, **SIGNOFF PASS** (30 checks; `runs/signoff-eco14-summary.txt`),
-whose figures stand in `runs/signoff.csv`, and the release-bar run recorded in section "Release
-1.4". That build holds releases 1.1 to 1.3 rebuilt from the committed files, equal byte for byte
+of release 1.4's ECO layout in the main checkout with the release bars, `signoff run
+signoff/tfec_slice_eco14.toml --release` at the release commit `8fc4f55`, **SIGNOFF PASS** (31
+checks, record 20 of 20; `runs/signoff-eco14-release-8fc4f55.txt`), whose figures equal those of
+the record run at `cb8bc73` in `runs/signoff.csv`. That build holds releases 1.1 to 1.3 rebuilt from the committed files, equal byte for byte
 to `runs/releases.sha256` and `runs/release13.sha256`. Power, gated flops, scan flush, reset
 simulation and clock-tree figures are the project's own checks of the same layout. Records of
 every run are in `runs/runs.rst`. The picture above is release 1.1's layout; releases 1.2 to 1.4
@@ -126,7 +126,10 @@ add 397 cells to it and remove 50 (sections "Release 1.4" to "Release 1.2").
 - Release commit: `8fc4f55`. The layout was built in the main checkout from the committed files
   (`make eco14-layout` on releases 1.1 to 1.3 rebuilt byte for byte), and its whole sign-off
   (`signoff run signoff/tfec_slice_eco14.toml --record`, 111 minutes, at `cb8bc73`, whose sign-off
-  inputs equal `8fc4f55`'s) gave SIGNOFF PASS.
+  inputs equal `8fc4f55`'s) gave SIGNOFF PASS; `signoff run signoff/tfec_slice_eco14.toml
+  --release -j 8` at `8fc4f55` on the same layout (70 minutes, alone) gave SIGNOFF PASS with the
+  release bars. The release was not run as one `make signoff` in a clean clone: its stages were
+  built by make in the main checkout and reused by content.
 - Faults, in `u_front` and `u_ibuf`, shared by releases 1.1 to 1.3 (found at `CHIEN_P` = 42 and 64,
   nominal clocks, legal input):
   - A port enable seen just before a predicted block start took the block with the line data
@@ -186,7 +189,9 @@ add 397 cells to it and remove 50 (sections "Release 1.4" to "Release 1.2").
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | no SDC, no read-back | all six, read back (`build/eco14/views/check.rpt`) |
 | faults on the new logic | each caught | - | 3 of 3 |
 
-- Verdicts: the record run gave **SIGNOFF PASS**, 30 checks passed, lock 2 of 2, frozen 6 of 6
+- Verdicts: the release-bar run gave **SIGNOFF PASS**, 31 checks passed, faults 3 of 3, record
+  20 of 20, every figure equal to the record run's (`runs/signoff-eco14-release-8fc4f55.txt`).
+  The record run gave **SIGNOFF PASS**, 30 checks passed, lock 2 of 2, frozen 6 of 6
   (the 36 removed cells excepted), goals 8 of 8, faults 3 of 3, crossings 12 of 12, exceptions 36
   with reasons, bench 16 of 16 (`runs/signoff-eco14-summary.txt`). Own checks: floorplan 8 of 8,
   reset simulation PASS in its six runs with the fault caught, scan flush 16 of 16, gated 99.3%,
